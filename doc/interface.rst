@@ -271,7 +271,7 @@ Registers
      - ``FRAME_SYMBOLS``
      - RW
      - 32
-     - bits 7:0, data symbols per frame, 1 to 255 (0 acts as 1)
+     - bits 7:0, data symbols per frame, 2 to 255 (0 and 1 act as 2)
    * - 0x014
      - ``THRESHOLD``
      - RW

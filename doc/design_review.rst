@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. Each finding below has its failing case,
+its severity, the fix that the specification now carries (or the reason for
+none), and the test or run that covers it. The status column says whether
+that test or run exists and passes in the current tree; see the README for the
+commit that the status refers to.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A 64-tap matched filter peaks 63 samples into the second preamble
+       symbol, so timing taken from two peaks comes after that symbol's
+       window has begun, and the first data symbol has no channel estimate.
+     - blocker
+     - The first peak sets the timing and opens the second preamble's window
+       272 samples later. The second peak must fall within one sample of its
+       prediction, or the frame is dropped.
+     - Bench ``workload``: every frame's first data symbol decodes with the
+       preamble estimate. Bench ``dropped_frame``: a corrupted second
+       preamble drops the frame and the next frame is received.
+   * - DR-2
+     - ``soft_ready`` low every other cycle stretches the carrier pass past
+       the symbol pair, and the sample stream overwrites a dataset. A report
+       held by ``snr_ready`` mixes two intervals.
+     - major
+     - The carrier stage never waits on an output. Soft bits pass through a
+       FIFO (128 beats, see R2-2), overflow drops beats with a sticky status
+       and counter, and ``soft_last`` still ends the symbol. SNR sums are kept
+       twice per bin, and a late report stretches the interval, which the
+       header states.
+     - Bench ``backpressure``: paced ``soft_ready`` and random ``snr_ready``
+       lose nothing. Bench ``overflow``: a stall beyond the FIFO sets the
+       status and the next symbol is received intact.
+   * - DR-3
+     - A bit table write at bin 60 gives a symbol that matches neither table.
+       A λ write between α and the P update breaks the recursion.
+     - major
+     - Table writes go to a pending copy that a commit makes active at the
+       next frame. λ and 1/λ are one register, latched at the start of every
+       update.
+     - Bench ``table_commit`` and bench ``lambda``.
+   * - DR-4
+     - With ``rst_n`` low and ``pclk`` running, an APB bit table write waits
+       for an acknowledge that never comes, and is accepted after the reset.
+     - major
+     - The core reset is synchronized into ``pclk``; an access that needs the
+       core ends at once with PSLVERR, and after its reset the core ignores a
+       request until it has seen it low.
+     - Bench ``core_reset``: accesses during the reset end with PSLVERR, and
+       an access in the first cycle after it is served.
+   * - DR-5
+     - KERNELS = 15 with ``floor(K/2)`` multipliers makes 14 products in two
+       cycles against 15 needed.
+     - major
+     - The filter has ``ceil((K-1)/2)`` kernel multipliers, because the
+       weight of x[n] is fixed at one and needs no product.
+     - Unit bench of the filter at K = 12, 16 and 20.
+   * - DR-6
+     - The reference of an even symbol exists only late in its pair and the
+       raw samples are overwritten, so only two updates fit in a pair.
+     - major
+     - The RLS engine copies each update's reference and raw samples into its
+       own RAMs, and runs the four updates of a symbol as soon as it is free.
+       The figure is the longer of an update and the start-to-start interval.
+     - Bench ``workload``: ``FIGURE rls_update_cycles``, held by the locked
+       goal at 320 cycles scaled to 16 kernels.
+   * - DR-7
+     - With the window at the prefix end, a one-sample late peak or 40 ppm of
+       drift puts the next symbol into the window within about 90 symbols.
+     - major
+     - The window starts 4 samples before the prefix end, and the pilot
+       interpolation follows the phase slope.
+     - Bench ``long_frame``: 255 symbols with a one-sample offset and drift.
+   * - DR-8
+     - Pilots entered at their bare values leave a large error on 13 bins of
+       the RLS reference, and the weights never settle.
+     - major
+     - Pilots enter the IFFT as their known values times the tracked
+       estimate, and off bins as zero.
+     - Model test of convergence on a compressed channel; bench ``workload``.
+   * - DR-9
+     - Four 32 x 32 MAC units need far more cells than the plan gave the RLS
+       engine.
+     - blocker
+     - The RLS engine is budgeted at 15,000 cells.
+     - First synthesis: cells by unit in the run table.
+   * - DR-10
+     - Clock tree, hold buffers and repair bring the block to about 62,000 to
+       70,000 placed cells, against a requirement estimate of 50,000.
+     - major
+     - The first synthesis measures the size, KERNELS is chosen from it, and
+       the specification records the measured size. Nothing is padded or cut.
+     - First synthesis and placement: cells by unit in the run table.
+   * - DR-11
+     - The SNR pins sit far from the clock entry, so insertion delay would
+       eat the 625 ps output budget.
+     - minor
+     - Not a fault: port budgets count from the mean clock arrival at the
+       port registers. Each interface's registers sit on one clock branch to
+       hold the 30 ps port skew.
+     - Sign-off ``clocks`` and ``slack`` in ``func`` at every corner.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - The channel estimate is measured at the filter output, so it scales
+       with the weights. Least squares under noise biases every weight low,
+       the estimate and reference follow, and the filter gain decays by about
+       1e-5 per update, halving in tens of milliseconds.
+     - major
+     - The weight of x[n] is fixed at one and only the other weights adapt,
+       in the RTL and the model, so the gain cannot shrink with the estimate.
+     - Model test: a long noisy run keeps the gain constant.
+   * - R2-2
+     - A decoder that takes one beat every four cycles keeps up with the
+       average rate, but the carrier's bursts of 111 beats in about 124
+       cycles, with uneven gaps, overflow a 32-beat FIFO.
+     - major
+     - The FIFO holds 128 beats.
+     - Bench ``backpressure`` with ``soft_ready`` high one cycle in four.
+   * - R2-3
+     - At KERNELS = 12 an update pace of one per 272 cycles scales to 484
+       against the locked 320.
+     - major
+     - Updates are not paced: each starts as soon as the previous one ends,
+       so the interval is the update's own length. KERNELS is chosen from the
+       synthesized size and the measured interval together.
+     - Bench ``workload``: ``FIGURE rls_update_cycles`` and ``FIGURE
+       kernels``, held by the locked goal.
+   * - R2-4
+     - A commit taken at the correlator's frame start changes the table under
+       the previous frame's last symbol, which the carrier stage has not yet
+       demapped.
+     - major
+     - The switch is the carrier stage's pass over the second preamble
+       symbol, which follows every symbol of the previous frame.
+     - Bench ``table_commit``: a commit between two adjacent frames.
+   * - R2-5
+     - A reset synchronizer clears asynchronously, so its assertion reaches
+       running synchronous logic inside the setup window and can leave PREADY
+       without PSLVERR, or ``soft_valid`` metastable.
+     - major
+     - Two plain flops follow each reset synchronizer, and every synchronous
+       reset and the PSLVERR condition come from the last one.
+     - Sign-off ``crossings`` (reset scheme); bench ``core_reset``.
+   * - R2-6
+     - A tenfold weaker signal raises the cubic terms' entries of P by about
+       10^6, so a 32-bit format overflows, P loses definiteness and the
+       weights diverge with no way back.
+     - major
+     - The division by λ is left out while a diagonal entry of P is 64 or
+       more, and an α below λ reinitializes P and the weights.
+     - Bench ``fade``: the amplitude falls tenfold over frames.
