@@ -226,7 +226,9 @@ sent, the next interval grows, and its header says by how much.
 APB port
 --------
 
-The slave follows APB3. Every access has at least one wait state. An access
+The slave follows APB3. Every access has at least one wait state.
+``PSLVERR`` is driven high only in the cycle in which ``PREADY`` ends a failed
+access, and is low at all other times. An access
 to a register in the core domain crosses to ``clk`` and back and takes about
 ten ``pclk`` cycles; a bit table access can wait up to one carrier pass more
 (about 0.2 µs) for the carrier RAM. ``ID`` and ``APB_STATUS`` are served in the
@@ -271,7 +273,7 @@ Registers
      - ``FRAME_SYMBOLS``
      - RW
      - 32
-     - bits 7:0, data symbols per frame, 2 to 255 (0 and 1 act as 2)
+     - bits 7:0, data symbols per frame, 1 to 255 (0 acts as 1)
    * - 0x014
      - ``THRESHOLD``
      - RW
@@ -349,8 +351,8 @@ Software writes the pending table entry by entry and then writes
 copied the pending table into the active one, which it does while it processes
 the second preamble symbol of the next frame. Every symbol of a frame is
 therefore demapped with one table, and the first frame after the commit uses
-the new one. A bit table write while ``COMMIT_PENDING`` is set ends with
-``PSLVERR`` and has no effect, so a commit never takes half a rewrite. Reads of
+the new one. A bit table write to any bin while ``COMMIT_PENDING`` is set ends
+with ``PSLVERR`` and has no effect, so a commit never takes half a rewrite. Reads of
 the pending table are always served. A second commit while one is pending has
 no further effect. After the core reset every entry is zero (off), in both
 tables.
@@ -403,8 +405,8 @@ Resets
      - ``snr_valid`` low; a report in progress is lost
      - as usual
    * - APB port
-     - ``ID`` and ``APB_STATUS`` served; every other access ends at once with
-       ``PSLVERR``
+     - ``ID`` and ``APB_STATUS`` served; every other access ends with
+       ``PSLVERR`` after a wait of eight ``pclk`` cycles
      - ``PREADY`` low and ``PSLVERR`` low; no access is taken
 
 A core reset takes effect within four ``clk`` cycles after ``rst_n`` falls and
@@ -412,7 +414,9 @@ ends on the fifth rising ``clk`` edge after ``rst_n`` rises; a sample beat is
 taken from that edge on. An APB access that starts while ``rst_n`` is
 released but the release has not yet reached ``pclk`` waits, up to eight
 ``pclk`` cycles, and is then served. An access that finds the core in reset
-for longer ends with ``PSLVERR``. After a core reset the core takes no request
+for longer ends with ``PSLVERR``, because the ``pclk`` side cannot tell a
+release still on its way from a long reset. Both clocks must run during a core
+reset. After a core reset the core takes no request
 that was raised before it, and the configuration returns to its reset values,
 so software rewrites it and the bit table.
 

@@ -80,7 +80,7 @@ class Correlator:
             symbols = self.peak["symbols"] & 0xFF
             self.frame = {
                 "peak": self.peak["at"],
-                "symbols": max(symbols, 2),
+                "symbols": symbols if symbols else 1,
                 "confirmed": False,
                 "dropped": False,
                 "best": None,
