@@ -1,0 +1,8 @@
+rtl/naiad_pkg.sv
+rtl/lib/sync_2ff.sv
+rtl/lib/reset_sync.sv
+rtl/units/naiad_apb_slave.sv
+rtl/units/naiad_apb_registers.sv
+rtl/units/naiad_apb.sv
+tb/unit/apb/carrier_standin.sv
+tb/unit/apb/tb_apb.sv
