@@ -3,7 +3,7 @@
 package naiad_pkg;
 
   // Volterra kernel count, 12 to 20
-  localparam int KERNELS = 16;
+  localparam int KERNELS = 12;
 
   // Adapted weights: every kernel but the fixed linear tap on x[n]
   localparam int ADAPTED = KERNELS - 1;

@@ -583,6 +583,7 @@ module naiad_carrier
   naiad_carrier_fifo u_fifo (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .push_valid (beat_valid),
     .push_last  (beat_last),
     .push_data  (beat_data),

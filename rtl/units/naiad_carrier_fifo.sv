@@ -3,6 +3,7 @@
 module naiad_carrier_fifo (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // Beats from the demapper
   input  logic        push_valid,
@@ -19,10 +20,11 @@ module naiad_carrier_fifo (
 
   localparam int DEPTH = 128;
 
-  logic [30:0] entry [DEPTH];
-  logic [6:0]  write_pointer;
-  logic [6:0]  read_pointer_next;
-  logic [7:0]  count;
+  // The head sits in the port register, so the line holds the other DEPTH - 1 beats
+  localparam int LINE = DEPTH - 1;
+
+  logic [7:0] count;
+  logic [6:0] second_index;
 
   // Keep one free entry for the last beat of a symbol
   logic accept;
@@ -31,25 +33,36 @@ module naiad_carrier_fifo (
   assign accept = push_valid && (push_last ? (count < 8'(DEPTH)) : (count < 8'(DEPTH - 1)));
   assign pop = soft_valid && soft_ready;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      entry[write_pointer] <= {push_last, push_data};
+  // Shift every accepted beat into the line, newest at entry 0
+  logic        line_clk;
+  logic [30:0] line [LINE];
+  logic [30:0] second_beat;
+
+  clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (line_clk)
+  );
+
+  // Odd entries hold the beat inverted, so each stage takes the inverted output of the one before
+  always_ff @(posedge line_clk) begin
+    line[0] <= {push_last, push_data};
+    for (int i = 1; i < LINE; i++) begin
+      line[i] <= ~line[i-1];
     end
   end
 
+  assign second_beat = line[second_index] ^ {31{second_index[0]}};
+
+  // Count the beats; the one after the head is count - 2 entries from the newest
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= '0;
-      read_pointer_next <= 7'd1;
       count <= '0;
+      second_index <= 7'd126;
     end else begin
-      if (accept) begin
-        write_pointer <= write_pointer + 7'd1;
-      end
-      if (pop) begin
-        read_pointer_next <= read_pointer_next + 7'd1;
-      end
       count <= count + 8'(accept) - 8'(pop);
+      second_index <= second_index + 7'(accept) - 7'(pop);
     end
   end
 
@@ -67,7 +80,7 @@ module naiad_carrier_fifo (
   always_ff @(posedge clk) begin
     if (pop) begin
       if (count > 8'd1) begin
-        {soft_last, soft_data} <= entry[read_pointer_next];
+        {soft_last, soft_data} <= second_beat;
       end else begin
         {soft_last, soft_data} <= {push_last, push_data};
       end
