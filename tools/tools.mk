@@ -1,0 +1,53 @@
+# Naiad-RX tool commands, included by the Makefile
+
+SYNTHESIS := gatesyn
+LAYOUT := laypnr -exit
+EQUIVALENCE := eqcheck
+ASAP7_LIB := /opt/orfs/flow/platforms/asap7/lib/NLDM
+
+# Every Liberty file that the placed netlist may use: each threshold voltage at the slow corner, register files last
+LIBERTY_FILES := $(foreach vt,RVT LVT SLVT,$(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(ASAP7_LIB)/fakeregfile_128x64.lib $(ASAP7_LIB)/fakeregfile_64x64.lib
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+LIBERTY_YAML := $(subst $(space),$(comma)$(space),$(foreach file,$(LIBERTY_FILES),'$(file)'))
+
+# Synthesis, with the inner stages that guide the equivalence check
+$(BUILD)/1_synth.v: tools/synth.tcl $(RTL_LIST) $(SDC_FILES) | $(BUILD)/logs
+	@echo "synthesis: $(RTL_LIST) -> $@"
+	@$(SYNTHESIS) tools/synth.tcl $(RTL_LIST) constraints/func.sdc $(BUILD) $(THREADS) > $(BUILD)/logs/1_synth.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/1_synth.log; exit 1)
+	@grep -h "FLOW-040" $(BUILD)/logs/1_synth.log
+
+# One layout stage: a script of flow/ on the database of the stage before
+define run_layout
+	@echo "layout: flow/$(1).tcl"
+	@NAIAD_BUILD=$(BUILD) NAIAD_THREADS=$(THREADS) $(LAYOUT) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 \
+	  || (tail -30 $(BUILD)/logs/$(1).log; exit 1)
+endef
+
+# Equivalence of the placed netlist with the RTL, in functional mode: scan_en held at 0 and the scan outputs left out.
+# The checker refuses links and inputs in its own folder, so it runs in the real folder with the inputs one below.
+EQUIVALENCE_DIR = $(BUILD)/eqcheck
+$(EQUIVALENCE_DIR)/pass: $(BUILD)/3_3_place.odb $(BUILD)/1_synth.v tools/eqcheck_netlist.tcl tools/eqcheck_job.yaml
+	@echo "equivalence: RTL against the placed netlist"
+	@rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
+	@$(SYNTHESIS) ref --top naiad_rx $(addprefix --lib ,$(LIBERTY_FILES)) --remove-port scan_out \
+	  --findings $(EQUIVALENCE_DIR)/in/ref.findings -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL_COPY) > $(BUILD)/logs/eqcheck_ref.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/eqcheck_ref.log; exit 1)
+	@NAIAD_BUILD=$(BUILD) $(LAYOUT) tools/eqcheck_netlist.tcl > $(BUILD)/logs/eqcheck_netlist.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/eqcheck_netlist.log; exit 1)
+	@cp -r $(BUILD)/stages $(EQUIVALENCE_DIR)/in/stages
+	@sed -e "s|@LIBERTY_FILES@|$(LIBERTY_YAML)|" -e "s|@THREADS@|$(THREADS)|" tools/eqcheck_job.yaml > $(EQUIVALENCE_DIR)/job.yaml
+	@if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIVALENCE_DIR)/in/ref.findings; then \
+	  echo "equivalence: the RTL leaves values open, so the job takes golden_x: dont_care"; \
+	  grep -E '^(x|undriven|full_case|parallel_case) ' $(EQUIVALENCE_DIR)/in/ref.findings; \
+	  sed -i 's|^golden_x: free|golden_x: dont_care|' $(EQUIVALENCE_DIR)/job.yaml; fi
+	@cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE) --config job.yaml > $(BUILD)/logs/eqcheck.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/eqcheck.log; exit 1)
+	@grep -h "Verdict" $(BUILD)/logs/eqcheck.log
+	@touch $@
