@@ -1,0 +1,81 @@
+# Naiad-RX power grid
+
+source [file join [file dirname [info script]] lib.tcl]
+load_stage 2_1_floorplan
+
+# Join every supply pin to its net
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails on M1 and M2, and a mesh of M6 and M7 whose M7 straps take the feed points
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+
+# Centre each M6 strap on a rail of its own net: a strap over a rail of the other net would cut that rail off from M7
+set rail_pitch 0.54
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch [expr {9 * $rail_pitch}] -offset [expr {4 * $rail_pitch}]
+
+# Wide M7 straps every 2 um, alternating, hold the drop from the 40 um feed array near 3%
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 4.0 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M6}
+add_pdn_connect -grid core -layers {M2 M7}
+
+# Space the V6 cuts as the deck wants, wider than pdngen's own arrays
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+
+# M5 straps over each register file join its M4 rails to the M6 mesh; a halo here would cut off the rails between macros
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeregfile_.*}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -pitch 2.16 -offset 0.6
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Feed points: a 40 um array on the M7 straps of each rail, the two arrays 20 um apart and centred on the core;
+# each point takes the first strap of its net at or east of its place
+proc feed_points {net_name start_x start_y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+        lappend straps [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      }
+    }
+  }
+  set straps [lsort -real -unique $straps]
+  set points {}
+  for {set y [expr {[microns [$core yMin]] + $start_y}]} {$y < [microns [$core yMax]]} {set y [expr {$y + 40.0}]} {
+    for {set x [expr {[microns [$core xMin]] + $start_x}]} {$x < [microns [$core xMax]]} {set x [expr {$x + 40.0}]} {
+      foreach strap_x $straps {
+        if {$strap_x >= $x} {
+          lappend points [list $strap_x $y]
+          break
+        }
+      }
+    }
+  }
+  return $points
+}
+
+set core [[ord::get_db_block] getCoreArea]
+set core_width [microns [$core dx]]
+set core_height [microns [$core dy]]
+set margin_x [expr {($core_width - 20.0 * floor($core_width / 20.0)) / 2}]
+set margin_y [expr {($core_height - 40.0 * floor($core_height / 40.0)) / 2}]
+set out [open $build_dir/power_sources.toml w]
+foreach {net_name start_x} [list VDD $margin_x VSS [expr {$margin_x + 20.0}]] {
+  set points [feed_points $net_name $start_x $margin_y]
+  puts "pdn: [llength $points] feed points on $net_name"
+  puts $out "sources.$net_name = \[[join [lmap point $points {format {["M7", %.3f, %.3f]} {*}$point}] {, }]\]"
+}
+close $out
+
+save_stage 2_2_pdn

@@ -1,0 +1,106 @@
+# Naiad-RX sign-off
+
+include = "signoff/naiad_rx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/naiad_rx/1_synth.v"
+def = "build/naiad_rx/6_final.def"
+gds = "build/naiad_rx/6_final.gds"
+
+# Functional mode
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+# Scan shift mode
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Register files of the kit, with the project's models
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.v"]
+
+# Clock gate cell, which Liberty does not model
+[sim]
+models = ["sim/cells/ICGx1_ASAP7_75t_R.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after the floorplan and stitched into chains after placement"
+
+# Scan ports take a fifth of their clock's period, the shortest being clk's in functional mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+# In shift mode the tester keeps the functional budgets, gives the scan ports a fifth of the shift period and drives the resets past their synchronizers
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "rst_n", "presetn"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "sample_*"
+modes = ["shift"]
+input_ns = [0.0, 0.44]
+
+[[timing.port]]
+name = "soft_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "snr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# APB handshake, each way through a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_slave.request", "u_apb.u_slave.core_reset_seen", "u_apb.u_registers.acknowledge"]
+reason = "four-phase request and acknowledge between pclk and clk, and the pclk side's view of the core reset"
+
+# Address, data and response, held stable under the handshake
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_slave.request_write", "u_apb.u_slave.request_address", "u_apb.u_slave.request_data", "u_apb.u_registers.response_data", "u_apb.u_registers.response_error"]
+reason = "held stable while the request or acknowledge is up, and taken only once the synchronized handshake shows it"
+
+# Resets, released through their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asserted asynchronously at the pins and released through a reset synchronizer in each domain"
+
+# In shift mode the tester drives the resets past their synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds the resets still while it shifts"
+
+# Feed points of the grid: a 40 um array on the M7 straps of each rail, as the power grid stage writes them
+[power]
+sources.VDD = [["M7", 5.080, 5.610], ["M7", 45.080, 5.610], ["M7", 85.080, 5.610], ["M7", 125.080, 5.610], ["M7", 165.080, 5.610], ["M7", 205.080, 5.610], ["M7", 245.080, 5.610], ["M7", 5.080, 45.610], ["M7", 45.080, 45.610], ["M7", 85.080, 45.610], ["M7", 125.080, 45.610], ["M7", 165.080, 45.610], ["M7", 205.080, 45.610], ["M7", 245.080, 45.610], ["M7", 5.080, 85.610], ["M7", 45.080, 85.610], ["M7", 85.080, 85.610], ["M7", 125.080, 85.610], ["M7", 165.080, 85.610], ["M7", 205.080, 85.610], ["M7", 245.080, 85.610], ["M7", 5.080, 125.610], ["M7", 45.080, 125.610], ["M7", 85.080, 125.610], ["M7", 125.080, 125.610], ["M7", 165.080, 125.610], ["M7", 205.080, 125.610], ["M7", 245.080, 125.610]]
+sources.VSS = [["M7", 23.080, 5.610], ["M7", 63.080, 5.610], ["M7", 103.080, 5.610], ["M7", 143.080, 5.610], ["M7", 183.080, 5.610], ["M7", 223.080, 5.610], ["M7", 23.080, 45.610], ["M7", 63.080, 45.610], ["M7", 103.080, 45.610], ["M7", 143.080, 45.610], ["M7", 183.080, 45.610], ["M7", 223.080, 45.610], ["M7", 23.080, 85.610], ["M7", 63.080, 85.610], ["M7", 103.080, 85.610], ["M7", 143.080, 85.610], ["M7", 183.080, 85.610], ["M7", 223.080, 85.610], ["M7", 23.080, 125.610], ["M7", 63.080, 125.610], ["M7", 103.080, 125.610], ["M7", 143.080, 125.610], ["M7", 183.080, 125.610], ["M7", 223.080, 125.610]]
