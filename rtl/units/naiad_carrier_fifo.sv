@@ -77,15 +77,26 @@ module naiad_carrier_fifo (
     end
   end
 
+  // Reset the last flag, so that it is known at the port before the first beat
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      soft_last <= 1'b0;
+    end else if (pop) begin
+      soft_last <= (count > 8'd1) ? second_beat[30] : push_last;
+    end else if (count == '0 && accept) begin
+      soft_last <= push_last;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pop) begin
       if (count > 8'd1) begin
-        {soft_last, soft_data} <= second_beat;
+        soft_data <= second_beat[29:0];
       end else begin
-        {soft_last, soft_data} <= {push_last, push_data};
+        soft_data <= push_data;
       end
-    end else if (count == '0) begin
-      {soft_last, soft_data} <= {push_last, push_data};
+    end else if (count == '0 && accept) begin
+      soft_data <= push_data;
     end
   end
 

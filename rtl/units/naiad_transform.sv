@@ -322,8 +322,8 @@ module naiad_transform
   assign staging_grant = |staging_write_hit;
 
   // The schedule keeps the reference spectrum off the engine's write ports, and regions change hands only when free
-  reference_write_clear: assert property (@(posedge clk) disable iff (rst) ((engine_write_hit & reference_write_hit) == '0));
-  region_take_free: assert property (@(posedge clk) disable iff (rst) (((loader_take | sequencer_take) & region_busy) == '0));
-  region_take_single: assert property (@(posedge clk) disable iff (rst) ((loader_take & sequencer_take) == '0));
+  reference_write_clear: assert property (@(posedge clk) disable iff (rst !== 1'b0) ((engine_write_hit & reference_write_hit) == '0));
+  region_take_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) (((loader_take | sequencer_take) & region_busy) == '0));
+  region_take_single: assert property (@(posedge clk) disable iff (rst !== 1'b0) ((loader_take & sequencer_take) == '0));
 
 endmodule

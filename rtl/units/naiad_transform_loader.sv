@@ -223,9 +223,9 @@ module naiad_transform_loader
   assign staging_data = head_data;
 
   // Dataset overrun: the engine fell behind the sample stream
-  dataset_overrun_no_region: assert property (@(posedge clk) disable iff (rst) !(window_begin & !any_free));
-  dataset_overrun_queue_full: assert property (@(posedge clk) disable iff (rst) !(window_complete & queue_full));
-  staging_overflow: assert property (@(posedge clk) disable iff (rst)
+  dataset_overrun_no_region: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(window_begin & !any_free));
+  dataset_overrun_queue_full: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(window_complete & queue_full));
+  staging_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(staging_push & !staging_pop & (staging_count == (POINTER_WIDTH + 1)'(STAGING_DEPTH))));
 
 endmodule
