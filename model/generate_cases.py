@@ -26,6 +26,7 @@ LAMBDA_FAST = 0x0149FEB8
 LAMBDA_FASTER = 0x053AFAE1
 QUIET_CYCLES = 3000
 RESET_CYCLES = 3000
+TEST_MODE_RESET_CYCLES = 400
 
 
 def package_kernels():
@@ -453,6 +454,22 @@ def case_register_map(kernels):
     case.read(rx.BIT_TABLE + 4 * 9)
     case.write(rx.TABLE_COMMIT, 1)
     case.read(rx.STATUS)
+    case.sync()
+
+    # In scan test mode rst_n bypasses its synchronizers, into clk and into pclk alike
+    case.comment("core reset in test mode, with accesses during it")
+    case.test_mode(1)
+    case.read(0x000)
+    case.read_expect(0x004, 1)
+    case.read_error(rx.THRESHOLD)
+    run.core_reset(TEST_MODE_RESET_CYCLES)
+    case.delay(16)
+    case.test_mode(0)
+    case.comment("reset values after it")
+    for address in (rx.CTRL, rx.STATUS, rx.FRAME_SYMBOLS, rx.THRESHOLD, rx.RLS_LAMBDA,
+                    rx.REPORT_SYMBOLS, rx.BIT_TABLE + 4 * 4, rx.BIT_TABLE + 4 * 64):
+        case.read(address)
+    case.read_expect(0x004, 0)
     case.sync()
     run.send_all()
     case.end(2000)

@@ -17,6 +17,7 @@ module naiad_rx_tb;
     COMMAND_SOFT,
     COMMAND_SNR,
     COMMAND_DELAY,
+    COMMAND_TEST_MODE,
     COMMAND_END
   } command_kind_t;
 
@@ -318,6 +319,12 @@ module naiad_rx_tb;
           good = words.size() == 1;
           command.kind = COMMAND_SYNC;
         end
+        "TM": begin
+          good = words.size() == 2 && parse_decimal(words[1], number) && number <= 1;
+          command.kind = COMMAND_TEST_MODE;
+          command.count = number;
+          estimate += 8;
+        end
         "SOFT", "SNR": begin
           command.kind = words[0] == "SOFT" ? COMMAND_SOFT : COMMAND_SNR;
           if (words.size() == 2 && words[1] == "always") begin
@@ -405,6 +412,7 @@ module naiad_rx_tb;
   // Final reads and verdict
   task automatic finish_run(input int unsigned cycles);
     logic [31:0] dropped;
+    logic [31:0] status;
     logic [31:0] kernels;
     logic [31:0] update_max;
     logic [31:0] interval_max;
@@ -427,6 +435,14 @@ module naiad_rx_tb;
       fail($sformatf("SOFT_DROPPED is %0d, but %0d soft beats are missing", dropped, u_soft_checker.missing));
     end
 
+    u_apb_master.read_register(ADDRESS_STATUS, status, error, lost);
+    if (error || lost) begin
+      fail("final read of STATUS failed");
+    end
+    if (status[STATUS_WEIGHTS_LATE_BIT]) begin
+      fail("STATUS.WEIGHTS_LATE is set: a weight set arrived after its window had begun");
+    end
+
     u_apb_master.read_register(ADDRESS_KERNELS, kernels, error, lost);
     if (error || lost) begin
       fail("final read of KERNELS failed");
@@ -446,6 +462,19 @@ module naiad_rx_tb;
       end
       longest = update_max[9:0] > interval_max[9:0] ? update_max[9:0] : interval_max[9:0];
       $display("workload: RLS_UPDATE_MAX %0d, RLS_INTERVAL_MAX %0d cycles", update_max[9:0], interval_max[9:0]);
+
+      // The engine stays busy for a whole update before a waiting one starts
+      if (update_max[9:0] == 0) begin
+        fail("RLS_UPDATE_MAX is 0 after a workload with weight updates");
+      end
+      if (interval_max[9:0] < update_max[9:0]) begin
+        fail($sformatf("RLS_INTERVAL_MAX %0d is shorter than RLS_UPDATE_MAX %0d", interval_max[9:0],
+                       update_max[9:0]));
+      end
+      if (256 * longint'(interval_max[9:0]) > RLS_LIMIT_CYCLES * longint'(kernels) * longint'(kernels)) begin
+        fail($sformatf("RLS_INTERVAL_MAX %0d exceeds the limit of %0d * %0d^2 / 256 cycles", interval_max[9:0],
+                       RLS_LIMIT_CYCLES, kernels));
+      end
       $display("FIGURE symbol_cycles %0d", u_soft_checker.symbol_cycles(case_frames));
       $display("FIGURE rls_update_cycles %0d", longest);
       $display("FIGURE kernels %0d", kernels);
@@ -567,6 +596,10 @@ module naiad_rx_tb;
           repeat (command.count) begin
             @(negedge clk);
           end
+        end
+        COMMAND_TEST_MODE: begin
+          $display("[%0t] test_mode %0d", $realtime, command.count);
+          test_mode = command.count[0];
         end
         default: begin
           ended = 1'b1;

@@ -3,6 +3,7 @@
 package naiad_tb_pkg;
 
   // Register offsets
+  localparam logic [11:0] ADDRESS_STATUS = 12'h00C;
   localparam logic [11:0] ADDRESS_REPORT_SYMBOLS = 12'h01C;
   localparam logic [11:0] ADDRESS_SOFT_DROPPED = 12'h02C;
   localparam logic [11:0] ADDRESS_RLS_UPDATE_MAX = 12'h034;
@@ -11,6 +12,12 @@ package naiad_tb_pkg;
 
   // Reset values that the bench tracks
   localparam int REPORT_SYMBOLS_RESET = 16;
+
+  // STATUS.WEIGHTS_LATE, a design fault in every run
+  localparam int STATUS_WEIGHTS_LATE_BIT = 2;
+
+  // Longest RLS update interval at K kernels is RLS_LIMIT_CYCLES * K^2 / 256
+  localparam int RLS_LIMIT_CYCLES = 320;
 
   // Report layout
   localparam int REPORT_BINS = 111;

@@ -111,6 +111,11 @@ class Case:
         self.cycle += cycles + 5
         self.model.core_reset()
 
+    def test_mode(self, value):
+        """Drive test_mode, which makes rst_n and presetn act without their synchronizers."""
+        self.lines.append("TM %d" % value)
+        self.cycle += BEAT_CYCLES
+
     def apb_reset(self, pclk_cycles):
         """Hold the APB reset for pclk_cycles now."""
         self.lines.append("AR %d" % pclk_cycles)
