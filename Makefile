@@ -9,6 +9,7 @@ SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/interfaces.s
 FLOW_LIBRARY := flow/lib.tcl flow/rc.tcl
 
 include tools/tools.mk
+include tools/own_checks.mk
 
 .PHONY: all synth floorplan place bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture clean
 .DELETE_ON_ERROR:
