@@ -203,7 +203,8 @@ module naiad_carrier_estimate (
   logic signed [13:0] fetched_imag;
   logic signed [16:0] fetched_conj_imag;
 
-  assign fetch_word = table_entry[fetch_index][31:0];
+  // Indices past the last pilot never occur; read them as zero rather than unknown
+  assign fetch_word = (fetch_index < 4'(ENTRIES)) ? table_entry[fetch_index][31:0] : '0;
 
   always_ff @(posedge clk) begin
     fetched_real <= fetch_word[15:0];
@@ -330,8 +331,8 @@ module naiad_carrier_estimate (
     end
   end
 
-  assign below_entry = table_entry[below_index];
-  assign above_entry = table_entry[above_index];
+  assign below_entry = (below_index < 4'(ENTRIES)) ? table_entry[below_index] : '0;
+  assign above_entry = (above_index < 4'(ENTRIES)) ? table_entry[above_index] : '0;
 
   // Read the pending entry one stage ahead of the write
   assign table_read = scale_valid && preamble_pass;

@@ -53,7 +53,19 @@ module naiad_carrier_fifo (
     end
   end
 
-  assign second_beat = line[second_index] ^ {31{second_index[0]}};
+  // Index 127 means one beat or none, when the second beat is not read
+  logic [30:0] line_read;
+
+  always_comb begin
+    line_read = '0;
+    for (int i = 0; i < LINE; i++) begin
+      if (second_index == 7'(i)) begin
+        line_read = line[i];
+      end
+    end
+  end
+
+  assign second_beat = line_read ^ {31{second_index[0]}};
 
   // Count the beats; the one after the head is count - 2 entries from the newest
   always_ff @(posedge clk) begin

@@ -69,12 +69,32 @@ module naiad_volterra_weights #(
   assign distance = weight_apply_window - reference_window;
   assign late = seen_now && (distance == '0 || distance[7]);
 
+  // Oldest set; the slot index never reaches 3, which reads as an empty slot
+  logic [KERNEL_COUNT-1:1][15:0] head_set;
+  logic                          head_valid;
+  logic                          head_late;
+  logic [7:0]                    head_window;
+
+  always_comb begin
+    head_set = '0;
+    head_valid = 1'b0;
+    head_late = 1'b0;
+    head_window = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (head_slot == 2'(slot)) begin
+        head_set = pending[slot];
+        head_valid = pending_valid[slot];
+        head_late = pending_late[slot];
+        head_window = pending_window[slot];
+      end
+    end
+  end
+
   // Load the oldest set at its window, or at the next window start when late
   logic load;
   logic clear;
 
-  assign load = window_start && pending_valid[head_slot]
-             && (pending_late[head_slot] || window_count == pending_window[head_slot]);
+  assign load = window_start && head_valid && (head_late || window_count == head_window);
   assign clear = window_start && zero_request && !load;
 
   function automatic logic [1:0] next_slot(input logic [1:0] slot);
@@ -87,14 +107,19 @@ module naiad_volterra_weights #(
       fill_slot <= '0;
       head_slot <= '0;
     end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (weight_commit && fill_slot == 2'(slot)) begin
+          pending_valid[slot] <= 1'b1;
+          pending_late[slot] <= late;
+          pending_window[slot] <= weight_apply_window;
+        end else if (load && head_slot == 2'(slot)) begin
+          pending_valid[slot] <= 1'b0;
+        end
+      end
       if (weight_commit) begin
-        pending_valid[fill_slot] <= 1'b1;
-        pending_late[fill_slot] <= late;
-        pending_window[fill_slot] <= weight_apply_window;
         fill_slot <= next_slot(fill_slot);
       end
       if (load) begin
-        pending_valid[head_slot] <= 1'b0;
         head_slot <= next_slot(head_slot);
       end
     end
@@ -119,7 +144,7 @@ module naiad_volterra_weights #(
     if (rst || clear) begin
       weights <= '0;
     end else if (load) begin
-      weights <= pending[head_slot];
+      weights <= head_set;
     end
   end
 
