@@ -5,21 +5,23 @@ The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. Each finding below has its failing case,
 its severity, the fix that the specification now carries (or the reason for
 none), and the test or run that covers it. The status column says whether
-that test or run exists and passes in the current tree; see the README for the
-commit that the status refers to.
+that test or run exists and passes in the current tree. All twelve testbench
+runs pass, and the workload run measures 544 cycles per symbol. See the README
+for the commit that the status refers to.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 30 26
+   :widths: 5 25 7 25 20 18
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - DR-1
      - A 64-tap matched filter peaks 63 samples into the second preamble
        symbol, so timing taken from two peaks comes after that symbol's
@@ -31,6 +33,7 @@ First review
      - Bench ``workload``: every frame's first data symbol decodes with the
        preamble estimate. Bench ``dropped_frame``: a corrupted second
        preamble drops the frame and the next frame is received.
+     - Both pass.
    * - DR-2
      - ``soft_ready`` low every other cycle stretches the carrier pass past
        the symbol pair, and the sample stream overwrites a dataset. A report
@@ -44,6 +47,7 @@ First review
      - Bench ``backpressure``: paced ``soft_ready`` and random ``snr_ready``
        lose nothing. Bench ``overflow``: a stall beyond the FIFO sets the
        status and the next symbol is received intact.
+     - Both ``backpressure`` runs and the ``overflow`` run pass.
    * - DR-3
      - A bit table write at bin 60 gives a symbol that matches neither table.
        A λ write between α and the P update breaks the recursion.
@@ -52,6 +56,7 @@ First review
        next frame. λ and 1/λ are one register, latched at the start of every
        update.
      - Bench ``table_commit`` and bench ``lambda``.
+     - Both pass.
    * - DR-4
      - With ``rst_n`` low and ``pclk`` running, an APB bit table write waits
        for an acknowledge that never comes, and is accepted after the reset.
@@ -61,6 +66,7 @@ First review
        request until it has seen it low.
      - Bench ``core_reset``: accesses during the reset end with PSLVERR, and
        an access in the first cycle after it is served.
+     - Passes.
    * - DR-5
      - KERNELS = 15 with ``floor(K/2)`` multipliers makes 14 products in two
        cycles against 15 needed.
@@ -68,6 +74,7 @@ First review
      - The filter has ``ceil((K-1)/2)`` kernel multipliers, because the
        weight of x[n] is fixed at one and needs no product.
      - Unit bench of the filter at K = 12, 16 and 20.
+     - Passes at K = 12, 16 and 20.
    * - DR-6
      - The reference of an even symbol exists only late in its pair and the
        raw samples are overwritten, so only two updates fit in a pair.
@@ -77,6 +84,7 @@ First review
        The figure is the longer of an update and the start-to-start interval.
      - Bench ``workload``: ``FIGURE rls_update_cycles``, held by the locked
        goal at 320 cycles scaled to 16 kernels.
+     - Passes with 140 cycles at 12 kernels, 249 scaled to 16.
    * - DR-7
      - With the window at the prefix end, a one-sample late peak or 40 ppm of
        drift puts the next symbol into the window within about 90 symbols.
@@ -84,6 +92,7 @@ First review
      - The window starts 4 samples before the prefix end, and the pilot
        interpolation follows the phase slope.
      - Bench ``long_frame``: 255 symbols with a one-sample offset and drift.
+     - Passes.
    * - DR-8
      - Pilots entered at their bare values leave a large error on 13 bins of
        the RLS reference, and the weights never settle.
@@ -91,12 +100,15 @@ First review
      - Pilots enter the IFFT as their known values times the tracked
        estimate, and off bins as zero.
      - Model test of convergence on a compressed channel; bench ``workload``.
+     - The model's test of the error energy under RLS and ``workload`` pass.
    * - DR-9
      - Four 32 x 32 MAC units need far more cells than the plan gave the RLS
        engine.
      - blocker
      - The RLS engine is budgeted at 15,000 cells.
      - First synthesis: cells by unit in the run table.
+     - Done. The RLS engine measures about 27,300 cells, above its budget, and
+       the specification records the size by unit.
    * - DR-10
      - Clock tree, hold buffers and repair bring the block to about 62,000 to
        70,000 placed cells, against a requirement estimate of 50,000.
@@ -104,6 +116,7 @@ First review
      - The first synthesis measures the size, KERNELS is chosen from it, and
        the specification records the measured size. Nothing is padded or cut.
      - First synthesis and placement: cells by unit in the run table.
+     - Done. The specification records the measured size.
    * - DR-11
      - The SNR pins sit far from the clock entry, so insertion delay would
        eat the 625 ps output budget.
@@ -112,19 +125,21 @@ First review
        port registers. Each interface's registers sit on one clock branch to
        hold the 30 ps port skew.
      - Sign-off ``clocks`` and ``slack`` in ``func`` at every corner.
+     - Not run yet, because the clock tree is not built.
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 30 26
+   :widths: 5 25 7 25 20 18
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - R2-1
      - The channel estimate is measured at the filter output, so it scales
        with the weights. Least squares under noise biases every weight low,
@@ -134,6 +149,7 @@ Second review
      - The weight of x[n] is fixed at one and only the other weights adapt,
        in the RTL and the model, so the gain cannot shrink with the estimate.
      - Model test: a long noisy run keeps the gain constant.
+     - Passes in a run outside CI.
    * - R2-2
      - A decoder that takes one beat every four cycles keeps up with the
        average rate, but the carrier's bursts of 111 beats in about 124
@@ -141,6 +157,7 @@ Second review
      - major
      - The FIFO holds 128 beats.
      - Bench ``backpressure`` with ``soft_ready`` high one cycle in four.
+     - Both ``backpressure`` runs pass.
    * - R2-3
      - At KERNELS = 12 an update pace of one per 272 cycles scales to 484
        against the locked 320.
@@ -150,6 +167,8 @@ Second review
        synthesized size and the measured interval together.
      - Bench ``workload``: ``FIGURE rls_update_cycles`` and ``FIGURE
        kernels``, held by the locked goal.
+     - Passes. KERNELS was then set to 12, and the interval of 140
+       cycles, 249 scaled to 16 kernels, is within the limit.
    * - R2-4
      - A commit taken at the correlator's frame start changes the table under
        the previous frame's last symbol, which the carrier stage has not yet
@@ -158,6 +177,7 @@ Second review
      - The switch is the carrier stage's pass over the second preamble
        symbol, which follows every symbol of the previous frame.
      - Bench ``table_commit``: a commit between two adjacent frames.
+     - Passes.
    * - R2-5
      - A reset synchronizer clears asynchronously, so its assertion reaches
        running synchronous logic inside the setup window and can leave PREADY
@@ -166,6 +186,7 @@ Second review
      - Two plain flops follow each reset synchronizer, and every synchronous
        reset and the PSLVERR condition come from the last one.
      - Sign-off ``crossings`` (reset scheme); bench ``core_reset``.
+     - ``core_reset`` passes. Sign-off ``crossings`` has not run yet.
    * - R2-6
      - A tenfold weaker signal raises the cubic terms' entries of P by about
        10^6, so a 32-bit format overflows, P loses definiteness and the
@@ -174,3 +195,4 @@ Second review
      - The division by λ is left out while a diagonal entry of P is 64 or
        more, and an α below λ reinitializes P and the weights.
      - Bench ``fade``: the amplitude falls tenfold over frames.
+     - Passes.

@@ -175,8 +175,10 @@ A carrier of ``b`` bits per axis puts the real axis's bits in slots ``0`` to
 PAM unit. Unused slots are zero.
 
 The FEC decoder may stall. The output FIFO holds 128 beats, which covers a
-decoder that takes one beat every four cycles on fully loaded 64-QAM symbols,
-and a stall of about 128 beats beyond the decoder's own pace. When it is
+decoder that takes one beat every four cycles on fully loaded 64-QAM symbols
+with about 34 entries to spare, and a stall of ``soft_ready`` of about 410
+cycles from an empty FIFO or about 320 cycles right after a burst (the
+integration notes derive both). When it is
 fuller than that, beats are dropped (see the specification), each one counted
 in ``SOFT_DROPPED`` and flagged in ``STATUS.SOFT_OVERFLOW``, and every symbol
 that stored a beat still ends with ``soft_last``.
