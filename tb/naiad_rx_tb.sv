@@ -78,6 +78,7 @@ module naiad_rx_tb;
   logic        snr_ready_always = 1'b1;
   logic        core_armed = 1'b0;
   logic        apb_armed = 1'b0;
+  logic        outputs_armed = 1'b0;
 
   // Ready patterns
   ready_mode_t soft_mode = READY_ALWAYS;
@@ -153,14 +154,16 @@ module naiad_rx_tb;
     .soft_ready   (soft_ready),
     .soft_last    (soft_last),
     .soft_data    (soft_data),
-    .overflow_case(overflow_case)
+    .overflow_case(overflow_case),
+    .armed        (outputs_armed)
   );
 
   snr_checker u_snr_checker (
     .clk      (clk),
     .snr_valid(snr_valid),
     .snr_ready(snr_ready),
-    .snr_data (snr_data)
+    .snr_data (snr_data),
+    .armed    (outputs_armed)
   );
 
   port_checker u_port_checker (
@@ -522,10 +525,14 @@ module naiad_rx_tb;
                      u_snr_checker.segment_count - 1));
     end
 
-    // Both resets at start
+    // Both resets at start; the outputs are judged once the core reset has acted
     fork
       begin
-        repeat (64) begin
+        repeat (8) begin
+          @(negedge clk);
+        end
+        outputs_armed = 1'b1;
+        repeat (56) begin
           @(negedge clk);
         end
         rst_n = 1'b1;

@@ -8,7 +8,8 @@ module snr_checker
   input  logic        clk,
   input  logic        snr_valid,
   input  logic        snr_ready,
-  input  logic [31:0] snr_data
+  input  logic [31:0] snr_data,
+  input  logic        armed
 );
 
   // Error energies of every data symbol, REPORT_BINS words each
@@ -124,7 +125,7 @@ module snr_checker
     longint unsigned total;
     int unsigned     count;
     int              bin;
-    if (snr_valid === 1'b1 && snr_ready === 1'b1) begin
+    if (armed && snr_valid === 1'b1 && snr_ready === 1'b1) begin
       word = snr_data;
       words++;
       if (!loaded) begin

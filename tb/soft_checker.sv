@@ -10,7 +10,8 @@ module soft_checker
   input  logic        soft_ready,
   input  logic        soft_last,
   input  logic [29:0] soft_data,
-  input  logic        overflow_case
+  input  logic        overflow_case,
+  input  logic        armed
 );
 
   // Expected beats of every segment, a segment ending at each core reset
@@ -206,7 +207,7 @@ module soft_checker
 
   always @(posedge clk) begin
     logic [31:0] word;
-    if (soft_valid === 1'b1 && soft_ready === 1'b1) begin
+    if (armed && soft_valid === 1'b1 && soft_ready === 1'b1) begin
       word = {1'b0, soft_last, soft_data};
       if (!loaded) begin
         fail("soft beat before soft.hex was read");
