@@ -185,9 +185,16 @@ module naiad_carrier
   // Gate the datapath clock between symbols
   logic gated_clk;
 
+  // Open the gate during reset from a flop, so that the raw reset reaches only flops
+  logic gate_reset;
+
+  always_ff @(posedge clk) begin
+    gate_reset <= rst;
+  end
+
   clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (rst || sweep_active || pass_active),
+    .enable    (gate_reset || sweep_active || pass_active),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );

@@ -112,7 +112,14 @@ module naiad_rls #(
   logic datapath_enable;
   logic datapath_clk;
 
-  assign datapath_enable = rst || rls_restart
+  // Open the gate during reset from a flop, so that the raw reset reaches only flops
+  logic gate_reset;
+
+  always_ff @(posedge clk) begin
+    gate_reset <= rst;
+  end
+
+  assign datapath_enable = gate_reset || rls_restart
                         || (state != S_IDLE && state != S_INIT && state != S_SEND && state != S_COMMIT);
 
   clock_gate u_clock_gate (

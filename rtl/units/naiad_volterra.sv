@@ -43,7 +43,14 @@ module naiad_volterra
   logic busy;
   logic filter_clk;
 
-  assign busy = rst || in_valid || (valid != '0);
+  // Open the gate during reset from a flop, so that the raw reset reaches only flops
+  logic gate_reset;
+
+  always_ff @(posedge clk) begin
+    gate_reset <= rst;
+  end
+
+  assign busy = gate_reset || in_valid || (valid != '0);
 
   clock_gate u_filter_gate (
     .clk      (clk),
