@@ -7,14 +7,15 @@ RTL_LIST := $(BUILD)/rtl.f
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
 FLOW_LIBRARY := flow/lib.tcl flow/rc.tcl
+STREAM := $(or $(PYTHON_EXE),python3)
 
 include tools/tools.mk
 include tools/own_checks.mk
 
-.PHONY: all synth floorplan place bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture clean
+.PHONY: all synth floorplan place cts route eco finish gds signoff signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
 .DELETE_ON_ERROR:
 
-all: place
+all: finish
 
 $(BUILD)/logs:
 	mkdir -p $@
@@ -52,6 +53,33 @@ $(BUILD)/3_2_scan_stitch.odb: flow/scan_stitch.tcl $(BUILD)/3_1_global_place.odb
 $(BUILD)/3_3_place.odb: flow/place.tcl $(BUILD)/3_2_scan_stitch.odb
 	$(call run_layout,place)
 place: $(BUILD)/3_3_place.odb
+
+# Clock trees, timing repair at both corners, legal placement
+$(BUILD)/4_1_cts.odb: flow/cts.tcl $(BUILD)/3_3_place.odb
+	$(call run_layout,cts)
+cts: $(BUILD)/4_1_cts.odb
+
+# Global route and antenna repair, then detailed route, fill and supply connections
+$(BUILD)/5_1_global_route.odb: flow/global_route.tcl $(BUILD)/4_1_cts.odb
+	$(call run_layout,global_route)
+$(BUILD)/5_2_route.odb: flow/route.tcl $(BUILD)/5_1_global_route.odb
+	$(call run_layout,route)
+route: $(BUILD)/5_2_route.odb
+
+# Hold ECO on the routed database, on extracted wires; a design that meets hold passes unchanged
+$(BUILD)/5_3_eco.odb: flow/eco.tcl $(BUILD)/5_2_route.odb
+	$(call run_layout,eco)
+eco: $(BUILD)/5_3_eco.odb
+
+# Final database, DEF and netlist, then the GDS with the kit's cells and the check that nothing lies above M7
+$(BUILD)/6_final.odb: flow/finish.tcl $(BUILD)/5_3_eco.odb
+	$(call run_layout,finish)
+$(BUILD)/6_final.gds: flow/stream.py $(BUILD)/6_final.odb
+	@echo "layout: flow/stream.py"
+	@NAIAD_BUILD=$(BUILD) $(STREAM) flow/stream.py > $(BUILD)/logs/stream.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/stream.log; exit 1)
+	@grep -h "^stream:" $(BUILD)/logs/stream.log
+finish gds: $(BUILD)/6_final.gds
 
 # Unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies
 $(BUILD)/checks.pass: flow/checks.tcl $(BUILD)/3_3_place.odb
@@ -101,6 +129,25 @@ report: $(BUILD)/3_3_place.odb flow/report.tcl
 
 picture: $(BUILD)/3_3_place.odb flow/picture.tcl
 	@NAIAD_BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+picture-routed: $(BUILD)/6_final.odb flow/picture.tcl
+	@NAIAD_BUILD=$(BUILD) NAIAD_PICTURE=6_final QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl > $(BUILD)/logs/picture_routed.log 2>&1
+
+# Sign-off of the routed design: timing and electrical checks alone, while closing
+signoff-timing: $(BUILD)/6_final.gds
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --only slack,electrical,clocks --out $(BUILD)/signoff_timing
+
+# Whole sign-off from a clean build, then the project's own checks on the final layout and netlist
+OWN_CHECKS ?= scan-shift reset-x own-checks
+OWN_CHECKS_FINAL := SCAN_NETLIST=$(BUILD)/6_final.v OWN_CHECKS_LAYOUT=$(BUILD)/6_final.odb OWN_CHECKS_ROUTED=1
+SIGNOFF_JOBS ?= 8
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) finish
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) --out $(BUILD)/signoff > $(BUILD)/logs/signoff.log 2>&1; \
+	  status=$$?; tail -60 $(BUILD)/logs/signoff.log; \
+	  for check in $(OWN_CHECKS); do $(MAKE) $$check $(OWN_CHECKS_FINAL) || status=1; done; \
+	  exit $$status
 
 clean:
 	rm -rf $(BUILD)

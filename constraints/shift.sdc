@@ -12,10 +12,5 @@ set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] interfaces.sdc]
 
-# Resets reach the registers straight from the pins through the test bypass
-set_input_delay {*}[at_mean_arrival clk] -max 2000 [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival pclk] -max 2000 -add_delay [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival pclk] -min 0 -add_delay [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival pclk] -max 2000 [get_ports presetn]
-set_input_delay {*}[at_mean_arrival pclk] -min 0 [get_ports presetn]
+# The tester holds both resets inactive while it shifts, so no reset path is timed in this mode
+set_case_analysis 1 [get_ports {rst_n presetn}]

@@ -8,8 +8,11 @@ set tech_lef $build_dir/platform/asap7_tech_7layer.lef
 set func_sdc $project_dir/constraints/func.sdc
 set_thread_count $::env(NAIAD_THREADS)
 
-# Cells and macros of every threshold voltage, slow corner
-proc read_libraries {} {
+# Tool-specific options of the router
+source $project_dir/tools/detailed_route_options.tcl
+
+# Cells and macros of every threshold voltage, at the slow corner alone or at each corner named
+proc read_libraries {{corners slow}} {
   global platform_dir
   read_lef $::tech_lef
   foreach vt {R L SL} {
@@ -17,13 +20,22 @@ proc read_libraries {} {
   }
   read_lef $platform_dir/lef/fakeregfile_128x64.lef
   read_lef $platform_dir/lef/fakeregfile_64x64.lef
-  foreach vt {RVT LVT SLVT} {
-    foreach group {SIMPLE_VT_SS_nldm_211120.lib.gz INVBUF_VT_SS_nldm_220122.lib.gz AO_VT_SS_nldm_211120.lib.gz OA_VT_SS_nldm_211120.lib.gz SEQ_VT_SS_nldm_220123.lib} {
-      read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list VT $vt] $group]
-    }
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  read_liberty $platform_dir/lib/NLDM/fakeregfile_128x64.lib
-  read_liberty $platform_dir/lib/NLDM/fakeregfile_64x64.lib
+  foreach corner $corners {
+    set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    set process [dict get {slow SS fast FF} $corner]
+    foreach vt {RVT LVT SLVT} {
+      foreach group {SIMPLE_VT_PC_nldm_211120.lib.gz INVBUF_VT_PC_nldm_220122.lib.gz AO_VT_PC_nldm_211120.lib.gz OA_VT_PC_nldm_211120.lib.gz SEQ_VT_PC_nldm_220123.lib} {
+        read_liberty {*}$option $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list VT $vt PC $process] $group]
+      }
+    }
+
+    # The register files have one view, which serves every corner
+    read_liberty {*}$option $platform_dir/lib/NLDM/fakeregfile_128x64.lib
+    read_liberty {*}$option $platform_dir/lib/NLDM/fakeregfile_64x64.lib
+  }
 }
 
 # Settings that the database does not keep
@@ -35,8 +47,8 @@ proc apply_settings {} {
 }
 
 # Open the design as a stage left it
-proc load_stage {name} {
-  read_libraries
+proc load_stage {name {corners slow}} {
+  read_libraries $corners
   read_db $::build_dir/$name.odb
   apply_settings
 }
@@ -127,6 +139,9 @@ proc write_pin_order {file_name} {
   set die [$block getDieArea]
   set rows {}
   foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -148,4 +163,40 @@ proc write_pin_order {file_name} {
     }
   }
   close $out
+}
+
+# Let scan_en switch in the functional timing of the flow, so that repair also holds the chains from flop to flop in shift
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+# Threshold voltage mix of the cells, taps and macros left out
+proc report_vt_mix {label} {
+  set counts [dict create R 0 L 0 SL 0]
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[string match TAPCELL* $master_name] || [string match FILLER* $master_name] || [string match DECAP* $master_name]} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} $master_name -> vt]} {
+      dict incr counts $vt
+      incr total
+    }
+  }
+  dict for {vt count} $counts {
+    puts [format "%s: threshold %-4s %7d cells, %5.1f%%" $label $vt $count [expr {100.0 * $count / max(1, $total)}]]
+  }
+}
+
+# Repair hold in scan shift too, where the tester drives the resets straight into the reset synchronizers' clear pins.
+# The shift constraints take the place of the functional ones for the rest of the session
+proc repair_shift_hold {estimate margin} {
+  read_sdc -mode shift $::project_dir/constraints/shift.sdc
+
+  # Leave the resets' setup in shift to sign-off: their paths between the clocks meet the one-period crossing bound,
+  # and a setup repair there would resize the whole core
+  set_false_path -setup -from [get_ports {rst_n presetn}]
+  estimate_parasitics $estimate
+  repair_timing -hold -hold_margin $margin
 }

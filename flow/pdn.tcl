@@ -14,15 +14,21 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# Centre each M6 strap on a rail of its own net: a strap over a rail of the other net would cut that rail off from M7
+# Centre each M6 strap on a rail of its own net: a strap over a rail of the other net would cut that rail off from M7.
+# A strap every third rail pair spreads the feed current along the rows, on a layer that signals hardly use
 set rail_pitch 0.54
-add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch [expr {9 * $rail_pitch}] -offset [expr {4 * $rail_pitch}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch [expr {3 * $rail_pitch}] -offset [expr {4 * $rail_pitch}]
 
-# Wide M7 straps every 2 um, alternating, hold the drop from the 40 um feed array near 3%
+# Wide M7 straps every 2 um, alternating, take the feed points
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 4.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M6}
-add_pdn_connect -grid core -layers {M2 M7}
+
+# Space the cuts of the stacks from the rails to M7 as the M6 to M7 ones below, since the deck wants 45 nm between V6 cuts
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+
+# Join each M6 strap to the rail below it by single-cut stacks every 16 M3 tracks; one via array along the whole rail
+# would wall off M3 and M5 for the vertical signal wires at every strap
+add_pdn_connect -grid core -layers {M2 M6} -split_cuts {M3 0.576 M4 0.576 M5 0.576}
 
 # Space the V6 cuts as the deck wants, wider than pdngen's own arrays
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
@@ -37,8 +43,8 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# Feed points: a 40 um array on the M7 straps of each rail, the two arrays 20 um apart and centred on the core;
-# each point takes the first strap of its net at or east of its place
+# Feed points: a 40 um array on the M7 straps of each rail, the two arrays 20 um apart;
+# each point takes the nearest strap of its net, so that the last column reaches the east edge
 proc feed_points {net_name start_x start_y} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -54,11 +60,14 @@ proc feed_points {net_name start_x start_y} {
   set points {}
   for {set y [expr {[microns [$core yMin]] + $start_y}]} {$y < [microns [$core yMax]]} {set y [expr {$y + 40.0}]} {
     for {set x [expr {[microns [$core xMin]] + $start_x}]} {$x < [microns [$core xMax]]} {set x [expr {$x + 40.0}]} {
+      set nearest {}
       foreach strap_x $straps {
-        if {$strap_x >= $x} {
-          lappend points [list $strap_x $y]
-          break
+        if {$nearest eq "" || abs($strap_x - $x) < abs($nearest - $x)} {
+          set nearest $strap_x
         }
+      }
+      if {$nearest ne "" && abs($nearest - $x) <= 20.0} {
+        lappend points [list $nearest $y]
       }
     }
   }

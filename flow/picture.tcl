@@ -8,7 +8,8 @@ foreach vt {R L SL} {
 }
 read_lef $platform_dir/lef/fakeregfile_128x64.lef
 read_lef $platform_dir/lef/fakeregfile_64x64.lef
-read_def $build_dir/3_3_place.def
+set stage [expr {[info exists ::env(NAIAD_PICTURE)] ? $::env(NAIAD_PICTURE) : "3_3_place"}]
+read_def $build_dir/$stage.def
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -40,4 +41,4 @@ foreach unit {u_ingress u_correlator u_volterra u_transform u_carrier u_rls u_ap
 
 # The whole die, since an offscreen window has no size of its own
 set die [$block getDieArea]
-save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width 1600 $build_dir/3_3_place.png
+save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width 1600 $build_dir/$stage.png

@@ -3,6 +3,9 @@
 source [file join [file dirname [info script]] lib.tcl]
 load_stage 3_2_scan_stitch
 
+# Put a buffer on every switching port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 # Buffer the scan enable and mend slew, load and fanout; scan_en is under case analysis, so name such ports too
 estimate_parasitics -placement
 repair_design -case_ports

@@ -3,10 +3,14 @@
 include = "signoff/naiad_rx.limits.toml"
 design = "design.json"
 
+# The build folder; -D build=FOLDER judges another build of the same flow
+[vars]
+build = "build/naiad_rx"
+
 [files]
-synth = "build/naiad_rx/1_synth.v"
-def = "build/naiad_rx/6_final.def"
-gds = "build/naiad_rx/6_final.gds"
+synth = "$build/1_synth.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
 
 # Functional mode
 [[mode]]
@@ -27,6 +31,12 @@ model = ["sim/macros/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["sim/macros/fakeregfile_64x64.v"]
 
+# The registers are whole words, so the APB address's byte offset is not decoded
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the interface ignores address bits 1 and 0, since every register is a 32-bit word"
+
 # Clock gate cell, which Liberty does not model
 [sim]
 models = ["sim/cells/ICGx1_ASAP7_75t_R.v"]
@@ -44,9 +54,9 @@ modes = ["func"]
 input_ns = [0.0, 0.25]
 output_ns = [0.0, 0.25]
 
-# In shift mode the tester keeps the functional budgets, gives the scan ports a fifth of the shift period and drives the resets past their synchronizers
+# In shift mode the tester keeps the functional budgets and gives the scan ports a fifth of the shift period
 [[timing.port]]
-name = ["scan_in*", "scan_out*", "rst_n", "presetn"]
+name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
@@ -102,5 +112,5 @@ reason = "test mode bypasses the reset synchronizers, and the tester holds the r
 
 # Feed points of the grid: a 40 um array on the M7 straps of each rail, as the power grid stage writes them
 [power]
-sources.VDD = [["M7", 5.080, 5.610], ["M7", 45.080, 5.610], ["M7", 85.080, 5.610], ["M7", 125.080, 5.610], ["M7", 165.080, 5.610], ["M7", 205.080, 5.610], ["M7", 245.080, 5.610], ["M7", 5.080, 45.610], ["M7", 45.080, 45.610], ["M7", 85.080, 45.610], ["M7", 125.080, 45.610], ["M7", 165.080, 45.610], ["M7", 205.080, 45.610], ["M7", 245.080, 45.610], ["M7", 5.080, 85.610], ["M7", 45.080, 85.610], ["M7", 85.080, 85.610], ["M7", 125.080, 85.610], ["M7", 165.080, 85.610], ["M7", 205.080, 85.610], ["M7", 245.080, 85.610], ["M7", 5.080, 125.610], ["M7", 45.080, 125.610], ["M7", 85.080, 125.610], ["M7", 125.080, 125.610], ["M7", 165.080, 125.610], ["M7", 205.080, 125.610], ["M7", 245.080, 125.610]]
-sources.VSS = [["M7", 23.080, 5.610], ["M7", 63.080, 5.610], ["M7", 103.080, 5.610], ["M7", 143.080, 5.610], ["M7", 183.080, 5.610], ["M7", 223.080, 5.610], ["M7", 23.080, 45.610], ["M7", 63.080, 45.610], ["M7", 103.080, 45.610], ["M7", 143.080, 45.610], ["M7", 183.080, 45.610], ["M7", 223.080, 45.610], ["M7", 23.080, 85.610], ["M7", 63.080, 85.610], ["M7", 103.080, 85.610], ["M7", 143.080, 85.610], ["M7", 183.080, 85.610], ["M7", 223.080, 85.610], ["M7", 23.080, 125.610], ["M7", 63.080, 125.610], ["M7", 103.080, 125.610], ["M7", 143.080, 125.610], ["M7", 183.080, 125.610], ["M7", 223.080, 125.610]]
+sources.VDD = [["M7", 5.080, 5.610], ["M7", 41.080, 5.610], ["M7", 81.080, 5.610], ["M7", 121.080, 5.610], ["M7", 161.080, 5.610], ["M7", 201.080, 5.610], ["M7", 241.080, 5.610], ["M7", 5.080, 45.610], ["M7", 41.080, 45.610], ["M7", 81.080, 45.610], ["M7", 121.080, 45.610], ["M7", 161.080, 45.610], ["M7", 201.080, 45.610], ["M7", 241.080, 45.610], ["M7", 5.080, 85.610], ["M7", 41.080, 85.610], ["M7", 81.080, 85.610], ["M7", 121.080, 85.610], ["M7", 161.080, 85.610], ["M7", 201.080, 85.610], ["M7", 241.080, 85.610], ["M7", 5.080, 125.610], ["M7", 41.080, 125.610], ["M7", 81.080, 125.610], ["M7", 121.080, 125.610], ["M7", 161.080, 125.610], ["M7", 201.080, 125.610], ["M7", 241.080, 125.610]]
+sources.VSS = [["M7", 23.080, 5.610], ["M7", 63.080, 5.610], ["M7", 103.080, 5.610], ["M7", 143.080, 5.610], ["M7", 183.080, 5.610], ["M7", 223.080, 5.610], ["M7", 259.080, 5.610], ["M7", 23.080, 45.610], ["M7", 63.080, 45.610], ["M7", 103.080, 45.610], ["M7", 143.080, 45.610], ["M7", 183.080, 45.610], ["M7", 223.080, 45.610], ["M7", 259.080, 45.610], ["M7", 23.080, 85.610], ["M7", 63.080, 85.610], ["M7", 103.080, 85.610], ["M7", 143.080, 85.610], ["M7", 183.080, 85.610], ["M7", 223.080, 85.610], ["M7", 259.080, 85.610], ["M7", 23.080, 125.610], ["M7", 63.080, 125.610], ["M7", 103.080, 125.610], ["M7", 143.080, 125.610], ["M7", 183.080, 125.610], ["M7", 223.080, 125.610], ["M7", 259.080, 125.610]]

@@ -1,0 +1,212 @@
+# Naiad-RX clock tree
+
+source [file join [file dirname [info script]] lib.tcl]
+load_stage 3_3_place {slow fast}
+set block [ord::get_db_block]
+
+# Take the register files off clk while the tree is built; a tree of their own would clock them far ahead of their flops
+set macro_clock_pins {}
+foreach macro [find_macros] {
+  foreach pin {rclk wclk} {
+    set iterm [$macro findITerm $pin]
+    lappend macro_clock_pins [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+
+# Build both trees from the west-edge pins: LVT buffers, a strong root for the trunk, and bounded skew for the 30 ps port budget
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -max_skew 25 -apply_ndr half
+
+# Nets of the tree that drive registers, and the cells that drive them, behind a port through buffers and inverters
+proc leaf_drivers {port_name} {
+  set leaves {}
+  set queue [list [[[ord::get_db_block] findBTerm $port_name] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set drives_flops 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(BUF|INV)} [$master getName]]} {
+        lappend queue [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[$master isSequential]} {
+        set drives_flops 1
+      }
+    }
+    if {$drives_flops && [$net getFirstOutput] ne "NULL"} {
+      lappend leaves [[$net getFirstOutput] getInst]
+    }
+  }
+  return $leaves
+}
+
+# A new leaf beside an old one, on the same parent net, placed at x y, driving the given pins
+proc add_leaf {leaf master name x y pins} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set parent [[$leaf findITerm A] getNet]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    if {[$pin getNet] ne "NULL"} {
+      $pin disconnect
+    }
+    $pin connect $net
+  }
+  $buffer setLocation [dbu $x] [dbu $y]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc nearest {insts x y} {
+  set best {}
+  set best_distance 1e18
+  foreach inst $insts {
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {abs([microns $inst_x] - $x) + abs([microns $inst_y] - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Hang each register file on a leaf of its own beside its clock pins, fed by the parent of the nearest clk leaf,
+# so that it is clocked with the flops around it; one leaf would be too slow for the 25 fF of each clock pin
+set clk_leaves [leaf_drivers clk]
+set macro_leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set branch_buffers {}
+set macro_leaves {}
+foreach macro [find_macros] {
+  set pins [lmap entry $macro_clock_pins {expr {[[lindex $entry 0] getInst] eq $macro ? [lindex $entry 0] : [continue]}}]
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  set pin_x [microns $pin_x]
+  set pin_y [microns $pin_y]
+  set leaf [nearest $clk_leaves $pin_x $pin_y]
+  set box [$macro getBBox]
+  set side [expr {$pin_x < [microns [$box xMin]] + 1.0 ? -2.5 : 1.0}]
+  set buffer [add_leaf $leaf $macro_leaf_master "[string map {. _} [$macro getName]]_clock_leaf" [expr {$pin_x + $side}] [expr {$pin_y - 1.0}] $pins]
+  lappend branch_buffers $buffer
+  lappend macro_leaves $buffer
+  puts "cts: [$macro getName] clocked by [$buffer getName] from the parent of [$leaf getName]"
+}
+
+# Registers that a port reaches, or that reach a port, without another register between
+proc port_registers {ports direction} {
+  if {$direction eq "in"} {
+    set pins [get_fanout -from $ports -endpoints_only -flat]
+  } else {
+    set pins [get_fanin -to $ports -startpoints_only -flat]
+  }
+  set registers {}
+  foreach pin $pins {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst ne "NULL" && [$inst findITerm CLK] ne "NULL" && [[$inst getMaster] isSequential] && $inst ni $registers} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+
+# Put each interface's port registers on one branch: new leaves of up to 24 registers, in order along the edge,
+# all fed by the parent of the old leaf nearest the interface's centre
+set interfaces [list \
+  sample [port_registers [get_ports {sample_valid sample_data[*]}] in] \
+  soft [concat [port_registers [get_ports {soft_valid soft_last soft_data[*]}] out] [port_registers [get_ports soft_ready] in]] \
+  snr [concat [port_registers [get_ports {snr_valid snr_data[*]}] out] [port_registers [get_ports snr_ready] in]]]
+set leaf_size 24
+foreach {interface registers} $interfaces {
+  set placed {}
+  set leaves {}
+  set x 0.0
+  set y 0.0
+  foreach register [lsort -unique $registers] {
+    set pin [$register findITerm CLK]
+    lappend leaves [[[$pin getNet] getFirstOutput] getInst]
+    lassign [$register getLocation] register_x register_y
+    lappend placed [list $pin [microns $register_x] [microns $register_y]]
+    set x [expr {$x + [microns $register_x]}]
+    set y [expr {$y + [microns $register_y]}]
+  }
+  set x [expr {$x / [llength $placed]}]
+  set y [expr {$y / [llength $placed]}]
+  set leaves [lsort -unique $leaves]
+  set leaf [nearest $leaves $x $y]
+  set placed [lsort -real -index 1 $placed]
+  set count [expr {int(ceil([llength $placed] / double($leaf_size)))}]
+  for {set index 0} {$index < $count} {incr index} {
+    set group [lrange $placed [expr {$index * [llength $placed] / $count}] [expr {($index + 1) * [llength $placed] / $count - 1}]]
+    set group_x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+    set group_y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
+    set buffer [add_leaf $leaf [$leaf getMaster] ${interface}_port_leaf_$index $group_x $group_y [lmap entry $group {lindex $entry 0}]]
+    lappend branch_buffers $buffer
+  }
+  puts [format "cts: %s port registers, %d, moved from %d leaves to %d leaves under %s" $interface [llength $placed] [llength $leaves] $count [[[$leaf findITerm A] getNet] getName]]
+
+  # Remove the old leaves that drive nothing now
+  foreach old $leaves {
+    set net [[$old findITerm Y] getNet]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      puts "cts: removed [$old getName], which drives nothing now"
+      odb::dbInst_destroy $old
+      odb::dbNet_destroy $net
+    }
+  }
+}
+detailed_placement
+foreach buffer $branch_buffers {
+  set_dont_touch [get_cells [$buffer getName]]
+}
+
+# Time against the built tree: port budgets now count from the mean arrival at the registers
+set ::clock_tree_built 1
+read_sdc $func_sdc
+free_scan_enable
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup with RVT and LVT first, then SLVT for what is left
+repair_design
+set_dont_use {*_ASAP7_75t_SL}
+repair_timing -setup -setup_margin 10 -skip_pin_swap
+unset_dont_use {*_ASAP7_75t_SL}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*}
+estimate_parasitics -placement
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin 10 -skip_pin_swap
+}
+
+# Repair hold at both corners with slow cells; the register files need 50 ps at every input
+set_dont_use {*_ASAP7_75t_SL}
+repair_timing -hold -hold_margin 10 -max_buffer_percent 15
+unset_dont_use {*_ASAP7_75t_SL}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*}
+
+# Legalize the tree and the repair cells
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew -setup
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_units cts
+report_vt_mix cts
+
+# Repair hold in shift, then legalize what that adds
+repair_shift_hold -placement 10
+detailed_placement
+report_worst_slack -min
+
+save_stage 4_1_cts

@@ -1,0 +1,86 @@
+# Naiad-RX hold ECO
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] lib.tcl]
+load_stage 5_2_route {slow fast}
+free_scan_enable
+set block [ord::get_db_block]
+set rules $platform_dir/rcx_patterns.rules
+
+# Ends within 6 ps of hold on extracted wires, each with the BUFx2 count that covers it at about 10 ps a buffer;
+# the margin covers the difference between this extraction and sign-off's
+proc hold_ends {} {
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 6 -group_path_count 1000 -endpoint_path_count 1] {
+    set count [expr {int(ceil((6.0 - [get_property $path_end slack]) / 10.0))}]
+    lappend ends [list [get_full_name [get_property $path_end endpoint]] $count]
+  }
+  return $ends
+}
+
+# Find the functional ends on extracted wires at both corners, as sign-off times them; a layout with shorts is left as it is
+if {[catch {extract_parasitics -ext_model_file $rules} message]} {
+  puts "eco: no extraction, so no repair: $message"
+  save_stage 5_3_eco
+  exit
+}
+puts [format "eco: functional setup %.1f ps, hold %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+set ends [hold_ends]
+
+# Then the shift ends, whose constraints take over the session; an end of both modes gets the larger count
+read_sdc -mode shift $project_dir/constraints/shift.sdc
+extract_parasitics -ext_model_file $rules
+puts [format "eco: shift hold %.1f ps" [expr {1e12 * [sta::worst_slack_cmd min]}]]
+foreach end [hold_ends] {
+  lassign $end pin count
+  set known [lsearch -index 0 -exact $ends $pin]
+  if {$known < 0} {
+    lappend ends $end
+  } elseif {$count > [lindex $ends $known 1]} {
+    lset ends $known $end
+  }
+}
+if {![llength $ends]} {
+  puts "eco: nothing to repair"
+  save_stage 5_3_eco
+  exit
+}
+
+# Hold every cell in place, so that only the new buffers move
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# Put the buffers before each end, then place and route them
+global_route -start_incremental
+set buffers 0
+foreach end $ends {
+  lassign $end pin count
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -buffer_name eco_hold -net_name eco_hold
+    incr buffers
+  }
+}
+puts "eco: $buffers hold buffers before [llength $ends] ends: [lrange [lmap end $ends {lindex $end 0}] 0 5]"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+detailed_route -output_drc $build_dir/5_3_eco_drc.rpt -verbose 1 {*}$::detailed_route_options
+
+# Fill again, as the route stage does
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+save_stage 5_3_eco
+
+# Time the shift mode again on the new wires
+if {![catch {extract_parasitics -ext_model_file $rules}]} {
+  puts [format "eco: shift hold after %.1f ps" [expr {1e12 * [sta::worst_slack_cmd min]}]]
+}
