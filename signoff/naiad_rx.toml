@@ -103,13 +103,6 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asserted asynchronously at the pins and released through a reset synchronizer in each domain"
 
-# In shift mode the tester drives the resets past their synchronizers
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers, and the tester holds the resets still while it shifts"
-
 # Feed points of the grid: a 40 um array on the M7 straps of each rail, as the power grid stage writes them
 [power]
 sources.VDD = [["M7", 5.080, 5.610], ["M7", 41.080, 5.610], ["M7", 81.080, 5.610], ["M7", 121.080, 5.610], ["M7", 161.080, 5.610], ["M7", 201.080, 5.610], ["M7", 241.080, 5.610], ["M7", 5.080, 45.610], ["M7", 41.080, 45.610], ["M7", 81.080, 45.610], ["M7", 121.080, 45.610], ["M7", 161.080, 45.610], ["M7", 201.080, 45.610], ["M7", 241.080, 45.610], ["M7", 5.080, 85.610], ["M7", 41.080, 85.610], ["M7", 81.080, 85.610], ["M7", 121.080, 85.610], ["M7", 161.080, 85.610], ["M7", 201.080, 85.610], ["M7", 241.080, 85.610], ["M7", 5.080, 125.610], ["M7", 41.080, 125.610], ["M7", 81.080, 125.610], ["M7", 121.080, 125.610], ["M7", 161.080, 125.610], ["M7", 201.080, 125.610], ["M7", 241.080, 125.610]]
