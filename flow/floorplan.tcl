@@ -29,7 +29,7 @@ set height [expr {(6 * $margin + sqrt(36 * $margin * $margin - 8 * (4 * $margin 
 set height [expr {ceil($height / (2 * $row_height)) * 2 * $row_height}]
 
 # Hold the outline once the RTL is frozen: set the die height in microns here
-set frozen_height 131.22
+set frozen_height 130.68
 if {$frozen_height ne ""} {
   set height $frozen_height
 }
