@@ -167,8 +167,10 @@ def case_overflow(kernels):
 
 
 def case_core_reset(kernels):
-    """Core reset alone in mid-frame, APB errors during it, access and beat right after."""
-    run = Runner("core_reset", kernels, "core reset in mid-frame, then frames received again",
+    """Core reset alone in mid-frame, APB errors during it, access and beat right after,
+    then a second core reset with the sample stream idle and adapted weights in the filter."""
+    run = Runner("core_reset", kernels,
+                 "core reset in mid-frame, then frames received again, then a reset while idle",
                  14, **LED)
     table = mixed_table()
     run.link.idle(256)
@@ -176,6 +178,8 @@ def case_core_reset(kernels):
     run.link.idle(1200)
     second = run.link.frame(table, 8)
     third = run.link.frame(table, 8)
+    run.link.idle(512)
+    fourth = run.link.frame(table, 8)
     run.link.idle(512)
     run.render()
     case = run.case
@@ -203,11 +207,25 @@ def case_core_reset(kernels):
     case.write_table(table)
     case.write(rx.TABLE_COMMIT, 1)
     case.sync()
-    run.send_all()
+    run.send_to(run.link.frame_position(fourth, 0) - 256)
     run.quiet()
     case.sync()
     case.read(rx.FRAMES_FOUND)
     case.read(0x004)
+    case.sync()
+
+    # Reset with no sample in flight, which must still clear the filter's adapted weights
+    case.comment("core reset with the sample stream idle")
+    run.core_reset(RESET_CYCLES)
+    case.write(rx.CTRL, 0x3)
+    case.write(rx.FRAME_SYMBOLS, 8)
+    case.write_table(table)
+    case.write(rx.TABLE_COMMIT, 1)
+    case.sync()
+    run.send_all()
+    run.quiet()
+    case.sync()
+    case.read(rx.FRAMES_FOUND)
     case.end(6000)
     return run
 
