@@ -118,7 +118,7 @@ lint:
 	scripts/lint.sh
 
 model-test:
-	cd model && python3 -m pytest -q tests
+	cd model && python3 -m pytest -q --slow tests
 
 ci: lint model-test bench ci-flow
 
