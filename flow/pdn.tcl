@@ -44,7 +44,8 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # Feed points: a 40 um array on the M7 straps of each rail, the two arrays 20 um apart;
-# each point takes the nearest strap of its net within 20 um, so that each array's last column reaches the east edge
+# each point takes the nearest strap of its net within 20 um, and each array runs to 20 um past both core edges,
+# so that both rails are fed beside the register files at the west and east ends
 proc feed_points {net_name start_x start_y} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -59,7 +60,7 @@ proc feed_points {net_name start_x start_y} {
   set straps [lsort -real -unique $straps]
   set points {}
   for {set y [expr {[microns [$core yMin]] + $start_y}]} {$y < [microns [$core yMax]]} {set y [expr {$y + 40.0}]} {
-    for {set x [expr {[microns [$core xMin]] + $start_x}]} {$x < [microns [$core xMax]] + 20.0} {set x [expr {$x + 40.0}]} {
+    for {set x [expr {[microns [$core xMin]] + $start_x - 40.0 * floor(($start_x + 20.0) / 40.0)}]} {$x < [microns [$core xMax]] + 20.0} {set x [expr {$x + 40.0}]} {
       set nearest {}
       foreach strap_x $straps {
         if {$nearest eq "" || abs($strap_x - $x) < abs($nearest - $x)} {
