@@ -6,8 +6,9 @@ working concrete cases through it. Each finding below has its failing case,
 its severity, the fix that the specification now carries (or the reason for
 none), and the test or run that covers it. The status column says whether
 that test or run exists and passes in the current tree. All twelve testbench
-runs pass, and the workload run measures 544 cycles per symbol. See the README
-for the commit that the status refers to.
+runs pass, the workload run measures 544 cycles per symbol, and the routed
+block passes sign-off. See the README for the commit that the status refers
+to.
 
 First review
 ------------
@@ -125,7 +126,8 @@ First review
        port registers. Each interface's registers sit on one clock branch to
        hold the 30 ps port skew.
      - Sign-off ``clocks`` and ``slack`` in ``func`` at every corner.
-     - Not run yet, because the clock tree is not built.
+     - Both pass on the routed block; the largest port register skew is
+       about 13 ps at the slow corner, and every output meets its budget.
 
 Second review
 -------------
@@ -148,8 +150,10 @@ Second review
      - major
      - The weight of x[n] is fixed at one and only the other weights adapt,
        in the RTL and the model, so the gain cannot shrink with the estimate.
-     - Model test: a long noisy run keeps the gain constant.
-     - Passes in a run outside CI.
+     - Model test: a long noisy run (40 frames, 2,560 updates) keeps the gain
+       constant.
+     - Passes in CI; the gain's mean is 0.9989 in the second and in the last
+       quarter of the run.
    * - R2-2
      - A decoder that takes one beat every four cycles keeps up with the
        average rate, but the carrier's bursts of 111 beats in about 124
@@ -186,7 +190,9 @@ Second review
      - Two plain flops follow each reset synchronizer, and every synchronous
        reset and the PSLVERR condition come from the last one.
      - Sign-off ``crossings`` (reset scheme); bench ``core_reset``.
-     - ``core_reset`` passes. Sign-off ``crossings`` has not run yet.
+     - Both pass. The first routed runs failed ``crossings`` twice, on a clock
+       gate enable and on the scan bypass, and both were fixed (see
+       ``runs/``).
    * - R2-6
      - A tenfold weaker signal raises the cubic terms' entries of P by about
        10^6, so a 32-bit format overflows, P loses definiteness and the
@@ -194,5 +200,8 @@ Second review
      - major
      - The division by λ is left out while a diagonal entry of P is 64 or
        more, and an α below λ reinitializes P and the weights.
-     - Bench ``fade``: the amplitude falls tenfold over frames.
-     - Passes.
+     - Bench ``fade``: the amplitude falls tenfold over frames. The RLS unit
+       bench: updates that reach the diagonal limit, and an α below λ.
+     - Both pass. The top-level ``fade`` case does not drive a diagonal entry
+       of P to the limit, so only the unit bench exercises the limit and the
+       reinitialization.

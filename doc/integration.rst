@@ -19,20 +19,18 @@ The block is a 2:1 rectangle with its long side south.
    * - Item
      - Value
    * - Die
-     - 262.44 x 131.22 µm
+     - 261.36 x 130.68 µm, 34,154.5 µm²
    * - Core
-     - 260.28 x 129.06 µm, inset 1.08 µm on every side
+     - 259.20 x 128.52 µm, inset 1.08 µm on every side
    * - Starting utilization
-     - 49.73%
+     - 49.86%
    * - Layers
      - M1 to M7, with no shape on V7, M8, V8 or M9
    * - Macros
      - ten register files in one row along the north edge
 
-The outline is today's. It is frozen at RTL freeze from the measured synthesis
-area and will be restated here then. Until that point a change of the
-synthesized area moves it in steps of one row pair, 0.54 µm in height and
-1.08 µm in width.
+The outline is frozen with the RTL, from the synthesized area of the frozen
+RTL at 50% starting utilization.
 
 Pins
 ----
@@ -48,35 +46,35 @@ No pin is on the north or east edge.
    * - Edge and layer
      - Group
      - Pins in order
-     - Span today (µm)
+     - Span (µm)
    * - south, M5
      - samples
      - ``sample_valid``, ``sample_data[0]`` to ``sample_data[47]``
-     - x 29.4 to 75.5
+     - x 29.2 to 75.3
    * - south, M5
      - soft bits
      - ``soft_valid``, ``soft_ready``, ``soft_last``, ``soft_data[0]`` to
        ``soft_data[29]``
-     - x 147.4 to 178.1
+     - x 146.7 to 177.4
    * - south, M5
      - SNR reports
      - ``snr_valid``, ``snr_ready``, ``snr_data[0]`` to ``snr_data[31]``
-     - x 215.1 to 246.8
+     - x 214.1 to 245.8
    * - west, M4
      - clocks and resets
      - ``clk``, ``rst_n``, ``pclk``, ``presetn``
-     - y 3.8 to 6.3
+     - y 3.5 to 6.1
    * - west, M4
      - APB
      - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[0]`` to
        ``[11]``, ``apb_pwdata[0]`` to ``[31]``, ``apb_prdata[0]`` to ``[31]``,
        ``apb_pready``, ``apb_pslverr``
-     - y 7.2 to 76.3
+     - y 6.9 to 76.0
    * - west, M4
      - test
      - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[7]``, ``scan_out[0]``
        to ``[7]``
-     - y 77.2 to 91.9
+     - y 76.9 to 91.6
 
 Every bus runs lowest bit first, so bit 0 is the westernmost pin of a south
 bus and the southernmost of a west bus. That is the bit order of the
@@ -91,19 +89,14 @@ Legal placement writes ``build/naiad_rx/naiad_rx.pin_order``, which is the
 reference for the modem top's routing. It has one line per pin after a comment
 line::
 
-   south 0 sample_valid M5 29.436 0.042
-   south 1 sample_data[0] M5 30.396 0.042
+   south 0 sample_valid M5 29.244 0.042
+   south 1 sample_data[0] M5 30.204 0.042
 
 The fields are the edge, the pin's index along that edge from 0, the pin name,
 the layer, and the centre of the pin shape in µm from the die's lower-left
 corner. South rows run west to east and west rows south to north, so the
 index follows the bit order above. The south rows come first, then the west
 rows.
-
-Note that the file written today also lists the supply nets ``VDD`` and
-``VSS`` as south rows 49 and 50 on M7, at the centre of the die, which shifts
-the index of every soft-bit and SNR pin by two. They are not edge pins, and
-the supplies enter only at the feed points below.
 
 Clocks
 ------
@@ -283,16 +276,17 @@ them to ``build/naiad_rx/power_sources.toml``.
      - y (µm)
      - Points
    * - VDD
-     - 5.08, then every 40 µm to 245.08
-     - 5.61, 45.61, 85.61, 125.61
+     - 9.08, then every 40 µm to 249.08
+     - 5.34, 45.34, 85.34, 125.34
      - 28
    * - VSS
-     - 23.08, then every 40 µm to 223.08
-     - 5.61, 45.61, 85.61, 125.61
-     - 24
+     - 3.08, then 31.08 and every 40 µm to 231.08, and 259.08
+     - 5.34, 45.34, 85.34, 125.34
+     - 32
 
-Each rail thus has a 40 µm array, and the two arrays are 18 µm apart in x.
-The coordinates are from the die's lower-left corner, and each point lies on
+Each rail thus has a 40 µm array, the VSS array 22 µm east of the VDD array,
+and VSS has a column at each edge, beside the register files of the sample
+buffer (west) and the carrier stage (east). The coordinates are from the die's lower-left corner, and each point lies on
 the centre line of an M7 strap of its rail. The bump landing assumption is
 that the SoC lands a bump, or its redistribution, on every one of these
 points, and puts no grid of its own in series between a bump and the block.
@@ -308,21 +302,22 @@ rail, and the SoC's own grid may add nothing between a bump and a feed point.
 If the SoC needs part of the budget for its own distribution, the block's
 limit must be lowered by that share, which needs a denser grid in the block.
 
-The last placement gave about 3.00% on VDD and 3.04% on VSS by the flow's own
-estimate, at 67.3 mW. Sign-off has not judged the drop yet.
+Sign-off's static analysis of the routed block, with the workload's activity
+and the feed points above, gives the drops in the README.
 
 Hand-off views
 --------------
 
-The Makefile is to build every view that the modem top needs. The table says
-which exist today.
+The Makefile builds the views below with ``make finish``, or ``make
+signoff``, which also judges them. The LEF and the timing views for the modem
+top are not built yet.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Where
-     - State today
+     - State
    * - Pin order
      - ``build/naiad_rx/naiad_rx.pin_order``
      - built by ``make place``
@@ -331,29 +326,23 @@ which exist today.
      - built by ``make floorplan``
    * - Netlist
      - ``build/naiad_rx/6_final.v``
-     - The synthesized and placed netlists exist. The rule for the routed one
-       has not yet completed a run.
-   * - GDS
-     - ``build/naiad_rx/6_final.gds``
-     - ``make gds`` has a rule, which has not yet completed a run
+     - routed netlist with scan, clock trees and fill
+   * - Layout
+     - ``build/naiad_rx/6_final.def``, ``6_final.gds``
+     - routed DEF, and the GDS with the kit's cells merged
+   * - SPEF
+     - ``build/naiad_rx/signoff/parasitics/``
+     - written by sign-off's extraction, one per corner
    * - LEF
      - 
-     - not yet
+     - not built yet
    * - Liberty, one per corner
      - 
-     - not yet
-   * - SPEF
-     - 
-     - not yet (the routing stage extracts for its own timing and writes no
-       SPEF)
+     - not built yet
    * - SDC
      - ``constraints/``
      - The block's constraints exist. A copy for the SoC, free of the sign-off
        helper and of the slow corner's driver cell, does not yet.
-
-Until the routed views exist, the block is not signed off, and you should
-take the outline, pins and feed points as the only frozen parts of the
-abstract.
 
 Scan
 ----
