@@ -42,6 +42,72 @@ this table.
      - 14,084 and 2,622 of macros
      - 97,211 synthesized, 101,185 placed
      - ``first_placement.rst``
+   * - signoff-1
+     - flow before ``89004aa``, RTL before ``412d353``
+     - GDS, full sign-off: 7 checks failed
+     - +34.8
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 29,009 (V6 spacing)
+     - 15,949
+     - 103,897 placed
+     - ``first_signoff.rst``
+   * - signoff-2
+     - ``89004aa``
+     - GDS, sign-off cut off by a machine change; ``crossings`` failed
+     - passed (figure not kept)
+     - 
+     - passed (figure not kept)
+     - 0
+     - not reached
+     - 
+     - 
+     - ``signoff_closure.rst``
+   * - final3
+     - ``595cfa3``, outline 262.44 x 131.22 µm
+     - GDS, full sign-off: PASS
+     - +61.8
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 15,982.8
+     - 104,572 placed
+     - ``signoff_closure.rst``
+   * - final4
+     - ``fb23a4e``, frozen outline
+     - GDS; sign-off stopped at its start
+     - +108.1 (flow's estimate before the hold ECO)
+     - 0
+     - +2.0 (flow's estimate after the hold ECO)
+     - 0
+     - 0 (router)
+     - 
+     - 
+     - ``signoff_closure.rst``
+   * - final5
+     - ``06501bd``
+     - GDS, full sign-off: ``ir`` failed (VSS 3.30%)
+     - +45.0
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 16,003.8
+     - 104,418 placed
+     - ``signoff_closure.rst``
+   * - final6
+     - ``47a316d``
+     - GDS, full sign-off: PASS (release)
+     - +45.0
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 16,003.8
+     - 104,418 placed
+     - ``signoff_closure.rst``
 
 Verification runs
 -----------------
@@ -65,3 +131,15 @@ Verification runs
      - ``0b0b056``, then ``b8e5bc6``
      - pass; 6 survivors, then 4
      - ``mutants.rst``
+   * - mutants and coverage on the frozen RTL
+     - ``595cfa3``, then ``06501bd``
+     - pass; 86.7% with 6 survivors, then 90% with 5
+     - ``mutants.rst``
+   * - ``make ci`` from a clean clone
+     - ``910c5fb``
+     - pass in 15 minutes, beside a sign-off run
+     - 
+   * - reference model's long noisy run
+     - ``910c5fb``
+     - pass; gain 0.9989 in the second and the last quarter
+     - 
