@@ -12,7 +12,7 @@ STREAM := $(or $(PYTHON_EXE),python3)
 include tools/tools.mk
 include tools/own_checks.mk
 
-.PHONY: all synth floorplan place cts route eco finish gds signoff signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
+.PHONY: all synth floorplan place cts route eco finish gds views signoff signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
 .DELETE_ON_ERROR:
 
 all: finish
@@ -80,6 +80,15 @@ $(BUILD)/6_final.gds: flow/stream.py $(BUILD)/6_final.odb
 	  || (tail -20 $(BUILD)/logs/stream.log; exit 1)
 	@grep -h "^stream:" $(BUILD)/logs/stream.log
 finish gds: $(BUILD)/6_final.gds
+
+# Views for the modem top: a Liberty model for each corner, each in a session of its own, and the LEF abstract
+VIEW_CORNERS := SS TT FF
+$(BUILD)/naiad_rx_%.lib: flow/views.tcl $(BUILD)/6_final.odb
+	@echo "views: corner $*"
+	@NAIAD_BUILD=$(BUILD) NAIAD_THREADS=$(THREADS) NAIAD_CORNER=$* $(LAYOUT) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 \
+	  || (tail -30 $(BUILD)/logs/views_$*.log; exit 1)
+$(BUILD)/naiad_rx.lef: $(BUILD)/naiad_rx_SS.lib
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/naiad_rx_$(corner).lib) $(BUILD)/naiad_rx.lef
 
 # Unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies
 $(BUILD)/checks.pass: flow/checks.tcl $(BUILD)/3_3_place.odb
