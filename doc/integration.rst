@@ -308,9 +308,15 @@ and the feed points above, gives the drops in the README.
 Hand-off views
 --------------
 
-The Makefile builds the views below with ``make finish``, or ``make
-signoff``, which also judges them. The LEF and the timing views for the modem
-top are not built yet.
+``make finish`` builds the layout views below, and ``make signoff`` also
+judges them. ``make views`` then writes the LEF abstract and one Liberty
+timing model for each corner from the routed database, each corner in a
+session of its own so that a model holds only its own corner's delays. The
+models take the functional clocks on the built trees, with ``scan_en`` and
+``test_mode`` low, wires extracted with the platform's rules, and no budgets,
+margins or derates, which are the modem top's. Paths through the register
+files rest on their typical-only view, so the models are estimates there.
+Neither sign-off nor CI checks the LEF or the models.
 
 .. list-table::
    :header-rows: 1
@@ -334,11 +340,11 @@ top are not built yet.
      - ``build/naiad_rx/signoff/parasitics/``
      - written by sign-off's extraction, one per corner
    * - LEF
-     - 
-     - not built yet
+     - ``build/naiad_rx/naiad_rx.lef``
+     - abstract of the routed block, built by ``make views``
    * - Liberty, one per corner
-     - 
-     - not built yet
+     - ``build/naiad_rx/naiad_rx_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing models of the routed block, built by ``make views``
    * - SDC
      - ``constraints/``
      - The block's constraints exist. A copy for the SoC, free of the sign-off
