@@ -78,7 +78,8 @@ On the 259.20 µm core the VSS array started 30 µm from the west edge, against
 22 µm on the earlier outline, and the sample buffer's register file at the
 west end drew its current through 30 µm of grid. VDD read 2.19%. Each array
 now runs to 20 µm past both core edges, which gives VSS a column at
-x = 3.08 µm (commit ``47a316d``). The grid is unchanged, so the layout is too.
+x = 3.08 µm (commit ``47a316d``). The grid is unchanged, so the layout is too,
+and the routed netlists of final5 and final6 are identical.
 
 .. list-table::
    :header-rows: 1
@@ -123,6 +124,6 @@ the pin order file, and no shape above M7. It is the release run;
 The timing figures of final5 and final6 are those of one layout: setup +45.0
 ps at SS, hold +7.8 ps at FF, clock skew 27.3 ps, port register skew 14.4 ps,
 and a clock slew of 58.8 ps at TT, close to the 60 ps bar, on the leaf that
-clocks the soft-bit port registers (``u_carrier.u_fifo.soft_data[19]``). Cell area grew from 13,988.8 µm² after synthesis
-to 16,003.8 µm² after scan, the clock trees, repair and hold buffers, so the
-routed utilization is 56.3%.
+clocks the soft-bit port registers (``u_carrier.u_fifo.soft_data[19]``). Cell
+area grew from 13,988.8 µm² after synthesis to 16,003.8 µm² after scan, the
+clock trees, repair and hold buffers, so the routed utilization is 56.3%.
