@@ -95,3 +95,9 @@ max = 544
 figure = "rls_update_cycles_at_16_kernels"
 value = "bench_rls_update_cycles * 256.0 / (bench_kernels * bench_kernels)"
 max = 320
+
+# Outline frozen with the RTL: 261.36 x 130.68 um, 2:1, from 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 34154.0
+max = 34155.0
