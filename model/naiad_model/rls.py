@@ -76,7 +76,8 @@ def update(state, d, phi, lambda_value, lambda_inverse):
     """Run one update in place for reference d (Q1.15) and terms phi; return a record dict.
 
     lambda_value is LAMBDA (units of 2^-16) and lambda_inverse is LAMBDA_INV; the record holds
-    e, g, a, k and whether the state was reinitialized instead.
+    e, g, a, k, whether the state was reinitialized instead and, for an update that ran, the largest
+    old diagonal entry of P and whether it held back the scaling by 1/lambda.
     """
     e = a_priori_error(state, d, phi)
     g = gain_vector(state, phi)
@@ -93,7 +94,9 @@ def update(state, d, phi, lambda_value, lambda_inverse):
         state.w[i] = sat32(state.w[i] + rnd(k[i] * e, 24))
 
     big_lambda = 65536 + lambda_inverse
-    limited = any(state.p[i][i] >= P_DIAGONAL_LIMIT for i in range(state.size))
+    diagonal = max(state.p[i][i] for i in range(state.size))
+    limited = diagonal >= P_DIAGONAL_LIMIT
+    record["diagonal"] = diagonal
     record["limited"] = limited
     old = state.p
     new = [list(row) for row in old]

@@ -6,18 +6,21 @@ import random
 import numpy as np
 import pytest
 
-from naiad_model import carrier, channel, fixed, tables, transform
+from naiad_model import carrier, channel, fixed, rls, tables, transform
 from naiad_model.link import Link, score
-from naiad_model.receiver import Receiver, BIT_TABLE, CTRL, FRAME_SYMBOLS, TABLE_COMMIT
+from naiad_model.receiver import (Receiver, BIT_TABLE, CTRL, FRAME_SYMBOLS, FRAMES_FOUND, RLS_LAMBDA,
+                                  STATUS, STATUS_RLS_REINIT, TABLE_COMMIT)
 
 
-def receive(link, table, frame_symbols, ctrl=0x3, kernels=16):
+def receive(link, table, frame_symbols, ctrl=0x3, kernels=16, lambda_word=None):
     """Configure a model, send the link's samples through it and return the model."""
     model = Receiver(kernels)
     for k in tables.data_bins():
         model.write(BIT_TABLE + 4 * k, table[k])
     model.write(TABLE_COMMIT, 1)
     model.write(FRAME_SYMBOLS, frame_symbols)
+    if lambda_word is not None:
+        model.write(RLS_LAMBDA, lambda_word)
     model.write(CTRL, ctrl)
     for word in channel.beats(link.render()):
         model.beat(word)
@@ -150,6 +153,37 @@ def test_dropped_frame_counts():
     model = receive(link, table, 2)
     assert model.read(0x028) == 1
     assert model.read(0x024) == 1
+
+
+def test_diagonal_limit_bounds_p_in_a_fade():
+    table = uniform(4)
+    lambda_word = 0x0296FD71
+    link = Link(9, knee=1.3, bias=0.2, taps=(0.9, 0.3, -0.1, 0.04), noise=0.0005)
+    link.idle(200)
+    link.frame(table, 12)
+    for _ in range(7):
+        link.frame(table, 12, gain=0.01)
+    link.idle(300)
+    last = link.frame(table, 12)
+    link.idle(300)
+    model = receive(link, table, 12, lambda_word=lambda_word)
+    records = [r for r in model.symbols if r != "RESET" and r["kind"] == "data"]
+    updates = [u for r in records for u in r["updates"]]
+
+    # Check that the limit is reached and holds every diagonal entry near it
+    bound = rls.P_DIAGONAL_LIMIT * (65536 + (lambda_word >> 16)) // 65536 + 1
+    diagonals = [u["diagonal"] for u in updates]
+    diagonals += [model.rls.p[i][i] for i in range(model.rls.size)]
+    assert model.read(FRAMES_FOUND) == len(link.frames)
+    assert model.read(STATUS) & STATUS_RLS_REINIT == 0
+    assert sum(u["limited"] for u in updates) > 0
+    assert max(diagonals) <= bound
+
+    # Check that the frame after the fade decodes
+    frame = link.frames.index(last)
+    figures = score(link, [r for r in records if r["frame"] == frame], [0])
+    assert figures["symbols"] == 12
+    assert figures["errors"] <= 1e-3 * figures["bits"]
 
 
 def passband_gain(weights):
