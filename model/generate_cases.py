@@ -24,6 +24,15 @@ GENERATOR = "model/generate_cases.py"
 LED = {"knee": 1.3, "bias": 0.2, "taps": (0.9, 0.3, -0.1, 0.04), "noise": 0.0005}
 LAMBDA_FAST = 0x0149FEB8
 LAMBDA_FASTER = 0x053AFAE1
+
+# Deep fade, 40 dB down, where the correlator still finds every frame at the reset THRESHOLD. Lambda
+# is 0.99 there because at the reset lambda an unexcited diagonal entry of P grows by only 1.001 per
+# update and would need about 1,240 updates to reach the limit.
+DEEP_FADE_GAIN = 0.01
+DEEP_FADE_FRAMES = 6
+LAMBDA_DEEP_FADE = 0x0296FD71
+RETURN_FRAMES = 2
+RETURN_ERROR_RATIO = 1e-3
 QUIET_CYCLES = 3000
 RESET_CYCLES = 3000
 TEST_MODE_RESET_CYCLES = 400
@@ -495,32 +504,88 @@ def case_register_map(kernels):
 
 
 def case_fade(kernels):
-    """Signal amplitude falling tenfold over frames: RLS stays bounded."""
-    run = Runner("fade", kernels, "amplitude falling tenfold over frames", 21, **LED)
+    """Amplitude falling tenfold, then held 40 dB down until P reaches its diagonal limit, then back."""
+    run = Runner("fade", kernels, "amplitude falling tenfold, then 40 dB down to the diagonal limit of P, "
+                 "then back", 21, **LED)
     table = mixed_table()
     run.link.idle(256)
-    gains = [1.0, 0.63, 0.4, 0.25, 0.16, 0.1, 0.1]
-    for gain in gains:
+    for gain in [1.0, 0.63, 0.4, 0.25, 0.16, 0.1, 0.1]:
         run.link.frame(table, 12, gain=gain)
+    run.link.idle(512)
+    deep = [run.link.frame(table, 12, gain=DEEP_FADE_GAIN) for _ in range(DEEP_FADE_FRAMES)]
+    run.link.idle(512)
+    back = [run.link.frame(table, 12) for _ in range(RETURN_FRAMES)]
     run.link.idle(512)
     run.render()
     case = run.case
     case.configure(table, 12)
+
+    # Tenfold fall at the reset lambda
+    run.send_to(run.link.frame_position(deep[0]) - 256)
+    run.quiet()
+    case.sync()
+    case.read(rx.FRAMES_FOUND)
+    case.read(rx.STATUS, rx.STATUS_RLS_REINIT)
+
+    # Hold 40 dB down with a shorter memory, so that P reaches the limit within a few frames
+    case.comment("deep fade")
+    case.write(rx.RLS_LAMBDA, LAMBDA_DEEP_FADE)
+    case.sync()
+    run.send_to(run.link.frame_position(back[0]) - 256)
+    run.quiet()
+    case.sync()
+    case.read(rx.FRAMES_FOUND)
+    case.read(rx.STATUS, rx.STATUS_RLS_REINIT)
+
+    # Full amplitude again
+    case.comment("amplitude back")
     run.send_all()
     run.quiet()
     case.sync()
     case.read(rx.FRAMES_FOUND)
-    case.read(rx.STATUS, 0x8)
+    case.read(rx.RLS_UPDATES)
+    case.read(rx.STATUS, rx.STATUS_RLS_REINIT)
     case.end(6000)
+    check_fade(run, deep, back)
     return run
 
 
+def check_fade(run, deep, back):
+    """Raise unless every frame was found, the deep fade drove P to its limit and decoding recovered."""
+    sent = len(run.link.frames)
+    if run.case.model_frames() != sent:
+        raise ValueError("fade: the model found %d of %d frames" % (run.case.model_frames(), sent))
+    first_deep = run.link.frames.index(deep[0])
+    first_back = run.link.frames.index(back[0])
+    records = [record for record in run.case.model.symbols
+               if record != "RESET" and record["kind"] == "data"]
+    limited = [record["frame"] for record in records
+               for update in record["updates"] if update.get("limited")]
+    before = max(update["diagonal"] for record in records if record["frame"] < first_deep
+                 for update in record["updates"] if not update["reinit"])
+    if not limited:
+        raise ValueError("fade: no update reached the diagonal limit of P")
+    if min(limited) < first_deep:
+        raise ValueError("fade: the diagonal limit was reached before the deep fade")
+    returned = score(run.link, [record for record in records if record["frame"] >= first_back], [0])
+    if returned["symbols"] == 0 or returned["errors"] > RETURN_ERROR_RATIO * returned["bits"]:
+        raise ValueError("fade: %d bit errors in %d after the amplitude returned"
+                         % (returned["errors"], returned["bits"]))
+    print("fade           P max %.4g before the deep fade; %d updates at the diagonal limit, the "
+          "first in frame %d; %d bit errors in %d after the return" % (
+              before / 2.0 ** 24, len(limited), min(limited), returned["errors"], returned["bits"]))
+
+
 def rls_figures(model):
-    """Return (largest P diagonal, largest |w|) over the model's updates."""
+    """Return (largest P diagonal the state held, updates at the diagonal limit, largest |w|)."""
     state = model.rls
-    diagonal = max(state.p[i][i] for i in range(state.size)) / 2.0 ** 24
+    updates = [update for record in model.symbols if record != "RESET" and record["kind"] == "data"
+               for update in record["updates"] if not update["reinit"]]
+    diagonals = [update["diagonal"] for update in updates]
+    diagonals += [state.p[i][i] for i in range(state.size)]
+    limited = sum(1 for update in updates if update["limited"])
     weight = max(abs(value) for value in state.w) / 2.0 ** 28
-    return diagonal, weight
+    return max(diagonals) / 2.0 ** 24, limited, weight
 
 
 def main():
@@ -553,11 +618,12 @@ def main():
         run = builders[name]()
         run.case.write_files(arguments.output, GENERATOR)
         figures = run.result()
-        diagonal, weight = rls_figures(run.case.model)
+        diagonal, limited, weight = rls_figures(run.case.model)
         print("%-14s cycles %7d  frames %2d  symbols %4d  bits %7d  errors %5d  E %6.1f dB  "
-              "P max %.3g  w max %.3g  (%.1f s)" % (
+              "P max %.4g  limited %3d  w max %.3g  (%.1f s)" % (
                   name, run.case.cycle, run.case.model_frames(), figures["symbols"], figures["bits"],
-                  figures["errors"], figures["energy_db"], diagonal, weight, time.time() - started))
+                  figures["errors"], figures["energy_db"], diagonal, limited, weight,
+                  time.time() - started))
 
 
 if __name__ == "__main__":
