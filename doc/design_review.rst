@@ -200,8 +200,9 @@ Second review
      - major
      - The division by λ is left out while a diagonal entry of P is 64 or
        more, and an α below λ reinitializes P and the weights.
-     - Bench ``fade``: the amplitude falls tenfold over frames. The RLS unit
+     - Bench ``fade``: the amplitude falls tenfold, stays 40 dB down until a
+       diagonal entry of P reaches the limit, and returns. The RLS unit
        bench: updates that reach the diagonal limit, and an α below λ.
-     - Both pass. The top-level ``fade`` case does not drive a diagonal entry
-       of P to the limit, so only the unit bench exercises the limit and the
-       reinitialization.
+     - Both pass. An RTL copy without the limit fails ``fade`` in the first
+       frame after the amplitude returns. No update of ``fade`` loses
+       definiteness, so only the unit bench exercises the reinitialization.

@@ -27,7 +27,7 @@ LAMBDA_FASTER = 0x053AFAE1
 
 # Deep fade, 40 dB down, where the correlator still finds every frame at the reset THRESHOLD. Lambda
 # is 0.99 there because at the reset lambda an unexcited diagonal entry of P grows by only 1.001 per
-# update and would need about 1,240 updates to reach the limit.
+# update and would need about 1,235 updates to reach the limit.
 DEEP_FADE_GAIN = 0.01
 DEEP_FADE_FRAMES = 6
 LAMBDA_DEEP_FADE = 0x0296FD71
