@@ -143,3 +143,7 @@ Verification runs
      - ``910c5fb``
      - pass; gain 0.9989 in the second and the last quarter
      - 
+   * - deep fade to the diagonal limit of P
+     - "Carry the fade case on to the diagonal limit of P and back"
+     - bench, design and coverage pass; nine runs on faulty copies fail
+     - ``deep_fade.rst``
