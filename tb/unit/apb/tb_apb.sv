@@ -710,7 +710,7 @@ module tb_apb;
     rst_n = 1'b1;
 
     // The setup phase goes with the edge before the release reaches the slave
-    @(posedge u_core_reset_pclk_sync.retime1_n);
+    @(negedge u_core_reset_pclk_sync.retime1);
     #DRIVE;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
@@ -791,7 +791,7 @@ module tb_apb;
     repeat (6) @(posedge pclk);
     #DRIVE;
     presetn = 1'b1;
-    @(posedge u_apb_reset_sync.retime1_n);
+    @(negedge u_apb_reset_sync.retime1);
     #DRIVE;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
