@@ -19,6 +19,9 @@ FRAMES = [
     (5, False, 500),
     (4, False, 20),
     (3, False, 16),
+    # The bench holds the carrier on the odd last symbol here, so that the next two windows queue
+    (2, False, 300),
+    (1, False, 16),
 ]
 
 

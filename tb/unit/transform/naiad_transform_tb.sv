@@ -74,6 +74,9 @@ module naiad_transform_tb;
   int          frame_gap [MAX_FRAMES];
   string       vector_dir;
   int          ready_percent;
+  int          stall_window;
+  int          stall_cycles;
+  longint      stall_end = 0;
 
   // Bookkeeping shared by the processes
   longint      cycle = 0;
@@ -116,6 +119,9 @@ module naiad_transform_tb;
     if (!$value$plusargs("ready=%d", ready_percent)) begin
       ready_percent = 75;
     end
+    if (!$value$plusargs("stall_cycles=%d", stall_cycles)) begin
+      stall_cycles = 1500;
+    end
     $readmemh({vector_dir, "/samples.hex"}, samples);
     $readmemh({vector_dir, "/bins.hex"}, bin_values);
     $readmemh({vector_dir, "/references.hex"}, references);
@@ -129,7 +135,11 @@ module naiad_transform_tb;
       code = $fscanf(handle, "%d %d %d", frame_symbols[frame], frame_aborted[frame], frame_gap[frame]);
     end
     $fclose(handle);
-    $display("bench: %0d frames, %0d windows from %s, result_ready %0d%%", frame_count, window_total, vector_dir, ready_percent);
+    if (!$value$plusargs("stall_window=%d", stall_window)) begin
+      stall_window = window_total - 3;
+    end
+    $display("bench: %0d frames, %0d windows from %s, result_ready %0d%%, carrier held %0d cycles on window %0d",
+      frame_count, window_total, vector_dir, ready_percent, stall_cycles, stall_window);
   end
 
   // Sample stream: one sample every two cycles, never stopping
@@ -249,6 +259,12 @@ module naiad_transform_tb;
         even = window_is_data[window] && !window_data_index[window][0];
         total = window_is_data[window] ? 137 : 124;
         count = 0;
+
+        // Hold one symbol back, so that the next two wait in the results queue
+        if (window == stall_window) begin
+          repeat (stall_cycles) @(posedge clk);
+          stall_end = cycle;
+        end
         while (count < total) begin
           @(negedge clk);
           result_ready = ($urandom_range(99) < ready_percent);
@@ -398,11 +414,24 @@ module naiad_transform_tb;
     gated_edges <= gated_edges + 1;
   end
 
+  // Cycles with both results queue entries taken
+  int queue_full_cycles = 0;
+
+  always @(posedge clk) begin
+    if (u_dut.u_results.queue_count == 2'd2) begin
+      queue_full_cycles <= queue_full_cycles + 1;
+    end
+  end
+
   // Staging occupancy and carrier pass lengths
   int     staging_max = 0;
   longint carrier_start;
   logic   carrier_even;
   int     carrier_max [2] = '{0, 0};
+  longint pass_start;
+
+  // Time a held pass from the end of the hold
+  assign pass_start = (stall_end > carrier_start) ? stall_end : carrier_start;
 
   always @(posedge clk) begin
     if (int'(u_dut.u_loader.staging_count) > staging_max) begin
@@ -412,8 +441,8 @@ module naiad_transform_tb;
       carrier_start <= cycle;
       carrier_even <= result_tag.is_data & !result_tag.data_index[0];
     end
-    if (carrier_done && (int'(cycle - carrier_start) > carrier_max[carrier_even])) begin
-      carrier_max[carrier_even] <= int'(cycle - carrier_start);
+    if (carrier_done && (int'(cycle - pass_start) > carrier_max[carrier_even])) begin
+      carrier_max[carrier_even] <= int'(cycle - pass_start);
     end
   end
 
@@ -484,6 +513,10 @@ module naiad_transform_tb;
     if (checked_updates != 4 * expected_evens) begin
       fail($sformatf("%0d updates, %0d expected", checked_updates, 4 * expected_evens));
     end
+    if (stall_cycles > 0 && queue_full_cycles == 0) begin
+      fail("the held symbol never left two datasets waiting in the results queue");
+    end
+    $display("bench: results queue held two datasets for %0d cycles", queue_full_cycles);
     $display("bench: %0d symbols, %0d values, %0d IFFT samples, %0d updates checked", symbols_received, checked_values,
       checked_times, checked_updates);
     $display("bench: FFT %0d runs, longest %0d cycles; IFFT %0d runs, longest %0d cycles (start to last write)",
