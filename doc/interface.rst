@@ -411,9 +411,32 @@ Resets
        ``PSLVERR`` after a wait of eight ``pclk`` cycles
      - ``PREADY`` low and ``PSLVERR`` low; no access is taken
 
+Each reset is released through a synchronizer on the clock of its domain, so
+the first transfer after a reset is taken a fixed number of edges after the
+reset pin rises. Edges are counted from the first rising edge after the pin
+rises, and every edge before the one in the table still belongs to the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - First transfer taken on
+     - At the ports
+   * - ``rst_n``
+     - ``clk``
+     - the fifth rising edge
+     - a sample beat on the fifth edge is taken, and one on the fourth is
+       ignored
+   * - ``presetn``
+     - ``pclk``
+     - the fifth rising edge
+     - an access in its access phase on the fifth edge is taken, so a read of
+       ``ID`` or ``APB_STATUS`` that waits there ends with ``PREADY`` on the
+       sixth
+
 A core reset takes effect within four ``clk`` cycles after ``rst_n`` falls and
-ends on the fifth rising ``clk`` edge after ``rst_n`` rises; a sample beat is
-taken from that edge on. An APB access that starts while ``rst_n`` is
+ends as the table gives. An APB access that starts while ``rst_n`` is
 released but the release has not yet reached ``pclk`` waits, up to eight
 ``pclk`` cycles, and is then served. An access that finds the core in reset
 for longer ends with ``PSLVERR``, because the ``pclk`` side cannot tell a
@@ -423,6 +446,5 @@ that was raised before it, and the configuration returns to its reset values,
 so software rewrites it and the bit table.
 
 An APB reset returns the slave to idle. An access cut off by it may or may not
-have taken effect in the core. The slave takes an access from the fifth rising
-``pclk`` edge after ``presetn`` rises, and an access that starts earlier is held
-with ``PREADY`` low until then.
+have taken effect in the core. An access that starts before the slave's first
+edge after the reset is held with ``PREADY`` low until then.
