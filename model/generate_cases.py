@@ -177,7 +177,8 @@ def case_overflow(kernels):
 
 def case_core_reset(kernels):
     """Core reset alone in mid-frame, APB errors during it, access and beat right after,
-    then a second core reset with the sample stream idle and adapted weights in the filter."""
+    then a second core reset with the sample stream idle and adapted weights in the filter.
+    Early beats around the release show the first edge that takes a beat in STATUS."""
     run = Runner("core_reset", kernels,
                  "core reset in mid-frame, then frames received again, then a reset while idle",
                  14, **LED)
@@ -207,9 +208,10 @@ def case_core_reset(kernels):
     case.write_error(rx.BIT_TABLE + 4 * 20, 6)
     run.core_reset(RESET_CYCLES)
 
-    # Access and beat in the first cycle after it
+    # Access and beat in the first cycle after it; a beat one edge earlier must be ignored
     case.comment("access and beat right after the reset")
     case.write(rx.CTRL, 0x3)
+    case.early_beat(0)
     run.send_to(run.sent + 4)
     case.read(rx.FRAMES_FOUND)
     case.write(rx.FRAME_SYMBOLS, 8)
@@ -221,12 +223,18 @@ def case_core_reset(kernels):
     case.sync()
     case.read(rx.FRAMES_FOUND)
     case.read(0x004)
+    case.read(rx.STATUS, rx.STATUS_SPACING_ERROR)
     case.sync()
 
     # Reset with no sample in flight, which must still clear the filter's adapted weights
     case.comment("core reset with the sample stream idle")
     run.core_reset(RESET_CYCLES)
+
+    # Beat in the first cycle after it, which must be taken, so that a beat seven cycles later is dropped
     case.write(rx.CTRL, 0x3)
+    run.send_to(run.sent + 4)
+    case.early_beat(0)
+    case.gap(8)
     case.write(rx.FRAME_SYMBOLS, 8)
     case.write_table(table)
     case.write(rx.TABLE_COMMIT, 1)
@@ -235,6 +243,7 @@ def case_core_reset(kernels):
     run.quiet()
     case.sync()
     case.read(rx.FRAMES_FOUND)
+    case.read(rx.STATUS, rx.STATUS_SPACING_ERROR)
     case.end(6000)
     return run
 

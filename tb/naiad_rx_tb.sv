@@ -9,6 +9,7 @@ module naiad_rx_tb;
   // Stimulus commands
   typedef enum logic [3:0] {
     COMMAND_BEAT,
+    COMMAND_EARLY_BEAT,
     COMMAND_GAP,
     COMMAND_APB,
     COMMAND_SYNC,
@@ -276,9 +277,9 @@ module naiad_rx_tb;
       number = 0;
       good = 1'b0;
       case (words[0])
-        "B": begin
+        "B", "BE": begin
           good = words.size() == 2 && parse_hex(words[1], 12, first);
-          command.kind = COMMAND_BEAT;
+          command.kind = words[0] == "B" ? COMMAND_BEAT : COMMAND_EARLY_BEAT;
           command.value = first;
           estimate += 8;
         end
@@ -378,7 +379,19 @@ module naiad_rx_tb;
     end
   endtask
 
-  // Core reset for a number of cycles, returning so that the next beat meets the fifth edge after release
+  // One beat a cycle before the next is due, which the core must ignore or drop
+  task automatic send_early_beat(input logic [47:0] value);
+    while (clk_cycle + 1 < next_beat_cycle) begin
+      @(negedge clk);
+    end
+    sample_valid = 1'b1;
+    sample_data = value;
+    @(negedge clk);
+    sample_valid = 1'b0;
+  endtask
+
+  // Core reset for a number of cycles. Return in time for a beat on the fourth edge after release, the
+  // last that the reset holds off, and make the next beat due on the fifth, the first that takes one.
   task automatic core_reset(input int unsigned cycles);
     $display("[%0t] core reset for %0d cycles", $realtime, cycles);
     rst_n = 1'b0;
@@ -391,9 +404,10 @@ module naiad_rx_tb;
     snr_ready_always = snr_mode == READY_ALWAYS;
     u_soft_checker.next_segment();
     u_snr_checker.next_segment();
-    repeat (4) begin
+    repeat (3) begin
       @(negedge clk);
     end
+    next_beat_cycle = clk_cycle + 1;
   endtask
 
   // APB reset for a number of pclk cycles, asserted at once
@@ -562,6 +576,9 @@ module naiad_rx_tb;
       case (command.kind)
         COMMAND_BEAT: begin
           send_beat(command.value);
+        end
+        COMMAND_EARLY_BEAT: begin
+          send_early_beat(command.value);
         end
         COMMAND_GAP: begin
           next_beat_cycle += command.count;

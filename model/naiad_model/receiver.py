@@ -154,6 +154,10 @@ class Receiver:
             value = (word >> (12 * i)) & 0xFFF
             self.sample(value - 4096 if value & 0x800 else value)
 
+    def dropped_beat(self):
+        """Drop a beat that came less than eight cycles after the last taken one, and flag it."""
+        self.status |= STATUS_SPACING_ERROR
+
     def sample(self, x):
         """Take one 12-bit sample through correlator, filter and window collection."""
         ctrl = self.registers[CTRL]

@@ -28,6 +28,8 @@ class Case:
         self.frames = 0
         self.data_symbols = 0
         self.pending_samples = []
+        self.last_timing = None
+        self.scan_test = False
 
     # Time
 
@@ -86,16 +88,19 @@ class Case:
         """Wait until the APB queue is idle."""
         self.lines.append("S")
         self.cycle = max(self.cycle, self.apb_free)
+        self.last_timing = "wait"
 
     def delay(self, cycles):
         """Wait cycles without beats."""
         self.lines.append("D %d" % cycles)
         self.cycle += cycles
+        self.last_timing = "wait"
 
     def gap(self, cycles):
         """Add idle cycles before the next beat."""
         self.lines.append("G %d" % cycles)
         self.cycle += cycles
+        self.last_timing = "wait"
 
     def soft(self, mode):
         """Set the soft_ready pattern."""
@@ -110,11 +115,14 @@ class Case:
         self.lines.append("CR %d" % cycles)
         self.cycle += cycles + 5
         self.model.core_reset()
+        self.last_timing = "reset"
 
     def test_mode(self, value):
         """Drive test_mode, which makes rst_n and presetn act without their synchronizers."""
         self.lines.append("TM %d" % value)
         self.cycle += BEAT_CYCLES
+        self.last_timing = "wait"
+        self.scan_test = value != 0
 
     def apb_reset(self, pclk_cycles):
         """Hold the APB reset for pclk_cycles now."""
@@ -126,6 +134,21 @@ class Case:
             self.lines.append("B %012x" % word)
             self.model.beat(word)
             self.cycle += BEAT_CYCLES
+            self.last_timing = "beat"
+
+    def early_beat(self, word):
+        """Send a beat one cycle before the next is due, right after a core reset or a beat.
+
+        After a core reset it meets the last edge that the reset holds off and is ignored; after a
+        beat it comes seven cycles later and is dropped for spacing.
+        """
+        if self.last_timing not in ("reset", "beat") or self.scan_test:
+            raise ValueError("%s: an early beat must follow a core reset or a beat, in functional mode"
+                             % self.name)
+        self.lines.append("BE %012x" % word)
+        if self.last_timing == "beat":
+            self.model.dropped_beat()
+        self.last_timing = "wait"
 
     def end(self, cycles):
         """Finish after cycles more."""
