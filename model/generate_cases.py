@@ -270,6 +270,7 @@ def case_apb_reset(kernels):
     run.send_to(run.link.frame_position(record, 12, 50))
     case.apb_reset(5)
     case.read(0x000)
+    case.keys["apb_release_reads"] = 1
     run.send_all()
     run.quiet()
     case.sync()

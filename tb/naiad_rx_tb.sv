@@ -66,6 +66,7 @@ module naiad_rx_tb;
   int unsigned case_kernels = 0;
   logic        overflow_case = 1'b0;
   logic        workload_case = 1'b0;
+  int unsigned apb_release_reads = 0;
 
   // Stimulus
   command_t    commands[$];
@@ -184,6 +185,7 @@ module naiad_rx_tb;
     .apb_psel   (apb_psel),
     .apb_penable(apb_penable),
     .apb_pwrite (apb_pwrite),
+    .apb_paddr  (apb_paddr),
     .apb_prdata (apb_prdata),
     .apb_pready (apb_pready),
     .apb_pslverr(apb_pslverr)
@@ -238,6 +240,7 @@ module naiad_rx_tb;
         "kernels": case_kernels = number;
         "overflow": overflow_case = number != 0;
         "workload": workload_case = number != 0;
+        "apb_release_reads": apb_release_reads = number;
         default: ;
       endcase
     end
@@ -466,6 +469,12 @@ module naiad_rx_tb;
     end
     if (case_kernels != 0 && kernels != case_kernels) begin
       fail($sformatf("KERNELS reads %0d, but the case was made for %0d", kernels, case_kernels));
+    end
+
+    $display("port rules: %0d reads ended on the sixth pclk edge after an APB reset", u_port_checker.release_reads);
+    if (u_port_checker.release_reads < apb_release_reads) begin
+      fail($sformatf("only %0d of the case's %0d reads met the first pclk edge after an APB reset",
+                     u_port_checker.release_reads, apb_release_reads));
     end
 
     if (workload_case) begin

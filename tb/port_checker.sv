@@ -23,6 +23,7 @@ module port_checker
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
+  input  logic [11:0] apb_paddr,
   input  logic [31:0] apb_prdata,
   input  logic        apb_pready,
   input  logic        apb_pslverr
@@ -43,6 +44,10 @@ module port_checker
   int unsigned apb_low_edges = 0;
   int unsigned apb_high_edges = 0;
   logic        apb_long_reset = 1'b0;
+
+  // Reads of ID or APB_STATUS waiting when the APB reset lets the first access through
+  logic        release_read_waiting = 1'b0;
+  int unsigned release_reads = 0;
 
   always @(posedge clk) begin
     logic quiet;
@@ -124,7 +129,7 @@ module port_checker
     logic long_reset;
     logic held_in_reset;
 
-    // The slave takes no access before the fifth edge after presetn rises
+    // The slave takes its first access on the fifth edge after presetn rises, so PREADY shows first at the sixth
     low_edges = apb_low_edges;
     high_edges = apb_high_edges;
     long_reset = apb_long_reset;
@@ -141,7 +146,7 @@ module port_checker
     apb_low_edges <= low_edges > 1000 ? 1000 : low_edges;
     apb_high_edges <= high_edges > 1000 ? 1000 : high_edges;
     apb_long_reset <= long_reset;
-    held_in_reset = (low_edges >= 5) || (high_edges >= 1 && high_edges <= 4 && long_reset);
+    held_in_reset = (low_edges >= 5) || (high_edges >= 1 && high_edges <= 5 && long_reset);
 
     if (apb_armed) begin
       if ($isunknown({apb_pready, apb_pslverr})) begin
@@ -160,7 +165,23 @@ module port_checker
       if (apb_pready === 1'b1 && apb_pwrite === 1'b0 && apb_pslverr === 1'b0 && $isunknown(apb_prdata)) begin
         fail($sformatf("apb_prdata unknown at the end of a read: %h", apb_prdata));
       end
+
+      // The slave is in reset up to the fourth edge after any APB reset, so PREADY is low at the fifth. A
+      // read of ID or APB_STATUS in its access phase there is taken and ends at the sixth.
+      if (high_edges == 5 && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0)) begin
+        fail("apb_pready or apb_pslverr high at the fifth pclk edge after presetn rose");
+      end
+      if (release_read_waiting) begin
+        if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0) begin
+          fail($sformatf("read of 0x%03h waiting at the fifth pclk edge after presetn rose did not end at the sixth (%b %b)",
+                         apb_paddr, apb_pready, apb_pslverr));
+        end
+        release_reads <= release_reads + 1;
+      end
     end
+    release_read_waiting <= apb_armed && presetn === 1'b1 && high_edges == 5 && apb_psel === 1'b1
+                            && apb_penable === 1'b1 && apb_pwrite === 1'b0 && apb_pready === 1'b0
+                            && apb_paddr[11:3] == 9'd0;
   end
 
 endmodule
