@@ -9,7 +9,8 @@ import pytest
 from naiad_model import carrier, channel, fixed, rls, tables, transform
 from naiad_model.link import Link, score
 from naiad_model.receiver import (Receiver, BIT_TABLE, CTRL, FRAME_SYMBOLS, FRAMES_FOUND, RLS_LAMBDA,
-                                  STATUS, STATUS_RLS_REINIT, TABLE_COMMIT)
+                                  STATUS, STATUS_RLS_REINIT, STATUS_SPACING_ERROR, TABLE_COMMIT)
+from naiad_model.stimulus import Case
 
 
 def receive(link, table, frame_symbols, ctrl=0x3, kernels=16, lambda_word=None):
@@ -198,6 +199,19 @@ def passband_gain(weights):
                              for delay, value in taps.items())
         total += abs(response)
     return total / 124
+
+
+def test_early_beat_dropped_only_after_a_beat():
+    case = Case("early", 12, "early beats")
+    case.core_reset(100)
+    case.early_beat(0)
+    assert case.model.read(STATUS) & STATUS_SPACING_ERROR == 0
+    case.send([0] * 4)
+    case.early_beat(0)
+    assert case.model.read(STATUS) & STATUS_SPACING_ERROR
+    assert case.lines[-3:] == ["BE 000000000000", "B 000000000000", "BE 000000000000"]
+    with pytest.raises(ValueError):
+        case.early_beat(0)
 
 
 @pytest.mark.slow
