@@ -77,3 +77,82 @@ With that case, ``make ci`` from a clean clone of commit ``910c5fb`` caught 27
 of 30 and 18 of 20 (90% and 90%), with survivors 9, 17, 24, 97 and 108. The
 stuck enable was also built by hand into a copy of the RTL, which passed the
 old ``core_reset`` case and failed the new one.
+
+Release latency and unit benches
+--------------------------------
+
+Survivor 24 left the release latency of the core reset unchecked, so the
+interface specification now gives the first edge that takes a transfer after
+each reset, and the testbench checks it at the ports. The edges were measured
+on the synchronizer outputs in Verilator runs of the ``core_reset`` and
+``apb_reset`` cases:
+after ``rst_n`` rises the core reset is seen high on the first four ``clk``
+edges and low on the fifth, and after ``presetn`` rises the APB reset is seen
+high on the first four ``pclk`` edges and low on the fifth.
+
+Sign-off's run (``--only bench,coverage,mutants``) on commit ``52d311c`` drew
+the same mutants as the frozen RTL's run and caught 28 of 30 and 18 of 20,
+with one proved in each draw::
+
+   PASS  mutants      2 of 2 items passed, 572 s
+   all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+   control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+Bench and coverage passed, with 97.1% of lines and 95.1% of branches covered.
+Survivors 9, 17, 97 and 108 remain in that run, because it plays only the
+top-level cases. Three of them are now caught by a unit bench, each time on a
+copy of the RTL with the mutant built in by hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Outcome
+   * - 24
+     - core reset synchronizer: the first stage stuck released
+     - caught by the ``core_reset`` case (commit ``634db40``). A beat on the
+       fourth ``clk`` edge after the first release must be ignored, so
+       ``STATUS.SPACING_ERROR`` must read 0; the mutant takes it, drops the
+       beat on the fifth edge and reads 1. After the second release a beat on
+       the fifth edge and one seven cycles later must set the bit, which a
+       synchronizer with one stage more fails. With the old case the mutant
+       passed
+   * - 9
+     - late flag of a weight-set slot stuck at 0
+     - survives at the top level, where no set is ever late (updates of at
+       most 140 cycles against windows at least 544 cycles apart). The stream
+       front unit bench, which commits one late set per run, catches it: 9
+       of its 13 runs fail (``random``, ``ties`` and ``long`` at 12, 16 and
+       20 kernels), because the late set lands in slot 1 and then waits for a
+       window count that has already passed
+   * - 17
+     - ``is_pilot`` bit inverted in the APB block's bin check
+     - survives at the top level, where only the wait for the carrier RAM
+       changes. The APB unit bench catches it: its carrier stand-in flags the
+       write and the read of each of the 13 pilot bins, which should never
+       reach it, and 47 of 1,110 checks fail. That bench had not compiled
+       since the synchronizer's retiming flops became active high; it builds
+       again (commit ``7bdbdbf``)
+   * - 97
+     - the copy unit's sample address steps every cycle
+     - survives, and no test can show it. The address steps on only in the
+       gather, hold and idle states, while the sample buffer's read enable is
+       low. The register file ignores its address then, and the flop that
+       selects the bank loads only with the enable, so no register and no
+       output changes. Every read state follows a reload of the address
+   * - 108
+     - the result queue's tag loads on every push
+     - survives at the top level, where a carrier pass (169 cycles) is
+       shorter than the gap between transforms (at least 386). The transform
+       unit bench now holds the carrier on one symbol for 1,500 cycles so that
+       the next two windows queue (commit ``8a087d4``). The queue then holds
+       two datasets for 771 cycles, and the mutant gives the first of them the
+       second's tag (127 errors)
+
+The new port checks were also seen to fail on copies of the RTL with the
+APB reset synchronizer's first stage stuck released (``PREADY`` high at the
+fifth ``pclk`` edge) and with one stage more (no ``PREADY`` at the sixth).
+The changed ``core_reset`` and ``apb_reset`` cases pass in Verilator on the
+RTL and on the netlist of the ``final6`` layout, and all twelve runs pass on
+the RTL. The gate-level sign-off check (``gatesim``) was not run here.
