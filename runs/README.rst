@@ -135,6 +135,10 @@ Verification runs
      - ``595cfa3``, then ``06501bd``
      - pass; 86.7% with 6 survivors, then 90% with 5
      - ``mutants.rst``
+   * - mutants and coverage after the reset latency checks
+     - ``52d311c``
+     - pass; 93.3% and 90% with 4 survivors
+     - ``mutants.rst``
    * - ``make ci`` from a clean clone
      - ``910c5fb``
      - pass in 15 minutes, beside a sign-off run
