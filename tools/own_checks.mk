@@ -1,6 +1,6 @@
-# Naiad-RX own checks: scan shift, reset to known outputs and layout targets, included by the Makefile after tools/tools.mk
+# Naiad-RX own checks: scan shift, reset to known outputs, layout targets and hand-off views, included by the Makefile after tools/tools.mk
 
-.PHONY: scan-shift reset-x own-checks
+.PHONY: scan-shift reset-x own-checks lef-view-check liberty-view-check
 
 CHECKS_DIR ?= $(BUILD)/own_checks
 CHECKS_THREADS ?= 4
@@ -38,4 +38,39 @@ own-checks:
 	  || status=1; \
 	  grep -hE "^own-check|^Error" $(CHECKS_DIR)/own_checks.log; \
 	  python3 scripts/gds_layers.py $(OWN_CHECKS_GDS) || status=1; \
+	  exit $$status
+
+# Hand-off views against the routed block: the LEF abstract, and each Liberty model at its own corner and mode
+VIEWS_DIR ?= $(BUILD)/views
+VIEW_DEF ?= $(BUILD)/6_final.def
+VIEW_DATABASE ?= $(BUILD)/6_final.odb
+VIEW_LEF ?= $(VIEWS_DIR)/naiad_rx.lef
+ASAP7_LEF := /opt/orfs/flow/platforms/asap7/lef
+VIEW_CELL_LEFS := $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7_LEF)/fakeregfile_128x64.lef $(ASAP7_LEF)/fakeregfile_64x64.lef
+
+lef-view-check:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/check_lef_view.py --lef $(VIEW_LEF) --def $(VIEW_DEF) --tech-lef $(TECH_LEF) \
+	  $(addprefix --cell-lef ,$(VIEW_CELL_LEFS)) > $(CHECKS_DIR)/lef_view.log 2>&1; \
+	  status=$$?; grep -h "^lef-view-check:" $(CHECKS_DIR)/lef_view.log; exit $$status
+
+# Each model is timed against the block in a session of its own; an empty VIEW_SPEF extracts the wires there instead.
+# The conditions lie inside every table of the models: 30 ps at each input, clocks included, and 8 fF on each output
+LIBERTY_VIEWS ?= func_SS func_TT func_FF shift_SS shift_FF
+VIEW_SPEF ?= $(VIEWS_DIR)/naiad_rx.spef
+VIEW_SLEW ?= 30
+VIEW_LOAD ?= 8
+
+liberty-view-check:
+	@mkdir -p $(CHECKS_DIR)/liberty_view
+	@status=0; \
+	  for view in $(LIBERTY_VIEWS); do \
+	    python3 scripts/check_liberty_view.py --model $(VIEWS_DIR)/naiad_rx_$$view.lib --corner $${view#*_} \
+	      --mode-sdc constraints/$${view%%_*}.sdc --database $(VIEW_DATABASE) --spef "$(VIEW_SPEF)" --build $(BUILD) \
+	      --work $(CHECKS_DIR)/liberty_view/$$view --layout-command "$(LAYOUT)" --timer-command "sta -no_init -no_splash -exit" \
+	      --slew $(VIEW_SLEW) --load $(VIEW_LOAD) --threads $(CHECKS_THREADS) > $(CHECKS_DIR)/liberty_view/$$view.log 2>&1 \
+	      || status=1; \
+	    grep -h "^liberty-view-check:" $(CHECKS_DIR)/liberty_view/$$view.log | grep -v ": \(block\|model\): "; \
+	  done; \
 	  exit $$status
