@@ -70,5 +70,8 @@ if shapes_above:
     sys.exit(f"stream: {shapes_above} shapes above M7")
 print("stream: no shape on V7, M8, V8 or M9")
 
-layout.write(f"{build}/6_final.gds")
+# Leave the time stamps out, so that the same layout always streams to the same file
+save_options = kdb.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(f"{build}/6_final.gds", save_options)
 print(f"stream: wrote {build}/6_final.gds with {len(masters)} cells under {top.name}")
