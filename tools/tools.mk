@@ -5,6 +5,9 @@ LAYOUT := laypnr -exit
 EQUIVALENCE := eqcheck
 ASAP7_LIB := /opt/orfs/flow/platforms/asap7/lib/NLDM
 
+# Names that no file outside this folder may carry
+TOOL_NAMES := $(SYNTHESIS) laypnr poppy $(EQUIVALENCE)
+
 # Every Liberty file that the placed netlist may use: each threshold voltage at the slow corner, register files last
 LIBERTY_FILES := $(foreach vt,RVT LVT SLVT,$(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
