@@ -81,14 +81,19 @@ $(BUILD)/6_final.gds: flow/stream.py $(BUILD)/6_final.odb
 	@grep -h "^stream:" $(BUILD)/logs/stream.log
 finish gds: $(BUILD)/6_final.gds
 
-# Views for the modem top: a Liberty model for each corner, each in a session of its own, and the LEF abstract
-VIEW_CORNERS := SS TT FF
-$(BUILD)/naiad_rx_%.lib: flow/views.tcl $(BUILD)/6_final.odb
-	@echo "views: corner $*"
-	@NAIAD_BUILD=$(BUILD) NAIAD_THREADS=$(THREADS) NAIAD_CORNER=$* $(LAYOUT) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 \
-	  || (tail -30 $(BUILD)/logs/views_$*.log; exit 1)
-$(BUILD)/naiad_rx.lef: $(BUILD)/naiad_rx_SS.lib
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/naiad_rx_$(corner).lib) $(BUILD)/naiad_rx.lef
+# Views for the modem top, from the routed database, in one hand-off folder
+VIEWS := $(BUILD)/views
+VIEW_LAYOUT := $(addprefix $(VIEWS)/naiad_rx,.v _lvs.v .spef .lef .pin_order _feed_points.txt)
+
+# Put the project's generated-by line in place of the first line that the tool writes
+$(VIEW_LAYOUT) &: flow/views.tcl $(BUILD)/6_final.odb $(BUILD)/power_sources.toml | $(BUILD)/logs
+	@echo "views: flow/views.tcl"
+	@NAIAD_BUILD=$(BUILD) NAIAD_THREADS=$(THREADS) $(LAYOUT) flow/views.tcl > $(BUILD)/logs/views.log 2>&1 \
+	  || (tail -30 $(BUILD)/logs/views.log; exit 1)
+	@grep -h "^views:" $(BUILD)/logs/views.log
+	@sed -i -e '1i # generated-by: flow/views.tcl (make views)' -e '1{/generated-by:/d}' $(VIEWS)/naiad_rx.lef
+
+views: $(VIEW_LAYOUT)
 
 # Unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies
 $(BUILD)/checks.pass: flow/checks.tcl $(BUILD)/3_3_place.odb
