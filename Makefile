@@ -81,9 +81,12 @@ $(BUILD)/6_final.gds: flow/stream.py $(BUILD)/6_final.odb
 	@grep -h "^stream:" $(BUILD)/logs/stream.log
 finish gds: $(BUILD)/6_final.gds
 
-# Views for the modem top, from the routed database, in one hand-off folder
+# Views for the modem top, from the routed database, in one hand-off folder. Each timing model and its constraints
+# take a session of their own, since with several corners loaded a model gets the slow corner's delays
 VIEWS := $(BUILD)/views
+VIEW_MODELS := func_SS func_TT func_FF shift_SS shift_FF
 VIEW_LAYOUT := $(addprefix $(VIEWS)/naiad_rx,.v _lvs.v .spef .lef .pin_order _feed_points.txt)
+VIEW_TIMING := $(foreach model,$(VIEW_MODELS),$(VIEWS)/naiad_rx_$(model).lib $(VIEWS)/naiad_rx_$(model).sdc)
 
 # Put the project's generated-by line in place of the first line that the tool writes
 $(VIEW_LAYOUT) &: flow/views.tcl $(BUILD)/6_final.odb $(BUILD)/power_sources.toml | $(BUILD)/logs
@@ -93,7 +96,14 @@ $(VIEW_LAYOUT) &: flow/views.tcl $(BUILD)/6_final.odb $(BUILD)/power_sources.tom
 	@grep -h "^views:" $(BUILD)/logs/views.log
 	@sed -i -e '1i # generated-by: flow/views.tcl (make views)' -e '1{/generated-by:/d}' $(VIEWS)/naiad_rx.lef
 
-views: $(VIEW_LAYOUT)
+$(VIEWS)/naiad_rx_%.lib $(VIEWS)/naiad_rx_%.sdc: flow/timing_views.tcl flow/top_sdc.tcl $(VIEWS)/naiad_rx.spef $(SDC_FILES)
+	@echo "views: flow/timing_views.tcl, $*"
+	@NAIAD_BUILD=$(BUILD) NAIAD_THREADS=$(THREADS) NAIAD_MODE=$(word 1,$(subst _, ,$*)) NAIAD_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(LAYOUT) flow/timing_views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || (tail -30 $(BUILD)/logs/views_$*.log; exit 1)
+	@grep -h "^views: .*port registers" $(BUILD)/logs/views_$*.log
+	@sed -i -e '1i /* generated-by: flow/timing_views.tcl (make views) */' -e '1{/generated-by:/d}' $(VIEWS)/naiad_rx_$*.lib
+
+views: $(VIEW_LAYOUT) $(VIEW_TIMING)
 
 # Unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies
 $(BUILD)/checks.pass: flow/checks.tcl $(BUILD)/3_3_place.odb
