@@ -103,7 +103,15 @@ $(VIEWS)/naiad_rx_%.lib $(VIEWS)/naiad_rx_%.sdc: flow/timing_views.tcl flow/top_
 	@grep -h "^views: .*port registers" $(BUILD)/logs/views_$*.log
 	@sed -i -e '1i /* generated-by: flow/timing_views.tcl (make views) */' -e '1{/generated-by:/d}' $(VIEWS)/naiad_rx_$*.lib
 
-views: $(VIEW_LAYOUT) $(VIEW_TIMING)
+$(VIEWS):
+	mkdir -p $@
+$(VIEWS)/naiad_rx.gds: $(BUILD)/6_final.gds | $(VIEWS)
+	cp $< $@
+
+# Checksums of every view, with the commit and the run that made them
+$(VIEWS)/MANIFEST.txt: flow/manifest.py $(VIEW_LAYOUT) $(VIEW_TIMING) $(VIEWS)/naiad_rx.gds
+	@python3 flow/manifest.py $(VIEWS) $(BUILD)/6_final.odb "$(TOOL_NAMES)"
+views: $(VIEWS)/MANIFEST.txt
 
 # Unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies
 $(BUILD)/checks.pass: flow/checks.tcl $(BUILD)/3_3_place.odb
