@@ -12,7 +12,7 @@ STREAM := $(or $(PYTHON_EXE),python3)
 include tools/tools.mk
 include tools/own_checks.mk
 
-.PHONY: all synth floorplan place cts route eco finish gds views signoff signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
+.PHONY: all synth floorplan place cts route eco finish gds views check-sdc-views signoff signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
 .DELETE_ON_ERROR:
 
 all: finish
@@ -164,6 +164,21 @@ picture: $(BUILD)/3_3_place.odb flow/picture.tcl
 
 picture-routed: $(BUILD)/6_final.odb flow/picture.tcl
 	@NAIAD_BUILD=$(BUILD) NAIAD_PICTURE=6_final QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl > $(BUILD)/logs/picture_routed.log 2>&1
+
+# The constraints for the top read with each timing model, as the top reads them; CHECK_VIEWS=views checks the committed copies
+CHECK_VIEWS ?= $(VIEWS)
+check-sdc-views: $(if $(filter $(VIEWS),$(CHECK_VIEWS)),$(VIEW_TIMING))
+	@mkdir -p $(BUILD)/own_checks/sdc_views
+	@status=0; for model in $(VIEW_MODELS); do \
+	  NAIAD_VIEWS=$(CHECK_VIEWS) NAIAD_CHECK_DIR=$(BUILD)/own_checks/sdc_views NAIAD_MODEL=$$model \
+	    sta -no_init -exit scripts/check_sdc_views.tcl > $(BUILD)/own_checks/sdc_views/$$model.out 2>&1; \
+	  grep -h "^check-sdc-views:" $(BUILD)/own_checks/sdc_views/$$model.out; \
+	  grep -q "^check-sdc-views: $$model: PASS$$" $(BUILD)/own_checks/sdc_views/$$model.out \
+	    || { status=1; grep -h "^Error" $(BUILD)/own_checks/sdc_views/$$model.out; }; \
+	done; \
+	if [ $$status = 0 ]; then echo "check-sdc-views: PASS, $(words $(VIEW_MODELS)) models in $(CHECK_VIEWS)"; \
+	else echo "check-sdc-views: FAIL, see $(BUILD)/own_checks/sdc_views"; fi; \
+	exit $$status
 
 # Sign-off of the routed design: timing and electrical checks alone, while closing
 signoff-timing: $(BUILD)/6_final.gds
