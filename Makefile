@@ -184,13 +184,13 @@ check-sdc-views: $(if $(filter $(VIEWS),$(CHECK_VIEWS)),$(VIEW_TIMING))
 signoff-timing: $(BUILD)/6_final.gds
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --only slack,electrical,clocks --out $(BUILD)/signoff_timing
 
-# Whole sign-off from a clean build, then the project's own checks on the final layout and netlist
-OWN_CHECKS ?= scan-shift reset-x own-checks
+# Whole sign-off from a clean build with the hand-off views, then the project's own checks on the final layout, netlist and views
+OWN_CHECKS ?= scan-shift reset-x own-checks check-sdc-views
 OWN_CHECKS_FINAL := SCAN_NETLIST=$(BUILD)/6_final.v OWN_CHECKS_LAYOUT=$(BUILD)/6_final.odb OWN_CHECKS_ROUTED=1
 SIGNOFF_JOBS ?= 8
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) finish
+	$(MAKE) finish views
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) --out $(BUILD)/signoff > $(BUILD)/logs/signoff.log 2>&1; \
 	  status=$$?; tail -60 $(BUILD)/logs/signoff.log; \
 	  for check in $(OWN_CHECKS); do $(MAKE) $$check $(OWN_CHECKS_FINAL) || status=1; done; \
