@@ -22,6 +22,28 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Hand-off views as committed, equal to the ones that make views writes into the build. The manifest stays out,
+# since it names the commit and the run that made it
+[[rebuilt]]
+committed = "views/naiad_rx.lef"
+built = "$build/views/naiad_rx.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "$build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "$build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/naiad_rx.pin_order"
+built = "$build/views/naiad_rx.pin_order"
+
+[[rebuilt]]
+committed = "views/naiad_rx_feed_points.txt"
+built = "$build/views/naiad_rx_feed_points.txt"
+
 # Register files of the kit, with the project's models
 [[macro]]
 name = "fakeregfile_128x64"
