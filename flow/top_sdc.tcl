@@ -11,7 +11,6 @@ set top_sdc_dropped {
 
 # Recorders that stand in for the SDC commands, in an interpreter of their own
 set top_sdc_recorders {
-  rename source tcl_source
   set records {}
   set comments {}
   set group 0
@@ -150,11 +149,17 @@ set top_sdc_recorders {
     proc $command {args} "record $command 0 \$args"
   }
 
-  # Source the project's files command by command, keeping the comment above each group; a file outside the
-  # project is sign-off's helper, whose at_mean_arrival the recorders replace
+  # Source the project's files command by command, keeping the comment above each group. The one file outside the
+  # project that may be sourced is sign-off's helper, whose at_mean_arrival the recorders replace
   proc source {file_name} {
     global comments group
     if {![string match $::project_dir/* [file normalize $file_name]]} {
+      set input [open $file_name]
+      set text [read $input]
+      close $input
+      if {![regexp {proc\s+at_mean_arrival\M} $text]} {
+        error "$file_name lies outside the project and is no port budget helper"
+      }
       lappend ::outside [file normalize $file_name]
       return
     }
@@ -328,7 +333,7 @@ proc write_top_sdc {constraints latencies title source_file file_name} {
       puts $output {}
       puts $output [format "# Budgets count from %s at its %d port registers, %.1f to %.1f ps behind the pin, which the top balances to." \
         [dict get $latency clock] [dict get $latency count] [dict get $latency least] [dict get $latency most]]
-      puts $output [format "# The latency holds with %s propagated, so that the model's arcs carry the block's own tree" [dict get $latency clock]]
+      puts $output [format "# The latency holds with %s propagated, so that the model's arcs carry the block's own tree." [dict get $latency clock]]
       puts $output [dict get $latency text]
       puts $output [format "set_clock_latency -source %.1f \[get_clocks %s\]" [dict get $latency mean] $virtual]
       set group {}
