@@ -12,7 +12,7 @@ STREAM := $(or $(PYTHON_EXE),python3)
 include tools/tools.mk
 include tools/own_checks.mk
 
-.PHONY: all synth floorplan place cts route eco finish gds views check-sdc-views signoff signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
+.PHONY: all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
 .DELETE_ON_ERROR:
 
 all: finish
@@ -185,16 +185,22 @@ signoff-timing: $(BUILD)/6_final.gds
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --only slack,electrical,clocks --out $(BUILD)/signoff_timing
 
 # Whole sign-off from a clean build with the hand-off views, then the project's own checks on the final layout, netlist and views
-OWN_CHECKS ?= scan-shift reset-x own-checks check-sdc-views
+OWN_CHECKS ?= scan-shift reset-x own-checks check-sdc-views lef-view-check liberty-view-check
 OWN_CHECKS_FINAL := SCAN_NETLIST=$(BUILD)/6_final.v OWN_CHECKS_LAYOUT=$(BUILD)/6_final.odb OWN_CHECKS_ROUTED=1
 SIGNOFF_JOBS ?= 8
-signoff:
+signoff release:
 	rm -rf $(BUILD)
 	$(MAKE) finish views
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) --out $(BUILD)/signoff > $(BUILD)/logs/signoff.log 2>&1; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff > $(BUILD)/logs/signoff.log 2>&1; \
 	  status=$$?; tail -60 $(BUILD)/logs/signoff.log; \
 	  for check in $(OWN_CHECKS); do $(MAKE) $$check $(OWN_CHECKS_FINAL) || status=1; done; \
+	  echo "$@: sign-off and own checks $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
 	  exit $$status
+
+# A release applies sign-off's release bars, under which no item may stand open; the record is written by a
+# plain sign-off run, since a release only compares its figures with it
+signoff: SIGNOFF_FLAGS = $(if $(RECORD),--record)
+release: SIGNOFF_FLAGS = --release
 
 clean:
 	rm -rf $(BUILD)
