@@ -5,21 +5,22 @@ source [file join [file dirname [info script]] lib.tcl]
 load_stage 5_2_route {slow fast}
 free_scan_enable
 set block [ord::get_db_block]
-set rules $platform_dir/rcx_patterns.rules
+set spef $build_dir/5_3_eco.spef
 
-# Ends within 6 ps of hold on extracted wires, each with the BUFx2 count that covers it at about 10 ps a buffer;
-# the margin covers the difference between this extraction and sign-off's
+# Ends within 10 ps of hold on extracted wires, each with the BUFx2 count that covers it at about 10 ps a buffer;
+# the margin covers the difference between this extraction and sign-off's, and the few ps by which flat timing
+# at the modem top reads hold worse than the block alone
 proc hold_ends {} {
   set ends {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max 6 -group_path_count 1000 -endpoint_path_count 1] {
-    set count [expr {int(ceil((6.0 - [get_property $path_end slack]) / 10.0))}]
+  foreach path_end [find_timing_paths -path_delay min -slack_max 10 -group_path_count 2000 -endpoint_path_count 1] {
+    set count [expr {int(ceil((10.0 - [get_property $path_end slack]) / 10.0))}]
     lappend ends [list [get_full_name [get_property $path_end endpoint]] $count]
   }
   return $ends
 }
 
 # Find the functional ends on extracted wires at both corners, as sign-off times them; a layout with shorts is left as it is
-if {[catch {extract_parasitics -ext_model_file $rules} message]} {
+if {[catch {extract_wires $spef} message]} {
   puts "eco: no extraction, so no repair: $message"
   save_stage 5_3_eco
   exit
@@ -29,7 +30,7 @@ set ends [hold_ends]
 
 # Then the shift ends, whose constraints take over the session; an end of both modes gets the larger count
 read_sdc -mode shift $project_dir/constraints/shift.sdc
-extract_parasitics -ext_model_file $rules
+extract_wires $spef
 puts [format "eco: shift hold %.1f ps" [expr {1e12 * [sta::worst_slack_cmd min]}]]
 foreach end [hold_ends] {
   lassign $end pin count
@@ -81,6 +82,6 @@ check_placement -verbose
 save_stage 5_3_eco
 
 # Time the shift mode again on the new wires
-if {![catch {extract_parasitics -ext_model_file $rules}]} {
+if {![catch {extract_wires $spef}]} {
   puts [format "eco: shift hold after %.1f ps" [expr {1e12 * [sta::worst_slack_cmd min]}]]
 }

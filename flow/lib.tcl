@@ -59,6 +59,17 @@ proc save_stage {name} {
   write_def $::build_dir/$name.def
 }
 
+# Extract the routed wires and read them back, since timing sees an extraction only through a SPEF.
+# The cuts take the resistance that rc.tcl gives them, which the technology LEF leaves out
+proc extract_wires {spef} {
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
 # Macros by master, so that the floorplan never names coordinates
 proc find_macros {} {
   set macros {}

@@ -28,8 +28,7 @@ write_verilog -include_pwr_gnd $views_dir/naiad_rx_lvs.v
 puts "views: naiad_rx.v without $physical_count physical-only cells, naiad_rx_lvs.v with them"
 
 # Extract the routed wires with the platform's rules, which serve every corner
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views_dir/naiad_rx.spef
+extract_wires $views_dir/naiad_rx.spef
 puts "views: naiad_rx.spef"
 
 # Block every layer that the block uses over the whole die, around the pins
