@@ -79,24 +79,27 @@ proc nearest {insts x y} {
   return $best
 }
 
-# Hang each register file on a leaf of its own beside its clock pins, fed by the parent of the nearest clk leaf,
-# so that it is clocked with the flops around it; one leaf would be too slow for the 25 fF of each clock pin
+# Hang each register file clock pin on a leaf of its own beside it, fed by the parent of the nearest clk leaf,
+# so that the register file is clocked with the flops around it. The pins take 25 fF each, so one leaf for both
+# pins of a register file left them at 64 ps of slew at the slow corner
 set clk_leaves [leaf_drivers clk]
 set macro_leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set branch_buffers {}
 set macro_leaves {}
-foreach macro [find_macros] {
-  set pins [lmap entry $macro_clock_pins {expr {[[lindex $entry 0] getInst] eq $macro ? [lindex $entry 0] : [continue]}}]
-  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+foreach entry $macro_clock_pins {
+  set pin [lindex $entry 0]
+  set macro [$pin getInst]
+  lassign [$pin getAvgXY] found pin_x pin_y
   set pin_x [microns $pin_x]
   set pin_y [microns $pin_y]
   set leaf [nearest $clk_leaves $pin_x $pin_y]
   set box [$macro getBBox]
   set side [expr {$pin_x < [microns [$box xMin]] + 1.0 ? -2.5 : 1.0}]
-  set buffer [add_leaf $leaf $macro_leaf_master "[string map {. _} [$macro getName]]_clock_leaf" [expr {$pin_x + $side}] [expr {$pin_y - 1.0}] $pins]
+  set name "[string map {. _} [$macro getName]]_[[$pin getMTerm] getName]_leaf"
+  set buffer [add_leaf $leaf $macro_leaf_master $name [expr {$pin_x + $side}] [expr {$pin_y - 1.0}] [list $pin]]
   lappend branch_buffers $buffer
   lappend macro_leaves $buffer
-  puts "cts: [$macro getName] clocked by [$buffer getName] from the parent of [$leaf getName]"
+  puts "cts: [$macro getName]/[[$pin getMTerm] getName] clocked by [$buffer getName] from the parent of [$leaf getName]"
 }
 
 # Registers that a port reaches, or that reach a port, without another register between
@@ -116,13 +119,15 @@ proc port_registers {ports direction} {
   return $registers
 }
 
-# Put each interface's port registers on one branch: new leaves of up to 24 registers, in order along the edge,
-# all fed by the parent of the old leaf nearest the interface's centre
+# Put each interface's port registers on one branch: new leaves of up to 16 registers, in order along the edge,
+# all fed by the parent of the old leaf nearest the interface's centre. Every port leaf is a BUFx8, since copying
+# the old leaf's cell gave a BUFx4 with 24 registers over 48 um and 59 ps of slew at the typical corner
+set port_leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set interfaces [list \
   sample [port_registers [get_ports {sample_valid sample_data[*]}] in] \
   soft [concat [port_registers [get_ports {soft_valid soft_last soft_data[*]}] out] [port_registers [get_ports soft_ready] in]] \
   snr [concat [port_registers [get_ports {snr_valid snr_data[*]}] out] [port_registers [get_ports snr_ready] in]]]
-set leaf_size 24
+set leaf_size 16
 foreach {interface registers} $interfaces {
   set placed {}
   set leaves {}
@@ -146,7 +151,7 @@ foreach {interface registers} $interfaces {
     set group [lrange $placed [expr {$index * [llength $placed] / $count}] [expr {($index + 1) * [llength $placed] / $count - 1}]]
     set group_x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
     set group_y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
-    set buffer [add_leaf $leaf [$leaf getMaster] ${interface}_port_leaf_$index $group_x $group_y [lmap entry $group {lindex $entry 0}]]
+    set buffer [add_leaf $leaf $port_leaf_master ${interface}_port_leaf_$index $group_x $group_y [lmap entry $group {lindex $entry 0}]]
     lappend branch_buffers $buffer
   }
   puts [format "cts: %s port registers, %d, moved from %d leaves to %d leaves under %s" $interface [llength $placed] [llength $leaves] $count [[[$leaf findITerm A] getNet] getName]]
