@@ -85,3 +85,17 @@ puts [format "clock_report: %d leaf nets reach 50 ps or more" [dict size $leaves
 dict for {name slew} $leaves {
   puts [format "clock_report: leaf net %-48s %.2f ps" $name $slew]
 }
+
+# Leaves that the clock tree stage adds for port registers and register files, at their worst pin
+set added [dict create]
+foreach row $rows {
+  lassign $row slew pin net
+  set name [$net getName]
+  if {[regexp {port_leaf|_macro_} $name] && ![dict exists $added $name]} {
+    dict set added $name [list $slew $pin [[[$net getFirstOutput] getInst] getMaster] [expr {[llength [$net getITerms]] - 1}]]
+  }
+}
+foreach name [lsort [dict keys $added]] {
+  lassign [dict get $added $name] slew pin master fanout
+  puts [format "clock_report: added leaf %-52s %6.2f ps %-20s fanout %2d" $name $slew [$master getName] $fanout]
+}
