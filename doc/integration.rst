@@ -3,10 +3,153 @@ Naiad-RX integration notes
 
 ``naiad_rx`` is a flat hard block for the modem top, on ASAP7's seven-layer
 stack (M1 to M7). The SoC carries two instances, one for each receive
-wavelength. These notes give what you need to place, power, clock and connect
-the block. The ports, registers and transfer rules are in the interface
-specification, and the function and the floorplan's derivation are in the
-specification.
+wavelength. These notes give what you need to place, power, clock, time and
+connect the block from its hand-off views. The ports, registers and transfer
+rules are in the interface specification, and the function and the
+floorplan's derivation are in the specification.
+
+Every figure below names the run that made it. Run ``clk9`` is the release
+candidate layout, built with the flow of commit ``5c8c882`` and judged by the
+whole sign-off and the project's own checks. The committed views are the ones
+of that run.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the routed database into ``views/`` of
+the build folder, each timing model and its constraints in a session of its
+own so that a model holds only its own corner's delays. The text views are
+committed in ``views/`` of the repository. The GDS, the netlists and the SPEF
+stay in the build folder, and ``views/MANIFEST.txt`` gives the checksum of
+every view with the commit and the build folder that made it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - How it is made
+     - What checks it
+   * - Layout
+     - ``naiad_rx.gds``
+     - a copy of the routed block's GDS with the kit's cells merged
+       (``make finish``)
+     - sign-off ``drc`` and ``lvs`` on the same file (same checksum), and the
+       own check that no shape lies on V7 or above
+   * - Netlist
+     - ``naiad_rx.v``
+     - the routed netlist with scan and clock trees, without fill, taps and end
+       caps
+     - identical to the netlist that ``make scan-shift`` simulates
+   * - Netlist for LVS
+     - ``naiad_rx_lvs.v``
+     - the same with the physical-only cells and the supplies
+     - no check
+   * - Parasitics
+     - ``naiad_rx.spef``
+     - the routed wires extracted with the platform's rules, which serve every
+       corner
+     - read by ``make liberty-view-check`` on the block's side, and not
+       compared with sign-off's own extraction
+   * - Abstract
+     - ``naiad_rx.lef``
+     - ``CLASS BLOCK``, every layer M1 to M7 obstructed over the whole die,
+       the signal pins on M4 and M5, VDD and VSS on their M7 straps
+     - ``make lef-view-check``
+   * - Pin order
+     - ``naiad_rx.pin_order``
+     - written from the routed block
+     - own check of placement's copy against the routed pins. The two copies
+       hold the same rows in run ``clk9``, compared for these notes and not by
+       a check.
+   * - Feed points
+     - ``naiad_rx_feed_points.txt``
+     - the power grid stage's points
+     - ``make views`` stops on a point that lies on no M7 strap of its rail,
+       and the floorplan check in CI holds the grid's points equal to the
+       sources of sign-off's IR check
+   * - Timing models
+     - ``naiad_rx_func_SS.lib``, ``_func_TT``, ``_func_FF``, ``_shift_SS``,
+       ``_shift_FF``
+     - one model of the routed block per mode and corner, on the built clock
+       trees and the hand-off SPEF
+     - ``make liberty-view-check``
+   * - Constraints for the top
+     - ``naiad_rx_func_SS.sdc`` and four more, named as the models
+     - the mode's constraints, with the clock latency at the port registers of
+       that corner
+     - ``make check-sdc-views``
+
+Sign-off's ``rebuilt`` check holds the committed text views equal to the ones
+that the judged build writes, and it passed in run ``clk9``.
+
+The models take the functional or shift clocks on the built trees, with
+``scan_en`` and ``test_mode`` as the mode sets them, and no budgets, margins
+or derates, which are the modem top's. The corners are SS (0.63 V, 100 C), TT
+(0.70 V, 25 C) and FF (0.77 V, 0 C). Paths through the register files rest on
+their typical-only view, so the models are estimates there.
+
+The constraints for the top keep the clocks, the case analysis, the port
+budgets and the reset exceptions of the block's own constraints. They leave
+out the clock uncertainty, the derates, the board driver and load, which are
+yours, and the exceptions between ``clk`` and ``pclk``, which act inside the
+block and which the models already hold. Each budget counts from a virtual
+clock whose source latency is the mean clock arrival at the port registers
+(see Clocks).
+
+Results of the view checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it compares
+     - Run ``clk9``
+   * - ``make lef-view-check``
+     - the abstract against the routed DEF: size, class, every pin's layer and
+       shape, the supply pins, and that the obstruction covers all routed and
+       cell metal on M1 to M7
+     - PASS, 221 pins, 0 differ, 0 µm² of metal uncovered on any layer
+   * - ``make liberty-view-check``
+     - each model against the routed block's own timing at its corner and
+       mode, at 30 ps input slew and 8 fF load
+     - PASS, every figure within 2 ps or 1% (850 in ``func``, 844 in
+       ``shift``), largest difference 0.74 ps
+   * - ``make check-sdc-views``
+     - each model with its constraints, read as the top reads them. Every
+       port is a clock, held by case analysis, listed as unread or timed, with
+       no negative slack and no warning.
+     - PASS for all five, 213 ports timed in ``func`` and 211 in ``shift``
+
+In run ``clk9`` the whole sign-off gave SIGNOFF PASS. The own checks that
+``make signoff`` runs after it all passed on the same build, namely the three
+above, the scan shift of every chain, the four-state reset check and the
+layout targets.
+
+What no check judged
+~~~~~~~~~~~~~~~~~~~~
+
+* The abstract obstructs M4 and M5 over the whole die, so 219 signal pins lie
+  under an obstruction on their own layer. ``make lef-view-check`` lists them
+  and does not judge them. Whether your router reaches them from outside the
+  die edge was not tried.
+* The cut layers and the threshold-voltage layers of the obstruction are not
+  judged.
+* The models give ``rst_n`` and ``presetn`` setup and hold arcs to ``clk``
+  and ``pclk``. They stand for the recovery and removal checks at the reset
+  synchronizers' asynchronous reset pins, and ``make liberty-view-check``
+  compared their values with the block's. Treat them as the block's
+  constraints do, bounding the release by ``set_max_delay 1250
+  -ignore_clock_latency`` and waiving hold, because a reset asserts
+  asynchronously and is released through a synchronizer. The constraints for
+  the top carry both lines. How a top times these arcs otherwise was not
+  tried.
+* No flat timing of a top that holds the block, and no IR-drop analysis of
+  two instances on a top's grid, was run.
+* The SPEF is not compared with sign-off's own extraction, and the netlist
+  for LVS is not checked.
+* No model is written for ``shift`` at TT.
 
 Outline
 -------
@@ -37,8 +180,8 @@ Pins
 
 Signal pins sit on two edges. The south edge carries the data ports on M5 at a
 0.96 µm pitch, in three groups from west to east. The west edge carries the
-clocks, resets, APB and test ports on M4, south to north, below the macro row.
-No pin is on the north or east edge.
+clocks, resets, APB and test ports on M4 at a 0.864 µm pitch, south to north,
+below the macro row. No pin is on the north or east edge.
 
 .. list-table::
    :header-rows: 1
@@ -85,18 +228,17 @@ and the west edge 103.
 Pin order file
 ~~~~~~~~~~~~~~
 
-Legal placement writes ``build/naiad_rx/naiad_rx.pin_order``, which is the
-reference for the modem top's routing. It has one line per pin after a comment
-line::
+``views/naiad_rx.pin_order`` is the reference for the modem top's routing.
+After its two comment lines it has one line per pin::
 
    south 0 sample_valid M5 29.244 0.042
    south 1 sample_data[0] M5 30.204 0.042
 
 The fields are the edge, the pin's index along that edge from 0, the pin name,
 the layer, and the centre of the pin shape in µm from the die's lower-left
-corner. South rows run west to east and west rows south to north, so the
-index follows the bit order above. The south rows come first, then the west
-rows.
+corner, with the block unmirrored. South rows run west to east and west rows
+south to north, so the index follows the bit order above. The south rows come
+first, then the west rows.
 
 Clocks
 ------
@@ -126,6 +268,48 @@ synchronizers, and the constraints bound each crossing path to one ``clk``
 period. Both clocks enter on the west edge, and the block builds its own
 trees from those pins. Both must run during a core reset, because the
 ``pclk`` side watches the core reset to end APB accesses with ``PSLVERR``.
+
+Latency at the port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each clock reaches the port registers of its interfaces after the latency
+below, counted from the clock pin on the routed wires with no derate, as the
+mean of early and late arrival. The samples, soft bits, SNR reports and scan
+chains 0 to 6 share the ``clk`` figure, and the APB port and scan chain 7 the
+``pclk`` figure. The constraints for the top give the mean as the source
+latency of the virtual clocks ``clk_port_registers`` and
+``pclk_port_registers``, and the models carry the same tree in their arcs.
+Balance your tree so that your registers on each interface are clocked at
+that latency behind the block's clock pin. The figures are the same in both
+modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port registers
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 250
+     - 294.0 (279.0 to 299.7)
+     - 223.0 (211.1 to 227.6)
+     - 182.6 (172.6 to 186.6)
+   * - ``pclk``
+     - 80
+     - 59.9 (59.2 to 60.4)
+     - 46.6 (45.6 to 47.1)
+     - 39.0 (37.8 to 39.6)
+
+The figures are from the constraints for the top and the views logs of run
+``clk9``, the range in parentheses being the earliest and latest port
+register. Sign-off times the same registers with the block's board driver at
+the clock pin and with its derates, and gives a mean arrival of 312.3, 235.0
+and 192.0 ps for ``clk`` and 88.9, 64.0 and 50.2 ps for ``pclk`` at SS, TT and
+FF. Use the figures of the constraints for the top, which leave the driver and
+the derates to you. Sign-off put every ``clk`` port register within 12.9 ps of
+the mean, against the 30 ps port skew.
 
 Resets
 ------
@@ -204,6 +388,48 @@ register for an output. Hold is checked against 0 ps outside. The SNR port
 has the larger budget because the MAC sits farther from the block than the
 FEC decoder.
 
+Slack left at the ports
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With the budgets used in full, the block leaves the slack below at each
+interface. The figures are from ``make check-sdc-views`` on run ``clk9``,
+which times each model with its constraints for the top, so they hold no clock
+uncertainty, derate or skew of your tree. Setup is the functional mode at SS,
+and hold the worst of both modes at FF, where hold is tightest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - APB
+     - 4,861.5 (``apb_paddr[11]``)
+     - 21.5 (``apb_pwdata[3]``)
+   * - Samples
+     - 587.4 (``sample_data[0]``)
+     - 66.7 (``sample_data[22]``)
+   * - Soft bits
+     - 174.4 (``soft_ready``)
+     - 60.4 (``soft_data[7]``)
+   * - SNR reports
+     - 251.0 (``snr_ready``)
+     - 56.8 (``snr_ready``)
+   * - Scan
+     - 753.1 (``scan_out[1]``)
+     - 32.3 (``scan_in[7]``)
+   * - Resets
+     - 1,302.2 (``rst_n``), against the 1,250 ps bound of the release
+     - waived
+
+Flat timing at your top reads a few ps worse than the block alone, because it
+adds the 8 ps hold uncertainty, the 5% OCV derate and the difference between
+your tree and the balanced latency. Sign-off's own output hold at FF, with the
+uncertainty and the derates, is 52.7 ps at ``soft_data[7]`` in run ``clk9``,
+7.7 ps less than the 60.4 ps above. The APB and scan ports have the least hold
+margin, so check those first. At SS the soft-bit port has the least setup
+margin.
+
 Soft-bit stalls
 ---------------
 
@@ -257,16 +483,55 @@ number of symbols that its sums cover. Only the sums' saturation at
 2^24 - 1 and the header count's saturation at 65,535 symbols limit how far an
 interval can stretch.
 
+Power
+-----
+
+Sign-off measured the power of the routed block at TT on the testbench's
+workload run (one symbol every 544 cycles at 800 MHz, functional mode), with
+the activity of every pin from a simulation without cell delays, so glitch
+power is left out. The figures are from run ``clk9``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - Logic (combinational cells)
+     - 6.81
+   * - Registers (sequential cells)
+     - 10.42
+   * - Clock trees
+     - 4.09
+   * - Register files, as sign-off counts them
+     - 62.47
+   * - Total, as sign-off counts it
+     - 83.78
+   * - Register files at the stated figures (6 x 2.0 + 4 x 1.5)
+     - 18.00
+   * - Total with the register files at the stated figures alone
+     - 39.32
+
+Leakage is 1.32 mW of these. The limits state 2.0 mW for each 128x64
+register file and 1.5 mW for each 64x64 one. Sign-off adds that figure to the
+power that each register file's own Liberty view gives, about 4.45 mW each on
+this workload (44.47 mW for the ten), so its register file figure is
+62.47 mW. Both totals are estimates, because the register files are the kit's
+abstract macros. Take 39.3 mW per instance, about 56 mA on each rail at
+0.70 V, with the register files as the limits state them. The IR drop below
+was analysed at sign-off's 83.8 mW (119.7 mA).
+
 Power grid and bump landing
 ---------------------------
 
 The block's grid has M1 and M2 rails along every row, an M6 and M7 mesh over
 the whole core, and M5 straps over each register file that join its M4 rails
 to the mesh. The M7 straps run north to south, 0.544 µm wide, with VDD and
-VSS alternating every 2 µm. The SoC feeds the block only on those M7 straps,
-at the feed points below, which are also the sources of sign-off's IR-drop
-check (``[power]`` in ``signoff/naiad_rx.toml``). The power grid stage writes
-them to ``build/naiad_rx/power_sources.toml``.
+VSS alternating every 2 µm from a VSS strap at x 3.08 µm to one at 259.08 µm,
+over the whole height of the core. These 64 VDD and 65 VSS straps are the
+supply pins of the abstract. The SoC feeds the block only on those straps, at
+the feed points below, which are also the sources of sign-off's IR-drop check
+(``[power]`` in ``signoff/naiad_rx.toml``). ``views/naiad_rx_feed_points.txt``
+lists them.
 
 .. list-table::
    :header-rows: 1
@@ -286,77 +551,145 @@ them to ``build/naiad_rx/power_sources.toml``.
 
 Each rail thus has a 40 µm array, the VSS array 22 µm east of the VDD array,
 and VSS has a column at each edge, beside the register files of the sample
-buffer (west) and the carrier stage (east). The coordinates are from the die's lower-left corner, and each point lies on
-the centre line of an M7 strap of its rail. The bump landing assumption is
-that the SoC lands a bump, or its redistribution, on every one of these
-points, and puts no grid of its own in series between a bump and the block.
+buffer (west) and the carrier stage (east). The coordinates are from the die's
+lower-left corner, and each point lies on the centre line of an M7 strap of
+its rail. The bump landing assumption is that the SoC lands a bump, or its
+redistribution, on every one of these points.
 
 IR-drop budget
 ~~~~~~~~~~~~~~
 
-The block is held to a static drop of 3% per rail from its feed points, with
-2.0 mW for each 128x64 register file and 1.5 mW for each 64x64 one. In a
-hierarchy the drops of the levels add, so the SoC's limit is shared between
-the levels. With the landing above, the block takes the whole 3% of each
-rail, and the SoC's own grid may add nothing between a bump and a feed point.
-If the SoC needs part of the budget for its own distribution, the block's
-limit must be lowered by that share, which needs a denser grid in the block.
-
-Sign-off's static analysis of the routed block, with the workload's activity
-and the feed points above, gives the drops in the README.
-
-Hand-off views
---------------
-
-``make finish`` builds the layout views below, and ``make signoff`` also
-judges them. ``make views`` then writes the LEF abstract and one Liberty
-timing model for each corner from the routed database, each corner in a
-session of its own so that a model holds only its own corner's delays. The
-models take the functional clocks on the built trees, with ``scan_en`` and
-``test_mode`` low, wires extracted with the platform's rules, and no budgets,
-margins or derates, which are the modem top's. Paths through the register
-files rest on their typical-only view, so the models are estimates there.
-Neither sign-off nor CI checks the LEF or the models.
+The block is held to a static drop of 3% per rail, analysed with ideal
+supplies at its feed points. Sign-off's analysis of run ``clk9`` takes the
+power as sign-off counts it (83.78 mW, 119.7 mA on each rail at 0.70 V).
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Where
-     - State
-   * - Pin order
-     - ``build/naiad_rx/naiad_rx.pin_order``
-     - built by ``make place``
-   * - Feed points
-     - ``build/naiad_rx/power_sources.toml``
-     - built by ``make floorplan``
-   * - Netlist
-     - ``build/naiad_rx/6_final.v``
-     - routed netlist with scan, clock trees and fill
-   * - Layout
-     - ``build/naiad_rx/6_final.def``, ``6_final.gds``
-     - routed DEF, and the GDS with the kit's cells merged
-   * - SPEF
-     - ``build/naiad_rx/signoff/parasitics/``
-     - written by sign-off's extraction, one per corner
-   * - LEF
-     - ``build/naiad_rx/naiad_rx.lef``
-     - abstract of the routed block, built by ``make views``
-   * - Liberty, one per corner
-     - ``build/naiad_rx/naiad_rx_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing models of the routed block, built by ``make views``
-   * - SDC
-     - ``constraints/``
-     - The block's constraints exist. A copy for the SoC, free of the sign-off
-       helper and of the slow corner's driver cell, does not yet.
+   * - Rail
+     - Drop
+     - Worst at
+     - Left of the 3%
+     - Current at a feed point
+   * - VDD
+     - 2.11% (14.7 mV)
+     - register file ``u_transform.u_bank2`` (178.1, 115.5)
+     - 0.89% (6.3 mV)
+     - 4.27 mA mean, 10.36 mA at most (9.08, 125.34)
+   * - VSS
+     - 2.15% (15.0 mV)
+     - register file ``u_transform.u_bank1`` (140.9, 115.5)
+     - 0.85% (6.0 mV)
+     - 3.74 mA mean, 8.56 mA at most (71.08, 125.34)
+
+The current of each feed point was summed, for these notes, over the grid
+segments that leave the point in the segment currents that sign-off's IR check
+writes (``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of run ``clk9``).
+The points of the north row, beside the register files, carry 7 to 10 mA
+each, and those of the south row 2 mA or less. With the register files at the
+stated figures alone the currents and the drop are lower, but that case was
+not analysed.
+
+In a hierarchy the drops of the levels add, so the SoC's limit is shared
+between the levels. If the SoC holds each rail to the same 3%, the block
+leaves 0.89% of VDD and 0.85% of VSS to the path from a bump to its feed
+points.
+
+Two instances
+-------------
+
+The SoC places two instances, one for each receive wavelength. They share no
+state and no signal, so each has its own samples, soft-bit and SNR ports, APB
+select and resets. They may share the ``clk`` and ``pclk`` sources. Both
+instances read the same ``ID``, so software tells them apart by their APB
+address windows.
+
+Orientation
+~~~~~~~~~~~
+
+Place both instances unmirrored (R0). The abstract is ``CLASS BLOCK`` and
+states no symmetry, and the pin order file, the feed points, the models and
+every check are for R0. A mirrored instance needs the changes below, none of
+which was checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - Pins and pin order file
+     - Feed points
+   * - R0
+     - as written
+     - as written
+   * - MY (east and west swapped)
+     - x becomes 261.36 - x. The clock, APB and test pins move to the east
+       edge, and each south bus runs highest bit first from the west, against
+       the bit order of the front end and the FEC channel.
+     - x becomes 261.36 - x, so VDD at 12.28 µm and every 40 µm, VSS at 2.28,
+       30.28 and every 40 µm, and 258.28 µm. The VSS array then lies 18 µm
+       east of the VDD array instead of 22, so one bump array cannot serve an
+       R0 and an MY instance.
+   * - MX (north and south swapped)
+     - y becomes 130.68 - y. The data pins move to the north edge, and the
+       west pins run from north to south.
+     - unchanged, because the rows at 5.34 and 125.34 µm mirror onto each
+       other
+
+Spacing
+~~~~~~~
+
+Place the two instances side by side in one row, the second east of the first,
+at an x pitch of 280 µm, which leaves a gap of 18.64 µm. The pitch follows
+from the feed points, and the gap from what it must hold.
+
+* 280 µm is the smallest whole number of 40 µm feed point pitches above the
+  die width of 261.36 µm. The second instance's VDD and VSS arrays then carry
+  on the first one's at 40 µm, and the rows of both share y, so one bump
+  array serves both.
+* 280 µm is also a whole number of the 4 µm M7 strap pitch, so the two
+  instances' straps stay in one VDD and VSS pattern, and straps of your own
+  in the gap can keep it.
+* The abstract obstructs every layer to the die edge, and the outermost M7
+  straps (VSS) lie 2.8 µm inside the west edge and 2.0 µm inside the east
+  edge, so your grid stops at each instance and cannot touch the block's
+  straps.
+* The second instance's 103 west pins face the gap, since the first one's
+  east edge has no pin. Turned onto M5 at its 0.048 µm pitch they take at
+  least 5 µm. A 2 µm placement halo on each side, which is what the block
+  keeps between its own rows and its register files, takes 4 µm. That leaves
+  about 9.6 µm for your M7 straps and your clock and reset buffers.
+
+The pins lie on the platform's M4 and M5 tracks (0.048 µm pitch) when an
+instance's origin is a whole number of 0.048 µm from yours. Placing the second
+instance at 279.984 µm (5,833 steps) moves its feed points 16 nm west of the
+40 µm array, well inside the 0.544 µm straps.
+
+If you stack the instances instead, the north one's 116 south pins must leave
+through the gap, and the smallest pitch that keeps the feed rows on 40 µm is
+160 µm, a gap of 29.32 µm.
+
+IR share of each instance
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each instance has its own 60 feed points and its own grid, so its drop does
+not depend on the other instance, and each takes the figures of the IR-drop
+budget above. Your share is the path from a bump to each feed point. Hold its
+drop to at most 6.3 mV on VDD and 6.0 mV on VSS at every feed point, at that
+point's current. At the largest point currents that is about 0.6 Ω (VDD) and
+0.7 Ω (VSS) in series with one point. When every feed point stays within that,
+every cell of the block stays within 3%, because with fixed loads a cell's
+voltage is a weighted mean of the feed point voltages less the block's own
+drop. A bump, redistribution wire or package path that serves both instances
+carries both currents, 239.4 mA per rail by sign-off's count and about 112 mA
+with the stated register file figures. No analysis of two instances on your
+grid was run.
 
 Scan
 ----
 
 The block is full scan with eight chains. Chains 0 to 6 hold the ``clk``
-flops, about 2,524 each, and chain 7 holds the 88 ``pclk`` flops. The six
-flops of the reset synchronizers, which have an asynchronous reset, are the
-only ones left out.
+flops and chain 7 the ``pclk`` flops. The six flops of the reset
+synchronizers, which have an asynchronous reset, are the only ones left out.
 
 .. list-table::
    :header-rows: 1
@@ -371,17 +704,37 @@ only ones left out.
    * - ``scan_in[n]``, ``scan_out[n]``
      - chain ``n``, which passes its data unchanged from input to output
 
-Both clocks shift at 100 MHz. The RTL ties ``scan_out`` low, and the chains
-are stitched by location after the first placement, so the order of flops in
-a chain is in ``build/naiad_rx/scan_chains.txt`` and changes with every
-layout. Keep ``scan_en`` and ``test_mode`` low in functional mode.
+Both clocks shift at 100 MHz. Keep ``scan_en`` and ``test_mode`` low in
+functional mode. The RTL ties ``scan_out`` low, and the chains are stitched by
+location after the first placement, so their lengths and the order of flops
+change with every layout.
 
-Two instances
--------------
+.. list-table::
+   :header-rows: 1
 
-The SoC places two instances, one for each receive wavelength. They share no
-state and no signal, so each has its own samples, soft-bit and SNR ports, APB
-select and resets. They may share the ``clk`` and ``pclk`` sources. Both
-instances read the same ``ID``, so software tells them apart by their APB
-address windows. Each instance needs its own set of feed points and its own
-share of the SoC's IR-drop budget, as stated above.
+   * - Chains
+     - Clock
+     - Flops in each (run ``clk9``)
+     - Inverter before ``scan_out``
+   * - 0, 2, 4
+     - ``clk``
+     - 2,524
+     - no
+   * - 1, 3, 5, 6
+     - ``clk``
+     - 2,525
+     - yes
+   * - 7
+     - ``pclk``
+     - 88
+     - no
+
+The order file is ``scan_chains.txt`` in the build folder, written by the
+stitch stage. Each chain has a header line (``chain 0 clock clk length 2524
+inverter_at_out 0``) and then its flops, one per line, from ``scan_in`` to
+``scan_out``. A flop passes on its inverted output, so a chain with an odd
+count of flops ends in an inverter, and every chain passes its data unchanged.
+The file is not among the views and not in the manifest, so take it from the
+same run as the views (``clk9``, 17,760 flops in all) when you generate
+patterns. ``make scan-shift`` shifts every chain of the routed netlist in
+simulation from this file.
