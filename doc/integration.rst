@@ -9,7 +9,7 @@ rules are in the interface specification, and the function and the
 floorplan's derivation are in the specification.
 
 Every figure below names the run that made it. Run ``clk9`` is the release
-candidate layout, built with the flow of commit ``5c8c882`` and judged by the
+candidate layout, built with the flow of commit ``24c4705`` and judged by the
 whole sign-off and the project's own checks. The committed views are the ones
 of that run.
 
