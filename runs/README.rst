@@ -136,7 +136,7 @@ Verification runs
      - pass; 86.7% with 6 survivors, then 90% with 5
      - ``mutants.rst``
    * - mutants and coverage after the reset latency checks
-     - ``52d311c``
+     - ``11ac3e3``
      - pass; 93.3% and 90% with 4 survivors
      - ``mutants.rst``
    * - ``make ci`` from a clean clone
@@ -148,6 +148,6 @@ Verification runs
      - pass; gain 0.9989 in the second and the last quarter
      - 
    * - deep fade to the diagonal limit of P
-     - "Carry the fade case on to the diagonal limit of P and back"
+     - ``5e8995d``
      - bench, design and coverage pass; nine runs on faulty copies fail
      - ``deep_fade.rst``

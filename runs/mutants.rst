@@ -90,9 +90,10 @@ after ``rst_n`` rises the core reset is seen high on the first four ``clk``
 edges and low on the fifth, and after ``presetn`` rises the APB reset is seen
 high on the first four ``pclk`` edges and low on the fifth.
 
-Sign-off's run (``--only bench,coverage,mutants``) on commit ``52d311c`` drew
-the same mutants as the frozen RTL's run and caught 28 of 30 and 18 of 20,
-with one proved in each draw::
+Sign-off's run (``--only bench,coverage,mutants``) on these checks, before the
+deep ``fade`` case was merged with them (commit ``11ac3e3`` without
+``5e8995d``), drew the same mutants as the frozen RTL's run and caught 28 of 30
+and 18 of 20, with one proved in each draw::
 
    PASS  mutants      2 of 2 items passed, 572 s
    all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
@@ -111,7 +112,7 @@ copy of the RTL with the mutant built in by hand.
      - Outcome
    * - 24
      - core reset synchronizer: the first stage stuck released
-     - caught by the ``core_reset`` case (commit ``634db40``). A beat on the
+     - caught by the ``core_reset`` case (commit ``c731fe2``). A beat on the
        fourth ``clk`` edge after the first release must be ignored, so
        ``STATUS.SPACING_ERROR`` must read 0; the mutant takes it, drops the
        beat on the fifth edge and reads 1. After the second release a beat on
@@ -133,7 +134,7 @@ copy of the RTL with the mutant built in by hand.
        write and the read of each of the 13 pilot bins, which should never
        reach it, and 47 of 1,110 checks fail. That bench had not compiled
        since the synchronizer's retiming flops became active high; it builds
-       again (commit ``7bdbdbf``)
+       again (commit ``208b876``)
    * - 97
      - the copy unit's sample address steps every cycle
      - survives, and no test can show it. The address steps on only in the
@@ -146,7 +147,7 @@ copy of the RTL with the mutant built in by hand.
      - survives at the top level, where a carrier pass (169 cycles) is
        shorter than the gap between transforms (at least 386). The transform
        unit bench now holds the carrier on one symbol for 1,500 cycles so that
-       the next two windows queue (commit ``8a087d4``). The queue then holds
+       the next two windows queue (commit ``27f6de3``). The queue then holds
        two datasets for 771 cycles, and the mutant gives the first of them the
        second's tag (127 errors)
 
@@ -155,4 +156,8 @@ APB reset synchronizer's first stage stuck released (``PREADY`` high at the
 fifth ``pclk`` edge) and with one stage more (no ``PREADY`` at the sixth).
 The changed ``core_reset`` and ``apb_reset`` cases pass in Verilator on the
 RTL and on the netlist of the ``final6`` layout, and all twelve runs pass on
-the RTL. The gate-level sign-off check (``gatesim``) was not run here.
+the RTL. The gate-level sign-off check (``gatesim``) was not run there.
+
+The whole sign-off of run ``clk9``, on the merged bench of commit ``24c4705``,
+gave the same draw and result (28 of 30 and 18 of 20, survivors 9, 17, 97 and
+108), and ``gatesim`` passed with every case.
