@@ -11,7 +11,9 @@ floorplan's derivation are in the specification.
 Every figure below names the run that made it. Run ``clk9`` is the release
 candidate layout, built with the flow of commit ``24c4705`` and judged by the
 whole sign-off and the project's own checks. The committed views are the ones
-of that run.
+of that run. The release run ``release1`` (release 1.0, commit ``02dd53e``)
+rebuilt that layout and its views byte for byte from a clean clone and passed
+sign-off with the release bars, so every figure here holds for release 1.0.
 
 Hand-off views
 --------------

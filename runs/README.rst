@@ -99,7 +99,7 @@ this table.
      - ``signoff_closure.rst``
    * - final6
      - ``47a316d``
-     - GDS, full sign-off: PASS (release)
+     - GDS, full sign-off: PASS
      - +45.0
      - 0
      - +7.8 (FF)
@@ -108,6 +108,50 @@ this table.
      - 16,003.8
      - 104,418 placed
      - ``signoff_closure.rst``
+   * - clk7
+     - new clock leaves, ECO without wires
+     - GDS, sign-off ``slack`` alone: PASS
+     - not kept
+     - 0
+     - -8.6 (flow's estimate before the hold ECO)
+     - 0
+     - 0 (router)
+     - 
+     - 
+     - ``clock_slew.rst``
+   * - clk8
+     - and the ECO on extracted wires, 6 ps margin
+     - GDS
+     - +48.4 (flow)
+     - 0
+     - +5.4 (flow, before the hold ECO)
+     - 0
+     - 0 (router)
+     - 
+     - 
+     - ``clock_slew.rst``
+   * - clk9
+     - ``24c4705``, 10 ps ECO margin
+     - GDS, full sign-off with record: PASS; four more DRC draws pass
+     - +63.8
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 15,973.0
+     - 103,909 placed
+     - ``clock_slew.rst``, ``signoff_clk9.txt``, ``drc_seeds.rst``
+   * - release1
+     - ``02dd53e``, clean clone, ``make release``
+     - GDS equal to ``clk9``'s, release sign-off: PASS; every own check passes
+     - +63.8
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 15,973.0
+     - 103,909 placed
+     - ``release.rst``
 
 Verification runs
 -----------------
@@ -147,6 +191,11 @@ Verification runs
      - ``910c5fb``
      - pass; gain 0.9989 in the second and the last quarter
      - 
+   * - view checks on the views of ``final6``, then ``clk9``
+     - ``589695c``, then ``24c4705``
+     - models without wires fail by up to 219 ps; on ``clk9`` every view check
+       passes, and each fails on damaged copies
+     - ``views.rst``
    * - deep fade to the diagonal limit of P
      - ``5e8995d``
      - bench, design and coverage pass; nine runs on faulty copies fail

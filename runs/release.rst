@@ -1,0 +1,56 @@
+Release 1.0 run
+===============
+
+Run ``release1`` is ``make release`` in a clean clone of commit ``02dd53e``,
+with an empty home folder and an empty build. It ran the flow from the RTL to
+GDS at 8 threads, wrote the views, ran sign-off with its release bars
+(``signoff run ... -j 8 --release``) and then every own check of the project:
+``scan-shift``, ``reset-x``, ``own-checks``, ``check-sdc-views``,
+``lef-view-check`` and ``liberty-view-check``.
+
+What a release judges differently
+---------------------------------
+
+``signoff help`` names what the release bars change. A release runs every
+check and refuses ``--only`` and ``--record``. Every pending row then fails
+instead of standing open. Extra benches (``[[extra_bench]]``) no longer count
+for coverage and mutants, and faults marked ``release = true`` are planted as
+well. Sign-off also compares the run's figures with ``runs/signoff.csv``
+(check ``record``). The other release rules belong to other kits or kinds of
+design: the extra DRC rules of the IHP kit and the wider abutment test of a
+cell library.
+
+This project lists no pending row, no extra bench and no fault, so for this
+configuration and kit the release judges the same checks with the same bars
+as a plain sign-off, and adds the comparison with the record. The record is
+that of run ``clk9`` (``signoff_clk9.txt``), written by ``signoff run
+--record`` on the same layout.
+
+Result
+------
+
+The run took 55 minutes on 15 cores: 8 for the flow to GDS and the views, 41
+for sign-off, and 6 for the own checks. Its last lines::
+
+   PASS  rebuilt      13 of 13 items passed, 2 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS naiad_rx: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   release: sign-off and own checks passed
+
+Every figure equals the record's (``signoff_release1.txt`` holds the summary
+lines of its report). The flow is deterministic at a fixed thread count: the
+synthesized netlist, the DEF, the GDS, the SPEF, the netlists and every text
+view of the release build are byte for byte those of run ``clk9``, so the
+four further DRC draws on ``clk9``'s GDS (``drc_seeds.rst``) judged the
+release layout too.
+
+The own checks all passed: the eight scan chains shift in simulation of the
+routed netlist, the control outputs are known after reset in the four-state
+simulation of the RTL and the netlist, the twelve layout checks and the five
+checks of the GDS's top layers pass, the constraints for the top read with
+all five models, the LEF matches the routed design, and every model lies
+within 2 ps or 1% of the block's own timing.
+
+``lock`` was not applicable in the clone, which lies outside the folder that
+holds the locked limits. The whole sign-off of run ``clk9``, from the
+project's own folder, compared the locked files and passed.
