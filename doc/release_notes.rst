@@ -5,7 +5,8 @@ Release 1.0 is the routed ``naiad_rx`` block of commit ``02dd53e``, with the
 views that the modem top places it from. It was rebuilt from a clean clone of
 that commit by ``make release``, which ran the flow from the RTL to GDS, wrote
 the views, ran sign-off with its release bars and then every own check of the
-project (run ``release1`` in ``runs/``). The verdict was **SIGNOFF PASS** (29 checks passed, none open), and every own check passed.
+project (run ``release1`` in ``runs/``). The verdict was **SIGNOFF PASS**
+(29 checks passed, none open), and every own check passed.
 
 Contents
 --------
