@@ -187,6 +187,10 @@ Verification runs
      - ``910c5fb``
      - pass in 15 minutes, beside a sign-off run
      - 
+   * - ``make ci`` from a clean clone, empty home
+     - ``8d37bfc``
+     - pass in 13 minutes
+     - 
    * - reference model's long noisy run
      - ``910c5fb``
      - pass; gain 0.9989 in the second and the last quarter
