@@ -12,7 +12,7 @@ STREAM := $(or $(PYTHON_EXE),python3)
 include tools/tools.mk
 include tools/own_checks.mk
 
-.PHONY: all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
+.PHONY: eco-source eco-bench all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
 .DELETE_ON_ERROR:
 
 all: finish
@@ -201,6 +201,23 @@ signoff release:
 # plain sign-off run, since a release only compares its figures with it
 signoff: SIGNOFF_FLAGS = $(if $(RECORD),--record)
 release: SIGNOFF_FLAGS = --release
+
+# Functional ECO 1 on release 1.0's routed database. Its sources are release 1.0's with the patches of eco/,
+# in a copy in the build, so that rtl/, tb/, tests/ and model/ still rebuild release 1.0
+ECO := eco1
+ECO_BUILD ?= $(BUILD)_$(ECO)
+ECO_SOURCE := $(ECO_BUILD)/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_TRACKED := $(shell git ls-files rtl tb tests model sim 2>/dev/null)
+
+$(ECO_SOURCE)/design.json: eco/source.py $(ECO_PATCHES) design.json $(ECO_TRACKED)
+	@python3 eco/source.py --out $(ECO_SOURCE) $(ECO_PATCHES)
+eco-source: $(ECO_SOURCE)/design.json
+
+# Sign-off's checks of the patched sources
+eco-bench: $(ECO_SOURCE)/design.json
+	signoff run signoff/$(DESIGN)_$(ECO).toml -D build=$(BUILD) -D eco=$(ECO_BUILD) -j $(THREADS) \
+	  --only lock,design,bench,coverage,mutants --out $(ECO_BUILD)/signoff_bench
 
 clean:
 	rm -rf $(BUILD)
