@@ -54,3 +54,25 @@ $(EQUIVALENCE_DIR)/pass: $(BUILD)/3_3_place.odb $(BUILD)/1_synth.v tools/eqcheck
 	  || (tail -20 $(BUILD)/logs/eqcheck.log; exit 1)
 	@grep -h "Verdict" $(BUILD)/logs/eqcheck.log
 	@touch $@
+
+# Synthesis of the ECO's patched sources, by release 1.0's script
+$(ECO_BUILD)/1_synth.v: tools/synth.tcl $(ECO_SOURCE)/design.json $(SDC_FILES)
+	@mkdir -p $(ECO_BUILD)/logs
+	@echo "synthesis: $(ECO_SOURCE)/rtl.f -> $@"
+	@$(SYNTHESIS) tools/synth.tcl $(ECO_SOURCE)/rtl.f constraints/func.sdc $(ECO_BUILD) $(THREADS) > $(ECO_BUILD)/logs/1_synth.log 2>&1 \
+	  || (tail -20 $(ECO_BUILD)/logs/1_synth.log; exit 1)
+	@grep -h "FLOW-040" $(ECO_BUILD)/logs/1_synth.log
+
+# Points whose next state the patch changes, from one sweep of the equivalence checker over both syntheses, with
+# registers paired by name. It ends without a verdict (exit 2) where new registers have no partner; the list then
+# comes from its report, and eco_points.py fails on anything left open or undecided
+ECO_POINTS_DIR = $(ECO_BUILD)/points
+$(ECO_BUILD)/eco_points.txt: $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v tools/eco_points_job.yaml tools/eco_points.py
+	@echo "equivalence: release 1.0's synthesis against the patched one, for the points that differ"
+	@rm -rf $(ECO_POINTS_DIR) && mkdir -p $(ECO_POINTS_DIR)/in
+	@cp $(BUILD)/1_synth.v $(ECO_POINTS_DIR)/in/release.v
+	@cp $(ECO_BUILD)/1_synth.v $(ECO_POINTS_DIR)/in/patched.v
+	@sed -e "s|@LIBERTY_FILES@|$(LIBERTY_YAML)|" -e "s|@THREADS@|$(THREADS)|" tools/eco_points_job.yaml > $(ECO_POINTS_DIR)/job.yaml
+	@cd $(ECO_POINTS_DIR) && $(EQUIVALENCE) --config job.yaml > $(ECO_BUILD)/logs/eco_points.log 2>&1; \
+	  status=$$?; if [ $$status -gt 2 ]; then tail -20 $(ECO_BUILD)/logs/eco_points.log; exit 1; fi
+	@python3 tools/eco_points.py $(ECO_POINTS_DIR)/points.json $@ 64
