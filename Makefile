@@ -9,10 +9,15 @@ SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/interfaces.s
 FLOW_LIBRARY := flow/lib.tcl flow/rc.tcl
 STREAM := $(or $(PYTHON_EXE),python3)
 
+# Functional ECO 1 on release 1.0, in a build of its own beside release 1.0's
+ECO := eco1
+ECO_BUILD ?= $(BUILD)_$(ECO)
+ECO_SOURCE := $(ECO_BUILD)/source
+
 include tools/tools.mk
 include tools/own_checks.mk
 
-.PHONY: eco-source eco-bench all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
+.PHONY: eco-source eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
 .DELETE_ON_ERROR:
 
 all: finish
@@ -204,15 +209,62 @@ release: SIGNOFF_FLAGS = --release
 
 # Functional ECO 1 on release 1.0's routed database. Its sources are release 1.0's with the patches of eco/,
 # in a copy in the build, so that rtl/, tb/, tests/ and model/ still rebuild release 1.0
-ECO := eco1
-ECO_BUILD ?= $(BUILD)_$(ECO)
-ECO_SOURCE := $(ECO_BUILD)/source
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_TRACKED := $(shell git ls-files rtl tb tests model sim 2>/dev/null)
 
 $(ECO_SOURCE)/design.json: eco/source.py $(ECO_PATCHES) design.json $(ECO_TRACKED)
 	@python3 eco/source.py --out $(ECO_SOURCE) $(ECO_PATCHES)
 eco-source: $(ECO_SOURCE)/design.json
+
+# Registers whose next state differs, and the cones that the patched synthesis gives their data inputs
+ECO_LIBERTY := $(foreach group,SIMPLE_RVT_SS_nldm_211120.lib.gz INVBUF_RVT_SS_nldm_220122.lib.gz AO_RVT_SS_nldm_211120.lib.gz \
+  OA_RVT_SS_nldm_211120.lib.gz SEQ_RVT_SS_nldm_220123.lib,$(ASAP7_LIB)/asap7sc7p5t_$(group)) \
+  $(ASAP7_LIB)/fakeregfile_128x64.lib $(ASAP7_LIB)/fakeregfile_64x64.lib
+$(ECO_BUILD)/eco_cones.tcl: flow/eco_cones.py $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/eco_points.txt
+	@echo "eco: flow/eco_cones.py"
+	@python3 flow/eco_cones.py --old $(BUILD)/1_synth.v --new $(ECO_BUILD)/1_synth.v --points $(ECO_BUILD)/eco_points.txt \
+	  --liberty $(ECO_LIBERTY) --out $@ > $(ECO_BUILD)/logs/eco_cones.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/eco_cones.log; exit 1)
+	@grep -h "^eco-cones: .*\(differ\|new state\|changed\|cones\)" $(ECO_BUILD)/logs/eco_cones.log
+
+# Release 1.0's technology and feed points, which the ECO's later stages read from their own build
+$(ECO_BUILD)/platform/asap7_tech_7layer.lef: $(TECH_LEF)
+	@mkdir -p $(dir $@) && cp $< $@
+$(ECO_BUILD)/power_sources.toml: $(BUILD)/power_sources.toml
+	@mkdir -p $(dir $@) && cp $< $@
+
+# The ECO stage on release 1.0's routed database, then shift mode timed before and after in sessions of their own
+$(ECO_BUILD)/5_3_eco.odb: flow/eco_status.tcl flow/eco_slack.tcl $(FLOW_LIBRARY) $(ECO_BUILD)/eco_cones.tcl $(BUILD)/6_final.odb \
+    $(BUILD)/6_final.gds $(ECO_BUILD)/platform/asap7_tech_7layer.lef
+	@echo "layout: flow/eco_status.tcl"
+	@NAIAD_BUILD=$(ECO_BUILD) NAIAD_RELEASE_BUILD=$(BUILD) NAIAD_THREADS=$(THREADS) $(LAYOUT) flow/eco_status.tcl \
+	  > $(ECO_BUILD)/logs/eco_status.log 2>&1 || (tail -30 $(ECO_BUILD)/logs/eco_status.log; exit 1)
+	@grep -h "^eco: \(cells\|worst\|new register\|.* joins\|.* clocked\)" $(ECO_BUILD)/logs/eco_status.log
+	@for label in before after; do \
+	  database=$$([ $$label = before ] && echo $(BUILD)/6_final.odb || echo $(ECO_BUILD)/5_3_eco.odb); \
+	  NAIAD_BUILD=$(ECO_BUILD) NAIAD_THREADS=$(THREADS) NAIAD_MODE=shift NAIAD_LABEL=$$label NAIAD_DATABASE=$$database \
+	    NAIAD_SPEF=$(ECO_BUILD)/eco_$$label.spef $(LAYOUT) flow/eco_slack.tcl > $(ECO_BUILD)/logs/eco_slack_$$label.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/logs/eco_slack_$$label.log; exit 1; }; \
+	  grep -h "^eco-slack:" $(ECO_BUILD)/logs/eco_slack_$$label.log; \
+	done
+
+# Final database, netlist and GDS of the ECO, by release 1.0's scripts
+$(ECO_BUILD)/6_final.odb: flow/finish.tcl $(ECO_BUILD)/5_3_eco.odb
+	@echo "layout: flow/finish.tcl on the ECO"
+	@NAIAD_BUILD=$(ECO_BUILD) NAIAD_THREADS=$(THREADS) $(LAYOUT) flow/finish.tcl > $(ECO_BUILD)/logs/finish.log 2>&1 \
+	  || (tail -30 $(ECO_BUILD)/logs/finish.log; exit 1)
+$(ECO_BUILD)/6_final.gds: flow/stream.py $(ECO_BUILD)/6_final.odb
+	@echo "layout: flow/stream.py on the ECO"
+	@NAIAD_BUILD=$(ECO_BUILD) $(STREAM) flow/stream.py > $(ECO_BUILD)/logs/stream.log 2>&1 \
+	  || (tail -20 $(ECO_BUILD)/logs/stream.log; exit 1)
+	@grep -h "^stream:" $(ECO_BUILD)/logs/stream.log
+eco-layout: $(ECO_BUILD)/6_final.gds
+
+# The ECO's views, by the rules of release 1.0's in a make of its own on the ECO's build, which must not remake
+# the ECO's final database from release 1.0's stages
+ECO_MAKE := $(MAKE) BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/6_final.gds -o $(ECO_BUILD)/6_final.def \
+  -o $(ECO_BUILD)/platform/asap7_tech_7layer.lef -o $(ECO_BUILD)/power_sources.toml
+eco-views: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/power_sources.toml
+	$(ECO_MAKE) views
 
 # Sign-off's checks of the patched sources
 eco-bench: $(ECO_SOURCE)/design.json

@@ -130,3 +130,8 @@ reason = "asserted asynchronously at the pins and released through a reset synch
 [power]
 sources.VDD = [["M7", 9.080, 5.340], ["M7", 49.080, 5.340], ["M7", 89.080, 5.340], ["M7", 129.080, 5.340], ["M7", 169.080, 5.340], ["M7", 209.080, 5.340], ["M7", 249.080, 5.340], ["M7", 9.080, 45.340], ["M7", 49.080, 45.340], ["M7", 89.080, 45.340], ["M7", 129.080, 45.340], ["M7", 169.080, 45.340], ["M7", 209.080, 45.340], ["M7", 249.080, 45.340], ["M7", 9.080, 85.340], ["M7", 49.080, 85.340], ["M7", 89.080, 85.340], ["M7", 129.080, 85.340], ["M7", 169.080, 85.340], ["M7", 209.080, 85.340], ["M7", 249.080, 85.340], ["M7", 9.080, 125.340], ["M7", 49.080, 125.340], ["M7", 89.080, 125.340], ["M7", 129.080, 125.340], ["M7", 169.080, 125.340], ["M7", 209.080, 125.340], ["M7", 249.080, 125.340]]
 sources.VSS = [["M7", 3.080, 5.340], ["M7", 31.080, 5.340], ["M7", 71.080, 5.340], ["M7", 111.080, 5.340], ["M7", 151.080, 5.340], ["M7", 191.080, 5.340], ["M7", 231.080, 5.340], ["M7", 259.080, 5.340], ["M7", 3.080, 45.340], ["M7", 31.080, 45.340], ["M7", 71.080, 45.340], ["M7", 111.080, 45.340], ["M7", 151.080, 45.340], ["M7", 191.080, 45.340], ["M7", 231.080, 45.340], ["M7", 259.080, 45.340], ["M7", 3.080, 85.340], ["M7", 31.080, 85.340], ["M7", 71.080, 85.340], ["M7", 111.080, 85.340], ["M7", 151.080, 85.340], ["M7", 191.080, 85.340], ["M7", 231.080, 85.340], ["M7", 259.080, 85.340], ["M7", 3.080, 125.340], ["M7", 31.080, 125.340], ["M7", 71.080, 125.340], ["M7", 111.080, 125.340], ["M7", 151.080, 125.340], ["M7", 191.080, 125.340], ["M7", 231.080, 125.340], ["M7", 259.080, 125.340]]
+
+# The ECO starts from release 1.0's routed database and keeps its ports, pins, outline, placement and clock tree
+[frozen]
+start = "$build/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
