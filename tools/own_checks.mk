@@ -1,6 +1,6 @@
 # Naiad-RX own checks: scan shift, reset to known outputs, layout targets and hand-off views, included by the Makefile after tools/tools.mk
 
-.PHONY: scan-shift reset-x own-checks lef-view-check liberty-view-check
+.PHONY: scan-shift reset-x own-checks lef-view-check liberty-view-check lvs-netlist-check
 
 CHECKS_DIR ?= $(BUILD)/own_checks
 CHECKS_THREADS ?= 4
@@ -54,6 +54,16 @@ lef-view-check:
 	@python3 scripts/check_lef_view.py --lef $(VIEW_LEF) --def $(VIEW_DEF) --tech-lef $(TECH_LEF) \
 	  $(addprefix --cell-lef ,$(VIEW_CELL_LEFS)) > $(CHECKS_DIR)/lef_view.log 2>&1; \
 	  status=$$?; grep -h "^lef-view-check:" $(CHECKS_DIR)/lef_view.log; exit $$status
+
+# The LVS netlist against the routed block's components, pins and nets, and against the stream's cells by master
+VIEW_LVS_NETLIST ?= $(VIEWS_DIR)/naiad_rx_lvs.v
+VIEW_GDS ?= $(VIEWS_DIR)/naiad_rx.gds
+
+lvs-netlist-check:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/check_lvs_netlist.py --netlist $(VIEW_LVS_NETLIST) --def $(VIEW_DEF) --gds $(VIEW_GDS) \
+	  $(addprefix --cell-lef ,$(VIEW_CELL_LEFS)) > $(CHECKS_DIR)/lvs_netlist.log 2>&1; \
+	  status=$$?; grep -h "^lvs-netlist-check:" $(CHECKS_DIR)/lvs_netlist.log; exit $$status
 
 # Each model is timed against the block in a session of its own; an empty VIEW_SPEF extracts the wires there instead.
 # The conditions lie inside every table of the models: 30 ps at each input, clocks included, and 8 fF on each output
