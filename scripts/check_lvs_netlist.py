@@ -477,12 +477,13 @@ def main():
         connected = netlist_pins.get(key)
         if routed != connected:
             counts[group + " differ"] += 1
-            differences.append(f"{instance}/{pin} on {connected or 'nothing'}, layout {routed or 'nothing'}")
+            label = f"port {pin}" if instance == "PIN" else f"pin {instance}/{pin}"
+            differences.append(f"{label} on {connected or 'nothing'}, layout {routed or 'nothing'}")
     for text in sorted(differences)[:SHOWN]:
-        say(f"pin {text}")
+        say(text)
     for group in ("signal", "supply", "port"):
         verdict.judge(f"{group}_pin_nets", counts[group] > 0 and counts[group + " differ"] == 0,
-                      f"{counts[group]} pins, {counts[group + ' differ']} on another net")
+                      f"{counts[group]} pins, {counts[group + ' differ']} on another net or on none")
 
     # Connectivity: each net as the set of pins on it, so that a net renamed or a pair of pins swapped shows
     def groups(pins):
@@ -519,17 +520,23 @@ def main():
             say(f"FAIL: no cell {arguments.module} in {arguments.gds}")
             sys.exit(1)
         placed = collections.Counter()
+        strangers = set()
         for instance in top.each_inst():
             cell_name = stream.cell(instance.cell_index).name
             if cell_name in masters:
                 placed[cell_name] += instance.size() if instance.is_regular_array() else 1
+            elif not cell_name.startswith("VIA_"):
+                strangers.add(cell_name)
         by_master = collections.Counter(netlist["instances"].values())
         other = [f"{master} {by_master[master]}, stream {placed[master]}" for master in set(placed) | set(by_master)
                  if placed[master] != by_master[master]]
         for text in sorted(other)[:SHOWN]:
             say(f"master {text}")
-        verdict.judge("stream_masters", not other, f"{sum(placed.values())} cell placements of {len(placed)} masters "
-                      f"in the stream, {len(other)} masters with another count")
+        if strangers:
+            say(f"cells in the stream that are neither a master nor a via: {listed(strangers)}")
+        verdict.judge("stream_masters", not other and not strangers,
+                      f"{sum(placed.values())} cell placements of {len(placed)} masters in the stream, "
+                      f"{len(other)} masters with another count, {len(strangers)} other cells")
     else:
         say("stream file not given, so instance counts by master are not compared with it")
 
