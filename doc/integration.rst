@@ -46,7 +46,7 @@ every view with the commit and the build folder that made it.
    * - Netlist for LVS
      - ``naiad_rx_lvs.v``
      - the same with the physical-only cells and the supplies
-     - no check
+     - ``make lvs-netlist-check``
    * - Parasitics
      - ``naiad_rx.spef``
      - the routed wires extracted with the platform's rules, which serve every
@@ -123,10 +123,17 @@ Results of the view checks
        port is a clock, held by case analysis, listed as unread or timed, with
        no negative slack and no warning.
      - PASS for all five, 213 ports timed in ``func`` and 211 in ``shift``
+   * - ``make lvs-netlist-check``
+     - the LVS netlist against the routed DEF: every instance and its master,
+       fill and taps included, the net of every signal and supply pin, the
+       ports, each net's set of pins, and the instances of each master in the
+       GDS
+     - not run on ``clk9``. PASS on release 1.0's build, 576,203 instances
+       and 113,551 nets
 
 In run ``clk9`` the whole sign-off gave SIGNOFF PASS. The own checks that
-``make signoff`` runs after it all passed on the same build, namely the three
-above, the scan shift of every chain, the four-state reset check and the
+``make signoff`` runs after it all passed on the same build, namely the first
+three above, the scan shift of every chain, the four-state reset check and the
 layout targets.
 
 What no check judged
