@@ -6,7 +6,7 @@ build: the GDS, the timing and LVS netlists, one SPEF, the LEF abstract, a
 timing model and its constraints for each of ``func`` at SS, TT and FF and
 ``shift`` at SS and FF, the pin order file, the feed points and the manifest.
 The thirteen text views are committed in ``views/`` and judged by sign-off's
-``rebuilt`` check, and three own checks judge what sign-off does not.
+``rebuilt`` check, and four own checks judge what sign-off does not.
 
 Finding
 -------
@@ -94,11 +94,76 @@ Each check was run on damaged copies, and each failed:
      - a pin moved in the committed LEF, and one ``func_FF`` value raised 5%
      - 11 of 13 items pass, both files named
 
+LVS netlist
+-----------
+
+``make lvs-netlist-check`` compares ``naiad_rx_lvs.v`` with the routed DEF,
+using the cell LEF files for each master's class and pins. Every placed
+component must be in the netlist under its own name and master, and no other
+instance may be. Because the stream carries the physical-only cells, the
+netlist must hold them too: the fill cells (class ``CORE SPACER``, which is
+also the decaps' class) and the taps (``CORE WELLTAP``). The block has no
+decap or end cap cell. Every instance pin must sit on the net of the same
+name as in the DEF, where the special nets' ``( * VDD )`` and ``( * VSS )``
+stand for that pin of every component whose master has it. Every port must
+have the same direction and net, and VDD and VSS must be ``inout`` ports.
+Each net is then compared as the set of instance pins and ports on it, so
+that two pins swapped between nets fail even where the names agree. Last, the
+instances of each master are counted in the top cell of ``naiad_rx.gds``,
+which holds no instance names.
+
+On release 1.0's build (``VIEWS_DIR`` and ``VIEW_DEF`` set to its views and
+``6_final.def``) the check passed in 62 s on one thread, with a peak of
+2.1 GB::
+
+   lvs-netlist-check: class CORE SPACER (fill and decap): 467592 in the layout, 467592 in the netlist
+   lvs-netlist-check: class CORE WELLTAP (tap): 4692 in the layout, 4692 in the netlist
+   lvs-netlist-check: connectivity PASS: 113551 layout nets, 113551 netlist nets, 0 and 0 without an equal pin set
+   lvs-netlist-check: stream_masters PASS: 576203 cell placements of 224 masters in the stream, 0 masters with another count, 0 other cells
+   lvs-netlist-check: PASS: 576203 instances, 446012 signal and 1152406 supply pins, 221 ports and 113551 nets agree with the routed block, 62 s
+
+The damaged copies were made from release 1.0's netlist and DEF in a build
+folder of their own, and each was given to the check through
+``VIEW_LVS_NETLIST`` or ``VIEW_DEF``. Each failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Damaged copy
+     - Checks that failed
+   * - ``D`` and ``SI`` of ``u_volterra.valid[9]$_SDFF_PP0_`` swapped
+     - ``signal_pin_nets`` (2 pins) and ``connectivity`` (``net9946`` and
+       ``u_volterra._02789_``)
+   * - instance ``hold8992`` removed
+     - ``instances`` (1 missing), ``signal_pin_nets``, ``supply_pin_nets``,
+       ``connectivity`` (4 nets) and ``stream_masters`` (``BUFx4_ASAP7_75t_R``
+       1325, stream 1326)
+   * - the same flip-flop as ``SDFHx2_ASAP7_75t_R``, which has the same pins
+     - ``instances`` (1 with another master) and ``stream_masters``
+   * - ``_1071_``'s ``VDD`` pin on ``VSS``
+     - ``supply_pin_nets`` (1 pin) and ``connectivity`` (VDD and VSS)
+   * - port ``apb_psel`` renamed ``apb_sel``
+     - ``ports``, ``signal_pin_nets``, ``port_pin_nets`` and ``connectivity``
+   * - tap ``PHY_EDGE_ROW_0_Left_1960`` removed
+     - ``instances``, ``physical_only`` (4691 of 4692 taps),
+       ``supply_pin_nets``, ``connectivity`` and ``stream_masters``
+   * - the netlist cut in half
+     - ``netlist ends inside a statement``
+   * - an ``assign`` statement added to the netlist
+     - ``statement 'assign' ... which this reader does not take``
+   * - a stray member line in the DEF's nets
+     - ``line 1095777: ( hold8992 Y ) STRAY``
+   * - an empty netlist; a DEF path that does not exist
+     - ``FAIL: inputs missing``
+
+The layout's connections are the ones that the DEF lists. The check extracts
+nothing from the wires and vias, which sign-off's ``lvs`` traces in the GDS,
+and it does not read the timing netlist ``naiad_rx.v``.
+
 Not judged
 ----------
 
 No check tries a router's reach to the pins, 218 of 219 of which lie under
 an obstruction on their own layer. The SPEF is not compared with sign-off's
-extraction, the LVS netlist is not compared with the layout, and there is no
-``shift`` model at TT. The manifest is left out of ``rebuilt`` because it
-names the commit and the run.
+extraction, and there is no ``shift`` model at TT. The manifest is left out
+of ``rebuilt`` because it names the commit and the run.
