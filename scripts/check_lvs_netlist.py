@@ -93,6 +93,8 @@ def read_layout(path):
     statement = ""
     net = None
     members_open = False
+    declared = {}
+    found = collections.Counter()
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
@@ -101,13 +103,19 @@ def read_layout(path):
             if section is None:
                 if words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
                     section = words[0]
+                    declared[section] = int(words[1])
                 continue
             if words[:2] == ["END", section]:
                 if statement or members_open:
                     raise ParseError(f"line {number}: {section} ends inside a statement")
+                if found[section] != declared[section]:
+                    raise ParseError(f"line {number}: {found[section]} statements in {section}, "
+                                     f"whose header gives {declared[section]}")
                 section = None
                 net = None
                 continue
+            if words[0] == "-":
+                found[section] += 1
             layout["lines"] += 1
 
             if section in ("COMPONENTS", "PINS"):
@@ -169,6 +177,8 @@ def read_layout(path):
                     members_open = False
             if line.rstrip().endswith(";"):
                 net = None
+    if section is not None:
+        raise ParseError(f"{path} ends inside {section}")
     for name in ("components", "ports", "nets"):
         if not layout[name]:
             raise ParseError(f"no {name} in {path}")
