@@ -113,14 +113,15 @@ instances of each master are counted in the top cell of ``naiad_rx.gds``,
 which holds no instance names.
 
 On release 1.0's build (``VIEWS_DIR`` and ``VIEW_DEF`` set to its views and
-``6_final.def``) the check passed in 62 s on one thread, with a peak of
-2.1 GB::
+``6_final.def``) the check passed in 65 s on one thread, with a peak of
+2.1 GB. Six runs of it took between 50 and 65 s, of which about 20 s go to
+reading the netlist and 12 s to reading the GDS::
 
    lvs-netlist-check: class CORE SPACER (fill and decap): 467592 in the layout, 467592 in the netlist
    lvs-netlist-check: class CORE WELLTAP (tap): 4692 in the layout, 4692 in the netlist
    lvs-netlist-check: connectivity PASS: 113551 layout nets, 113551 netlist nets, 0 and 0 without an equal pin set
    lvs-netlist-check: stream_masters PASS: 576203 cell placements of 224 masters in the stream, 0 masters with another count, 0 other cells
-   lvs-netlist-check: PASS: 576203 instances, 446012 signal and 1152406 supply pins, 221 ports and 113551 nets agree with the routed block, 62 s
+   lvs-netlist-check: PASS: 576203 instances, 446012 signal and 1152406 supply pins, 221 ports and 113551 nets agree with the routed block, 65 s
 
 The damaged copies were made from release 1.0's netlist and DEF in a build
 folder of their own, and each was given to the check through
@@ -153,6 +154,11 @@ folder of their own, and each was given to the check through
      - ``statement 'assign' ... which this reader does not take``
    * - a stray member line in the DEF's nets
      - ``line 1095777: ( hold8992 Y ) STRAY``
+   * - the DEF cut off inside its nets
+     - ``... 6_final.def ends inside NETS``
+   * - ``hold8992``'s line removed from the DEF's components
+     - ``line 577718: 576202 statements in COMPONENTS, whose header gives
+       576203``
    * - an empty netlist; a DEF path that does not exist
      - ``FAIL: inputs missing``
 
