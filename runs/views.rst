@@ -102,8 +102,9 @@ using the cell LEF files for each master's class and pins. Every placed
 component must be in the netlist under its own name and master, and no other
 instance may be. Because the stream carries the physical-only cells, the
 netlist must hold them too: the fill cells (class ``CORE SPACER``, which is
-also the decaps' class) and the taps (``CORE WELLTAP``). The block has no
-decap or end cap cell. Every instance pin must sit on the net of the same
+also the decaps' class) and the taps (``CORE WELLTAP``), which also stand at
+the row ends (``PHY_EDGE_ROW_*``). The block has no decap and no cell of
+class ``ENDCAP``. Every instance pin must sit on the net of the same
 name as in the DEF, where the special nets' ``( * VDD )`` and ``( * VSS )``
 stand for that pin of every component whose master has it. Every port must
 have the same direction and net, and VDD and VSS must be ``inout`` ports.
