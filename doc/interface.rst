@@ -5,7 +5,8 @@ This document gives everything that can be seen at the ports of
 ``naiad_rx``: the signals, the transfer rules, the register map and what
 happens when requests meet on one register, memory or frame boundary. The
 function behind the ports is defined in the specification
-(``doc/specification.rst``).
+(``doc/specification.rst``). It describes release 1.1, and the specification's
+section Releases lists what release 1.0 lacks.
 
 Ports
 -----
@@ -250,8 +251,10 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x4E520100
-     - block identifier and version
+     - 0x4E520101
+     - bits 31:16 block identifier 0x4E52; bits 15:8 major and bits 7:0
+       minor release number, so release 1.1 reads 0x4E520101 and release 1.0
+       read 0x4E520100
    * - 0x004
      - ``APB_STATUS``
      - RO
@@ -269,8 +272,9 @@ Registers
      - RW1C
      - 0
      - sticky bits, cleared by writing 1: bit 0 ``SPACING_ERROR``, bit 1
-       ``SOFT_OVERFLOW``, bit 2 ``WEIGHTS_LATE``, bit 3 ``RLS_REINIT``; read only:
-       bit 8 ``COMMIT_PENDING``
+       ``SOFT_OVERFLOW``, bit 2 ``WEIGHTS_LATE``, bit 3 ``RLS_REINIT``, bit 4
+       ``RLS_LIMITED``; read only: bit 8 ``COMMIT_PENDING`` (see `Status
+       bits`_)
    * - 0x010
      - ``FRAME_SYMBOLS``
      - RW
@@ -344,6 +348,49 @@ Registers
 
 Writes to read-only registers are ignored. An access to an offset that the
 table does not list ends with ``PSLVERR``.
+
+Status bits
+~~~~~~~~~~~
+
+Each sticky bit of ``STATUS`` is set by its event and stays set until you
+write 1 to it or the core is reset. Writing 0 leaves a bit as it is. If a clear
+and an event on one bit fall in the same cycle, the bit stays set. ``STATUS``
+lies in the core's domain, so the core reset clears every sticky bit, and an
+APB reset alone leaves them as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Set by
+   * - 0
+     - ``SPACING_ERROR``
+     - a sample beat dropped because it came less than eight cycles after the
+       previously taken one
+   * - 1
+     - ``SOFT_OVERFLOW``
+     - a soft-bit beat dropped at the output FIFO
+   * - 2
+     - ``WEIGHTS_LATE``
+     - a weight set that reached the filter after its window had begun
+   * - 3
+     - ``RLS_REINIT``
+     - an update replaced by a reinitialization, because P lost definiteness
+   * - 4
+     - ``RLS_LIMITED``
+     - every weight update to which the diagonal limit of P applies: some
+       diagonal entry of the old P is 2^30 or more, so the update leaves out
+       the factor 1/λ. Added in release 1.1; release 1.0 reads it as 0
+   * - 8
+     - ``COMMIT_PENDING``
+     - a ``TABLE_COMMIT`` request, until the carrier stage takes the table
+       (read only)
+
+The RLS engine flags an update under the limit when the update writes its
+last entry of P, and an update that a reinitialization replaces never sets
+``RLS_LIMITED``. To learn whether the engine still runs limited updates, for
+example in a deep fade, you can clear the bit and read it again later.
 
 Bit table and commit
 ~~~~~~~~~~~~~~~~~~~~
