@@ -57,6 +57,10 @@ def main():
     bench = design["bench"]
     for key in ("files", "inc", "data"):
         bench[key] = [moved(path) for path in bench[key]]
+
+    # Lead the bench to the patched cases, since it runs from the project's root and would read release 1.0's
+    bench["defines"] = dict(bench.get("defines") or {}, NAIAD_CASES=moved("tests/cases"))
+
     with open(os.path.join(out, "design.json"), "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")
