@@ -204,3 +204,8 @@ Verification runs
      - ``5e8995d``
      - bench, design and coverage pass; nine runs on faulty copies fail
      - ``deep_fade.rst``
+   * - patched bench of ECO 1 (release 1.1)
+     - ``e425d96``
+     - design, bench, coverage and mutants pass (28 of 30, 18 of 20); release
+       1.0's RTL and five faulty copies of the patched RTL fail
+     - ``eco1_bench.rst``
