@@ -189,18 +189,36 @@ check-sdc-views: $(if $(filter $(VIEWS),$(CHECK_VIEWS)),$(VIEW_TIMING))
 signoff-timing: $(BUILD)/6_final.gds
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --only slack,electrical,clocks --out $(BUILD)/signoff_timing
 
-# Whole sign-off from a clean build with the hand-off views, then the project's own checks on the final layout, netlist and views
+# Whole sign-off of release 1.0 and of ECO 1 from clean builds with their hand-off views, then the project's own
+# checks on each final layout, netlist and views. SIGNOFF_CONFIGS=eco1 signs off the ECO alone (release 1.0 is
+# still built, since the ECO starts from it), as its record run does
 OWN_CHECKS ?= scan-shift reset-x own-checks check-sdc-views lef-view-check liberty-view-check lvs-netlist-check
 OWN_CHECKS_FINAL := SCAN_NETLIST=$(BUILD)/6_final.v OWN_CHECKS_LAYOUT=$(BUILD)/6_final.odb OWN_CHECKS_ROUTED=1
+ECO_OWN_CHECKS_FINAL := SCAN_NETLIST=$(ECO_BUILD)/6_final.v OWN_CHECKS_LAYOUT=$(ECO_BUILD)/6_final.odb OWN_CHECKS_ROUTED=1 \
+  RESET_RTL_LIST=$(ECO_SOURCE)/rtl.f
 SIGNOFF_JOBS ?= 8
+SIGNOFF_CONFIGS ?= 1.0 eco1
 signoff release:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD)
 	$(MAKE) finish views
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff > $(BUILD)/logs/signoff.log 2>&1; \
-	  status=$$?; tail -60 $(BUILD)/logs/signoff.log; \
+	$(if $(filter eco1,$(SIGNOFF_CONFIGS)),$(MAKE) eco-layout eco-views)
+	@status=0; \
+	if [ -n "$(filter 1.0,$(SIGNOFF_CONFIGS))" ]; then \
+	  echo "$@: release 1.0, signoff/$(DESIGN).toml"; \
+	  signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff \
+	    > $(BUILD)/logs/signoff.log 2>&1 || status=1; \
+	  tail -60 $(BUILD)/logs/signoff.log; \
 	  for check in $(OWN_CHECKS); do $(MAKE) $$check $(OWN_CHECKS_FINAL) || status=1; done; \
-	  echo "$@: sign-off and own checks $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
-	  exit $$status
+	fi; \
+	if [ -n "$(filter eco1,$(SIGNOFF_CONFIGS))" ]; then \
+	  echo "$@: ECO 1, signoff/$(DESIGN)_$(ECO).toml"; \
+	  signoff run signoff/$(DESIGN)_$(ECO).toml -D build=$(BUILD) -D eco=$(ECO_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    --out $(ECO_BUILD)/signoff > $(ECO_BUILD)/logs/signoff.log 2>&1 || status=1; \
+	  tail -60 $(ECO_BUILD)/logs/signoff.log; \
+	  for check in $(OWN_CHECKS); do $(ECO_MAKE) $$check $(ECO_OWN_CHECKS_FINAL) || status=1; done; \
+	fi; \
+	echo "$@: $(SIGNOFF_CONFIGS): sign-off and own checks $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
+	exit $$status
 
 # A release applies sign-off's release bars, under which no item may stand open; the record is written by a
 # plain sign-off run, since a release only compares its figures with it

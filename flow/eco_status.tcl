@@ -231,6 +231,7 @@ proc nearest {place names} {
   }
   return $best
 }
+set followers {}
 foreach entry $new_registers {
   lassign $entry inst partners
   set place [dict get $places $inst]
@@ -259,6 +260,7 @@ foreach entry $new_registers {
     }
   }
   set follower [nearest $place $candidates]
+  lappend followers $follower
   set previous [[$follower findITerm SI] getNet]
   [$follower findITerm SI] disconnect
   [$follower findITerm SI] connect [[$inst findITerm QN] getNet]
@@ -274,55 +276,76 @@ foreach entry $new_registers {
   }
 }
 
-# Put the new cells at their places; every start cell stays locked while the placer legalizes them, into
-# gaps opened by taking out the fillers around each place
+# Legalize new cells near their places: fillers around each place come out, and every other cell stays locked
+proc place_new {insts} {
+  set block $::block
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set windows [dict create]
+  set new_set [dict create]
+  foreach inst $insts {
+    dict set new_set $inst 1
+    lassign [center $inst] x y
+    set row [expr {$y / $row_height}]
+    for {set near [expr {$row - 1}]} {$near <= $row + 1} {incr near} {
+      dict lappend windows $near [list [expr {$x - [dbu 3.0]}] [expr {$x + [dbu 3.0]}]]
+    }
+  }
+  set removed 0
+  foreach filler [$block getInsts] {
+    if {![string match FILLER* [[$filler getMaster] getName]]} {
+      continue
+    }
+    set box [$filler getBBox]
+    set row [expr {[$box yMin] / $row_height}]
+    if {![dict exists $windows $row]} {
+      continue
+    }
+    foreach window [dict get $windows $row] {
+      if {[$box xMax] > [lindex $window 0] && [$box xMin] < [lindex $window 1]} {
+        odb::dbInst_destroy $filler
+        incr removed
+        break
+      }
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $new_set $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement 10
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: [llength $insts] cells placed, $removed fillers taken out around them"
+  return $removed
+}
+
+# Put the new cells at their places and legalize them
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set windows [dict create]
 foreach inst $new_insts {
   lassign [dict get $places $inst] x y
   $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - $row_height / 2}]
   $inst setPlacementStatus PLACED
-  set row [expr {$y / $row_height}]
-  for {set near [expr {$row - 1}]} {$near <= $row + 1} {incr near} {
-    dict lappend windows $near [list [expr {$x - [dbu 3.0]}] [expr {$x + [dbu 3.0]}]]
-  }
 }
-set removed_fillers 0
-foreach filler [$block getInsts] {
-  if {![string match FILLER* [[$filler getMaster] getName]]} {
-    continue
-  }
-  set box [$filler getBBox]
-  set row [expr {[$box yMin] / $row_height}]
-  if {![dict exists $windows $row]} {
-    continue
-  }
-  foreach window [dict get $windows $row] {
-    if {[$box xMax] > [lindex $window 0] && [$box xMin] < [lindex $window 1]} {
-      odb::dbInst_destroy $filler
-      incr removed_fillers
-      break
-    }
-  }
-}
-puts "eco: $removed_fillers fillers taken out around [llength $new_insts] new cells"
-set new_set [dict create]
-foreach inst $new_insts {
-  dict set new_set $inst 1
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $new_set $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement -max_displacement 10
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+set removed_fillers [place_new $new_insts]
 
 # Route the nets whose pins changed again, whole
+proc route_changed {nets} {
+  set rerouted {}
+  foreach net [lsort -unique $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted [$net getName]
+  }
+  puts "eco: [llength $rerouted] nets to route: [lsort $rerouted]"
+  global_route -end_incremental
+  detailed_route -output_drc $::build_dir/eco_drc.rpt -verbose 1 {*}$::detailed_route_options
+  return $rerouted
+}
 foreach inst $new_insts {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
@@ -336,16 +359,72 @@ foreach name $lost_loads {
     lappend touched_nets $net
   }
 }
-set rerouted {}
-foreach net [lsort -unique $touched_nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  lappend rerouted [$net getName]
+set rerouted [route_changed $touched_nets]
+
+# Time the change's ends on the new wires with scan_en free, so that the chain's steps through the new flops
+# count as well. A setup miss stops the stage; an end within the hold margin gets BUFx2 delay buffers, about
+# 10 ps each, as release 1.0's hold ECO gives them
+set hold_margin [expr {[info exists ::env(NAIAD_ECO_HOLD_MARGIN)] ? $::env(NAIAD_ECO_HOLD_MARGIN) : 10.0}]
+set end_names [dict create]
+foreach end $eco_changed {
+  dict set end_names [lindex $end 0] 1
 }
-puts "eco: [llength $rerouted] nets to route: [lsort $rerouted]"
-global_route -end_incremental
-detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1 {*}$::detailed_route_options
+foreach register $eco_registers {
+  dict set end_names [lindex $register 0] 1
+}
+foreach follower $followers {
+  dict set end_names [string map {\\ {}} [$follower getName]] 1
+}
+# Slacks and margins in ps, the constraints' unit
+proc change_ends {delay margin} {
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_full_name [get_property $path_end endpoint]]
+    set inst [string map {\\ {}} [string range $pin 0 [string last / $pin]-1]]
+    if {[dict exists $::end_names $inst]} {
+      lappend ends [list $pin [get_property $path_end slack]]
+    }
+  }
+  return $ends
+}
+extract_wires $build_dir/eco_repair.spef
+free_scan_enable
+set setup_misses [change_ends max 0.0]
+if {[llength $setup_misses]} {
+  error "eco: setup misses at the change's ends, which this stage does not repair: $setup_misses"
+}
+set hold_ends [change_ends min $hold_margin]
+puts "eco: [llength $hold_ends] of the change's ends within $hold_margin ps of hold: $hold_ends"
+set repair_buffers {}
+if {[llength $hold_ends]} {
+  global_route -start_incremental
+  foreach end $hold_ends {
+    lassign $end pin slack
+    set count [expr {int(ceil(($hold_margin - $slack) / 10.0))}]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -buffer_name eco1_hold -net_name eco1_hold
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match eco1_hold* [$inst getName]]} {
+      lappend repair_buffers $inst
+    }
+  }
+  set removed_fillers [expr {$removed_fillers + [place_new $repair_buffers]}]
+  set repair_nets {}
+  foreach inst $repair_buffers {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend repair_nets [$iterm getNet]
+      }
+    }
+  }
+  set rerouted [lsort -unique [concat $rerouted [route_changed $repair_nets]]]
+  extract_wires $build_dir/eco_repair.spef
+  puts "eco: [llength $repair_buffers] hold buffers; the change's ends within $hold_margin ps of hold now: [change_ends min $hold_margin]"
+}
+read_sdc $func_sdc
+source $flow_dir/rc.tcl
 
 # Fill the gaps again under names of the ECO, and join the supplies
 filler_placement -prefix FILLER_ECO1_ {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
@@ -373,7 +452,7 @@ foreach inst [$block getInsts] {
 }
 set added [expr {[llength [$block getInsts]] - $kept}]
 set filler_added [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] FILLER_ECO1_*]]
-puts "eco: cells added $added ([llength $new_insts] logic, $filler_added fillers), removed [expr {$start_count - $kept}] ($swept logic, $removed_fillers fillers), resized $resized, moved $moved; nets rerouted [llength $rerouted]"
+puts "eco: cells added $added ([llength $new_insts] of the cones and registers, [llength $repair_buffers] hold buffers, $filler_added fillers), removed [expr {$start_count - $kept}] ($swept swept, $removed_fillers fillers), resized $resized, moved $moved; nets rerouted [llength $rerouted]"
 
 set after [report_slack after]
 puts [format "eco: worst func slack before/after: setup %.1f/%.1f ps, hold %.1f/%.1f ps" \
