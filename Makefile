@@ -17,7 +17,7 @@ ECO_SOURCE := $(ECO_BUILD)/source
 include tools/tools.mk
 include tools/own_checks.mk
 
-.PHONY: eco-source eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
+.PHONY: eco-source eco-ci eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
 .DELETE_ON_ERROR:
 
 all: finish
@@ -157,7 +157,7 @@ lint:
 model-test:
 	cd model && python3 -m pytest -q --slow tests
 
-ci: lint model-test bench ci-flow
+ci: lint model-test bench ci-flow eco-ci
 
 # Figures of the placed design, and its picture
 report: $(BUILD)/3_3_place.odb flow/report.tcl
@@ -283,6 +283,12 @@ ECO_MAKE := $(MAKE) BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUIL
   -o $(ECO_BUILD)/platform/asap7_tech_7layer.lef -o $(ECO_BUILD)/power_sources.toml
 eco-views: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/power_sources.toml
 	$(ECO_MAKE) views
+
+# The patched testbench and reference model alone, for CI
+eco-ci: $(ECO_SOURCE)/design.json
+	cd $(ECO_SOURCE)/model && python3 -m pytest -q --slow tests
+	signoff run signoff/$(DESIGN)_$(ECO).toml -D build=$(BUILD) -D eco=$(ECO_BUILD) -j $(THREADS) \
+	  --only design,bench --out $(ECO_BUILD)/signoff_ci
 
 # Sign-off's checks of the patched sources
 eco-bench: $(ECO_SOURCE)/design.json
