@@ -28,13 +28,14 @@ reset-x:
 OWN_CHECKS_LAYOUT ?= $(BUILD)/3_3_place.odb
 OWN_CHECKS_ROUTED ?= 0
 OWN_CHECKS_SPEF ?=
+OWN_CHECKS_SYNTH ?=
 OWN_CHECKS_GDS ?= $(BUILD)/6_final.gds
 
 own-checks:
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
 	  OWN_CHECKS_LAYOUT=$(OWN_CHECKS_LAYOUT) OWN_CHECKS_ROUTED=$(OWN_CHECKS_ROUTED) OWN_CHECKS_SPEF=$(OWN_CHECKS_SPEF) \
-	  NAIAD_BUILD=$(BUILD) NAIAD_THREADS=$(CHECKS_THREADS) $(LAYOUT) scripts/own_checks.tcl > $(CHECKS_DIR)/own_checks.log 2>&1 \
+	  OWN_CHECKS_SYNTH=$(OWN_CHECKS_SYNTH) NAIAD_BUILD=$(BUILD) NAIAD_THREADS=$(CHECKS_THREADS) $(LAYOUT) scripts/own_checks.tcl > $(CHECKS_DIR)/own_checks.log 2>&1 \
 	  || status=1; \
 	  grep -hE "^own-check|^Error" $(CHECKS_DIR)/own_checks.log; \
 	  python3 scripts/gds_layers.py $(OWN_CHECKS_GDS) || status=1; \
