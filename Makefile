@@ -195,7 +195,7 @@ signoff-timing: $(BUILD)/6_final.gds
 OWN_CHECKS ?= scan-shift reset-x own-checks check-sdc-views lef-view-check liberty-view-check lvs-netlist-check
 OWN_CHECKS_FINAL := SCAN_NETLIST=$(BUILD)/6_final.v OWN_CHECKS_LAYOUT=$(BUILD)/6_final.odb OWN_CHECKS_ROUTED=1
 ECO_OWN_CHECKS_FINAL := SCAN_NETLIST=$(ECO_BUILD)/6_final.v OWN_CHECKS_LAYOUT=$(ECO_BUILD)/6_final.odb OWN_CHECKS_ROUTED=1 \
-  RESET_RTL_LIST=$(ECO_SOURCE)/rtl.f
+  RESET_RTL_LIST=$(ECO_SOURCE)/rtl.f OWN_CHECKS_SYNTH=$(BUILD)/1_synth.v
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CONFIGS ?= 1.0 eco1
 signoff release:
@@ -249,6 +249,8 @@ $(ECO_BUILD)/platform/asap7_tech_7layer.lef: $(TECH_LEF)
 	@mkdir -p $(dir $@) && cp $< $@
 $(ECO_BUILD)/power_sources.toml: $(BUILD)/power_sources.toml
 	@mkdir -p $(dir $@) && cp $< $@
+$(ECO_BUILD)/naiad_rx.pin_order: $(BUILD)/naiad_rx.pin_order
+	@mkdir -p $(dir $@) && cp $< $@
 
 # The ECO stage on release 1.0's routed database, then shift mode timed before and after in sessions of their own
 $(ECO_BUILD)/5_3_eco.odb: flow/eco_status.tcl flow/eco_slack.tcl $(FLOW_LIBRARY) $(ECO_BUILD)/eco_cones.tcl $(BUILD)/6_final.odb \
@@ -275,12 +277,12 @@ $(ECO_BUILD)/6_final.gds: flow/stream.py $(ECO_BUILD)/6_final.odb
 	@NAIAD_BUILD=$(ECO_BUILD) $(STREAM) flow/stream.py > $(ECO_BUILD)/logs/stream.log 2>&1 \
 	  || (tail -20 $(ECO_BUILD)/logs/stream.log; exit 1)
 	@grep -h "^stream:" $(ECO_BUILD)/logs/stream.log
-eco-layout: $(ECO_BUILD)/6_final.gds
+eco-layout: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/naiad_rx.pin_order
 
 # The ECO's views, by the rules of release 1.0's in a make of its own on the ECO's build, which must not remake
 # the ECO's final database from release 1.0's stages
 ECO_MAKE := $(MAKE) BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/6_final.gds -o $(ECO_BUILD)/6_final.def \
-  -o $(ECO_BUILD)/platform/asap7_tech_7layer.lef -o $(ECO_BUILD)/power_sources.toml
+  -o $(ECO_BUILD)/platform/asap7_tech_7layer.lef -o $(ECO_BUILD)/power_sources.toml -o $(ECO_BUILD)/naiad_rx.pin_order
 eco-views: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/power_sources.toml
 	$(ECO_MAKE) views
 

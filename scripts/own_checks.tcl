@@ -20,7 +20,11 @@ proc finish {} {
 set layout $::env(OWN_CHECKS_LAYOUT)
 set routed [expr {[info exists ::env(OWN_CHECKS_ROUTED)] && $::env(OWN_CHECKS_ROUTED) eq "1"}]
 set spef [expr {[info exists ::env(OWN_CHECKS_SPEF)] ? $::env(OWN_CHECKS_SPEF) : ""}]
+# The outline was frozen from release 1.0's synthesis, so an ECO's build names that netlist for the outline's target
 set synth_netlist $::env(NAIAD_BUILD)/1_synth.v
+if {[info exists ::env(OWN_CHECKS_SYNTH)] && $::env(OWN_CHECKS_SYNTH) ne ""} {
+  set synth_netlist $::env(OWN_CHECKS_SYNTH)
+}
 set pin_order_file $::env(NAIAD_BUILD)/naiad_rx.pin_order
 foreach {name file} [list layout $layout synthesized_netlist $synth_netlist pin_order_file $pin_order_file] {
   judge ${name}_present $file exists [file isfile $file]
