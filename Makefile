@@ -17,7 +17,7 @@ ECO_SOURCE := $(ECO_BUILD)/source
 include tools/tools.mk
 include tools/own_checks.mk
 
-.PHONY: eco-source eco-ci eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
+.PHONY: eco-picture eco-source eco-ci eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
 .DELETE_ON_ERROR:
 
 all: finish
@@ -166,6 +166,9 @@ report: $(BUILD)/3_3_place.odb flow/report.tcl
 
 picture: $(BUILD)/3_3_place.odb flow/picture.tcl
 	@NAIAD_BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+eco-picture: $(ECO_BUILD)/6_final.gds flow/eco_picture.tcl
+	@NAIAD_BUILD=$(ECO_BUILD) QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/eco_picture.tcl > $(ECO_BUILD)/logs/eco_picture.log 2>&1
 
 picture-routed: $(BUILD)/6_final.odb flow/picture.tcl
 	@NAIAD_BUILD=$(BUILD) NAIAD_PICTURE=6_final QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl > $(BUILD)/logs/picture_routed.log 2>&1
