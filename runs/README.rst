@@ -152,6 +152,30 @@ this table.
      - 15,973.0
      - 103,909 placed
      - ``release.rst``
+   * - eco1
+     - ``5a4f750``, ECO 1 on release 1.0's build of the same commit
+     - ECO GDS and views, sign-off --record: PASS (frozen, goals, equiv with
+       the patched synthesis); every own check passes
+     - +63.8
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 15,980.5
+     - 104,007 placed (109 added, 11 removed)
+     - ``eco1.rst``, ``signoff_eco1.txt``
+   * - release1_1
+     - ``1e8e5e2``, clean clone, ``make release``
+     - release 1.0 and ECO 1 rebuilt equal to ``release1`` and ``eco1``,
+       release sign-off of both: PASS; every own check passes
+     - +63.8
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 15,980.5
+     - 104,007 placed
+     - ``release.rst``
 
 Verification runs
 -----------------

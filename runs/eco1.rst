@@ -107,6 +107,48 @@ each mode in a session of its own):
      - +10.4 ps
      - +10.3 ps
 
+DRC on further draws
+--------------------
+
+Sign-off's DRC runs the deck on 76 of the die's 378 windows of 10 µm, drawn
+by its seed. Four further seeds were run on the ECO's GDS, each in its own
+output folder::
+
+   signoff run signoff/naiad_rx_eco1.toml -D build=<build>/naiad_rx -D eco=<build>/naiad_rx_eco1 -j 3 --only drc --seed N --out <build>/naiad_rx_eco1/drc_seedN
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Markers judged
+     - Stock markers, not judged
+     - Result
+   * - 0 (the whole sign-off run ``eco1``)
+     - 0
+     - 169,824 in 15 rules
+     - pass
+   * - 1
+     - 0
+     - 171,111 in 17 rules
+     - pass
+   * - 2
+     - 0
+     - 173,863 in 17 rules
+     - pass
+   * - 3
+     - 0
+     - 168,600 in 14 rules
+     - pass
+   * - 4
+     - 0
+     - 173,348 in 17 rules
+     - pass
+
+Each run also found every wire, via, pin and cell of the database in the GDS.
+Located by the centre of the active layer in each window's GDS, the five
+draws covered about 205 distinct windows. The ECO's 109 cells lie in 16
+windows, and 13 of them were checked; three were in no draw.
+
 What failed on the way
 ----------------------
 

@@ -1,5 +1,51 @@
+Release runs
+============
+
+Release 1.1 run
+---------------
+
+Run ``release1_1`` is ``make release`` in a clean clone of commit
+``1e8e5e2``, with an empty build. It rebuilt release 1.0 from the RTL to GDS
+at 8 threads and wrote its views, then ECO 1 on that routed database and the
+ECO's views. It ran sign-off with its release bars on each configuration
+(``signoff/naiad_rx.toml`` and ``signoff/naiad_rx_eco1.toml``, each ``-j 8
+--release``), each followed by every own check on that configuration's
+layout: ``scan-shift``, ``reset-x``, ``own-checks``, ``check-sdc-views``,
+``lef-view-check``, ``liberty-view-check`` and ``lvs-netlist-check``.
+
+The run took 76 minutes on 15 cores: 7 for release 1.0 to GDS and its
+views, 5 for the ECO and its views, about 30 for each sign-off and about 3 for each
+set of own checks. The verdicts::
+
+   SIGNOFF PASS naiad_rx: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS naiad_rx_eco1: 30 passed; not applicable: lock, antenna, levels, faults
+   release: 1.0 eco1: sign-off and own checks passed
+
+``record`` passed 19 of 19 items for each configuration, so every figure lies
+within the record's bounds; ``signoff_release1_1.txt`` holds the lines of
+both logs. The builds are byte for byte those of the record runs: release
+1.0's GDS and DEF equal run ``release1``'s (and so ``clk9``'s), and the ECO's
+GDS, DEF, netlist, scan order and every text view equal run ``eco1``'s,
+whose whole sign-off from the project's folder passed the lock as well. The
+four further DRC draws on ``eco1``'s GDS (``eco1.rst``) therefore judged
+the release layout too. Only the views' manifest differs, since it names the
+commit and the run; ``views/eco1/MANIFEST.txt`` is this run's.
+
+Every own check passed on both layouts. On the ECO's: the eight chains shift
+in simulation of the routed netlist with the two new flops in chains 2 and 3;
+the control outputs are known after reset in the four-state simulation of
+the patched RTL and the ECO's synthesis; the twelve layout checks, with the
+outline's target judged on release 1.0's synthesis (49.86%), and the five
+checks of the GDS's top layers pass; the constraints for the top read with
+all five models; the LEF matches the routed design; every model lies within
+2 ps or 1% of the block's own timing; and the LVS netlist matches the routed
+design's 576,049 instances, 113,649 nets and 221 ports.
+
+``lock`` was not applicable in the clone, which lies outside the folder that
+holds the locked limits.
+
 Release 1.0 run
-===============
+---------------
 
 Run ``release1`` is ``make release`` in a clean clone of commit ``02dd53e``,
 with an empty home folder and an empty build. It ran the flow from the RTL to
@@ -9,7 +55,7 @@ GDS at 8 threads, wrote the views, ran sign-off with its release bars
 ``lef-view-check`` and ``liberty-view-check``.
 
 What a release judges differently
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff help`` names what the release bars change. A release runs every
 check and refuses ``--only`` and ``--record``. Every pending row then fails
@@ -27,7 +73,7 @@ that of run ``clk9`` (``signoff_clk9.txt``), written by ``signoff run
 --record`` on the same layout.
 
 Result
-------
+~~~~~~
 
 The run took 55 minutes on 15 cores: 8 for the flow to GDS and the views, 41
 for sign-off, and 6 for the own checks. Its last lines::
