@@ -15,6 +15,16 @@ of that run. The release run ``release1`` (release 1.0, commit ``02dd53e``)
 rebuilt that layout and its views byte for byte from a clean clone and passed
 sign-off with the release bars, so every figure here holds for release 1.0.
 
+Release 1.1 is release 1.0 with functional ECO 1 (``STATUS.RLS_LIMITED`` and
+``ID`` 1.1). Its views are in ``views/eco1/`` and come from the ECO's build
+(runs ``eco1`` and ``release1_1``). Its LEF abstract, pin order and feed
+points are equal to release 1.0's. Its clock latency at the port registers
+differs from release 1.0's by at most 0.2 ps (the lowest and highest arrival
+of each clock, in the logs of ``make views`` of both builds), since the ECO
+added two sinks to one leaf of the tree and routed its net again, so the
+figures below hold for release 1.1 to within that.
+A top that places release 1.1 reads the views of ``views/eco1/``.
+
 Hand-off views
 --------------
 
