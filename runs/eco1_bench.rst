@@ -26,7 +26,7 @@ Sign-off on the patched sources
 Sign-off ran ``--only lock,design,bench,coverage,mutants`` with ``-j 4`` on the
 patched copy of commit ``e425d96``, from a clone outside the main work tree::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         [the clone has no folder of locked limits beside it, so nothing was compared; the tool's words named that folder]
    PASS  design       14 of 14 items passed, 6 s
    PASS  bench        16 of 16 items passed, 50 s
    PASS  coverage     3 of 3 items passed, 52 s
