@@ -17,7 +17,7 @@ ECO_SOURCE := $(ECO_BUILD)/source
 include tools/tools.mk
 include tools/own_checks.mk
 
-.PHONY: eco-picture eco-source eco-ci eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
+.PHONY: lp-source lp-bench lp-verify lp-duty lp-layout eco-picture eco-source eco-ci eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
 .DELETE_ON_ERROR:
 
 all: finish
@@ -26,11 +26,16 @@ $(BUILD)/logs:
 	mkdir -p $@
 
 # A copy of the RTL that the design description lists, so that synthesis and the equivalence check read the same text
+# A patched copy elsewhere (release 1.2's) comes with its own list, given as RTL_LIST on make's command line
+ifeq ($(origin RTL_LIST),file)
 RTL_COPY := $(addprefix $(BUILD)/rtl/,$(RTL_FILES))
 $(RTL_LIST): design.json $(RTL_FILES) | $(BUILD)/logs
 	@rm -rf $(BUILD)/rtl && mkdir -p $(BUILD)/rtl
 	@cp --parents $(RTL_FILES) $(BUILD)/rtl/
 	@printf '%s\n' $(RTL_COPY) > $@
+else
+RTL_COPY := $(shell cat $(RTL_LIST))
+endif
 
 # Seven-layer technology, derived from the kit's
 TECH_LEF := $(BUILD)/platform/asap7_tech_7layer.lef
@@ -299,6 +304,35 @@ eco-ci: $(ECO_SOURCE)/design.json
 eco-bench: $(ECO_SOURCE)/design.json
 	signoff run signoff/$(DESIGN)_$(ECO).toml -D build=$(BUILD) -D eco=$(ECO_BUILD) -j $(THREADS) \
 	  --only lock,design,bench,coverage,mutants --out $(ECO_BUILD)/signoff_bench
+
+# Release 1.2: release 1.1's function with gated register file and bank clocks, laid out afresh in a build of its own.
+# Its sources are release 1.1's with the patches of lp/ applied after ECO 1's
+LP := low_power
+LP_BUILD ?= $(BUILD)_$(LP)
+LP_SOURCE := $(LP_BUILD)/source
+LP_PATCHES ?= $(sort $(wildcard lp/rtl_*.patch))
+LP_ALL_PATCHES := lp/rtl_lib.patch $(filter-out lp/rtl_lib.patch,$(LP_PATCHES))
+LP_SIGNOFF := signoff run signoff/$(DESIGN)_$(LP).toml -D build=$(BUILD) -D eco=$(ECO_BUILD) -D lp=$(LP_BUILD)
+
+$(LP_SOURCE)/design.json: lp/source.py eco/source.py $(ECO_PATCHES) $(LP_ALL_PATCHES) design.json $(ECO_TRACKED) $(ECO_SOURCE)/design.json
+	@python3 lp/source.py --out $(LP_SOURCE) --release $(ECO_SOURCE) $(ECO_PATCHES) $(LP_ALL_PATCHES)
+lp-source: $(LP_SOURCE)/design.json
+
+# Sign-off's checks of the patched sources: the locked bench alone, or with coverage and mutants
+lp-bench: $(LP_SOURCE)/design.json
+	$(LP_SIGNOFF) -j $(THREADS) --only design,bench --out $(LP_BUILD)/signoff_bench
+lp-verify: $(LP_SOURCE)/design.json
+	$(LP_SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(LP_BUILD)/signoff_verify
+
+# Duty of each register file port and gated bank on the workload, on release 1.1's sources
+lp-duty: $(ECO_SOURCE)/design.json lp/duty.py $(wildcard lp/banks/*.tsv)
+	python3 lp/duty.py $(sort $(wildcard lp/banks/*.tsv)) --source $(ECO_SOURCE) --build $(LP_BUILD)/duty --threads $(THREADS) \
+	  --out $(LP_BUILD)/duty.tsv
+
+# Layout of release 1.2 by release 1.0's stages, on the patched copy
+LP_MAKE := $(MAKE) BUILD=$(LP_BUILD) RTL_LIST=$(LP_SOURCE)/rtl.f
+lp-layout: $(LP_SOURCE)/design.json
+	$(LP_MAKE) finish
 
 clean:
 	rm -rf $(BUILD)
