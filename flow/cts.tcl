@@ -4,12 +4,21 @@ source [file join [file dirname [info script]] lib.tcl]
 load_stage 3_3_place {slow fast}
 set block [ord::get_db_block]
 
-# Take the register files off clk while the tree is built; a tree of their own would clock them far ahead of their flops
+# Take the register files off clk while the tree is built; a tree of their own would clock them far ahead of their flops.
+# Where a clock gate drives the pin (release 1.2), the gate comes off the tree too, and takes the leaf's place below
 set macro_clock_pins {}
+set macro_gates {}
 foreach macro [find_macros] {
   foreach pin {rclk wclk} {
     set iterm [$macro findITerm $pin]
-    lappend macro_clock_pins [list $iterm [[$iterm getNet] getName]]
+    set driver [[$iterm getNet] getFirstOutput]
+    set gate NULL
+    if {$driver ne "NULL" && [regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+      set gate [$driver getInst]
+      [$gate findITerm CLK] disconnect
+      lappend macro_gates $gate
+    }
+    lappend macro_clock_pins [list $iterm $gate]
     $iterm disconnect
   }
 }
@@ -65,6 +74,23 @@ proc add_leaf {leaf master name x y pins} {
   return $buffer
 }
 
+# Put a register file's clock gate between a new leaf and its parent: the gate keeps its enable, and the leaf drives the pin
+proc gate_leaf {gate leaf x y} {
+  set parent [[$leaf findITerm A] getNet]
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    set gated [odb::dbNet_create [ord::get_db_block] [$gate getName]_gclk]
+    [$gate findITerm GCLK] connect $gated
+  }
+  $gated setSigType CLOCK
+  [$leaf findITerm A] disconnect
+  [$leaf findITerm A] connect $gated
+  [$gate findITerm CLK] connect $parent
+  $gate setLocation [dbu $x] [dbu $y]
+  $gate setPlacementStatus PLACED
+  lappend ::branch_buffers $gate
+}
+
 proc nearest {insts x y} {
   set best {}
   set best_distance 1e18
@@ -87,7 +113,7 @@ set macro_leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set branch_buffers {}
 set macro_leaves {}
 foreach entry $macro_clock_pins {
-  set pin [lindex $entry 0]
+  lassign $entry pin gate
   set macro [$pin getInst]
   lassign [$pin getAvgXY] found pin_x pin_y
   set pin_x [microns $pin_x]
@@ -99,7 +125,12 @@ foreach entry $macro_clock_pins {
   set buffer [add_leaf $leaf $macro_leaf_master $name [expr {$pin_x + $side}] [expr {$pin_y - 1.0}] [list $pin]]
   lappend branch_buffers $buffer
   lappend macro_leaves $buffer
-  puts "cts: [$macro getName]/[[$pin getMTerm] getName] clocked by [$buffer getName] from the parent of [$leaf getName]"
+  if {$gate ne "NULL"} {
+    gate_leaf $gate $buffer [expr {$pin_x + 2.0 * $side}] [expr {$pin_y - 1.0}]
+    puts "cts: [$macro getName]/[[$pin getMTerm] getName] clocked by [$buffer getName] below [$gate getName] from the parent of [$leaf getName]"
+  } else {
+    puts "cts: [$macro getName]/[[$pin getMTerm] getName] clocked by [$buffer getName] from the parent of [$leaf getName]"
+  }
 }
 
 # Registers that a port reaches, or that reach a port, without another register between
