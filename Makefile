@@ -17,7 +17,7 @@ ECO_SOURCE := $(ECO_BUILD)/source
 include tools/tools.mk
 include tools/own_checks.mk
 
-.PHONY: lp-source lp-bench lp-verify lp-duty lp-layout eco-picture eco-source eco-ci eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
+.PHONY: lp-source lp-bench lp-verify lp-duty lp-layout lp-views macro-gate-check eco-picture eco-source eco-ci eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
 .DELETE_ON_ERROR:
 
 all: finish
@@ -197,19 +197,22 @@ check-sdc-views: $(if $(filter $(VIEWS),$(CHECK_VIEWS)),$(VIEW_TIMING))
 signoff-timing: $(BUILD)/6_final.gds
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --only slack,electrical,clocks --out $(BUILD)/signoff_timing
 
-# Whole sign-off of release 1.0 and of ECO 1 from clean builds with their hand-off views, then the project's own
-# checks on each final layout, netlist and views. SIGNOFF_CONFIGS=eco1 signs off the ECO alone (release 1.0 is
-# still built, since the ECO starts from it), as its record run does
+# Whole sign-off of release 1.0, of ECO 1 (release 1.1) and of release 1.2 from clean builds with their hand-off views,
+# then the project's own checks on each final layout, netlist and views. SIGNOFF_CONFIGS=eco1 or low_power signs off
+# one of them alone (release 1.0 is still built, since the ECO starts from it and release 1.2 keeps its outline)
 OWN_CHECKS ?= scan-shift reset-x own-checks check-sdc-views lef-view-check liberty-view-check lvs-netlist-check
 OWN_CHECKS_FINAL := SCAN_NETLIST=$(BUILD)/6_final.v OWN_CHECKS_LAYOUT=$(BUILD)/6_final.odb OWN_CHECKS_ROUTED=1
 ECO_OWN_CHECKS_FINAL := SCAN_NETLIST=$(ECO_BUILD)/6_final.v OWN_CHECKS_LAYOUT=$(ECO_BUILD)/6_final.odb OWN_CHECKS_ROUTED=1 \
   RESET_RTL_LIST=$(ECO_SOURCE)/rtl.f OWN_CHECKS_SYNTH=$(BUILD)/1_synth.v
+LP_OWN_CHECKS_FINAL := SCAN_NETLIST=$(LP_BUILD)/6_final.v OWN_CHECKS_LAYOUT=$(LP_BUILD)/6_final.odb OWN_CHECKS_ROUTED=1 \
+  RESET_RTL_LIST=$(LP_SOURCE)/rtl.f
 SIGNOFF_JOBS ?= 8
-SIGNOFF_CONFIGS ?= 1.0 eco1
+SIGNOFF_CONFIGS ?= 1.0 eco1 low_power
 signoff release:
-	rm -rf $(BUILD) $(ECO_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(LP_BUILD)
 	$(MAKE) finish views
 	$(if $(filter eco1,$(SIGNOFF_CONFIGS)),$(MAKE) eco-layout eco-views)
+	$(if $(filter low_power,$(SIGNOFF_CONFIGS)),$(MAKE) lp-views)
 	@status=0; \
 	if [ -n "$(filter 1.0,$(SIGNOFF_CONFIGS))" ]; then \
 	  echo "$@: release 1.0, signoff/$(DESIGN).toml"; \
@@ -224,6 +227,12 @@ signoff release:
 	    --out $(ECO_BUILD)/signoff > $(ECO_BUILD)/logs/signoff.log 2>&1 || status=1; \
 	  tail -60 $(ECO_BUILD)/logs/signoff.log; \
 	  for check in $(OWN_CHECKS); do $(ECO_MAKE) $$check $(ECO_OWN_CHECKS_FINAL) || status=1; done; \
+	fi; \
+	if [ -n "$(filter low_power,$(SIGNOFF_CONFIGS))" ]; then \
+	  echo "$@: release 1.2, signoff/$(DESIGN)_$(LP).toml"; \
+	  $(LP_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(LP_BUILD)/signoff > $(LP_BUILD)/logs/signoff.log 2>&1 || status=1; \
+	  tail -60 $(LP_BUILD)/logs/signoff.log; \
+	  for check in $(OWN_CHECKS) macro-gate-check; do $(LP_MAKE) $$check $(LP_OWN_CHECKS_FINAL) || status=1; done; \
 	fi; \
 	echo "$@: $(SIGNOFF_CONFIGS): sign-off and own checks $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
 	exit $$status
@@ -329,10 +338,18 @@ lp-duty: $(ECO_SOURCE)/design.json lp/duty.py $(wildcard lp/banks/*.tsv)
 	python3 lp/duty.py $(sort $(wildcard lp/banks/*.tsv)) --source $(ECO_SOURCE) --build $(LP_BUILD)/duty --threads $(THREADS) \
 	  --out $(LP_BUILD)/duty.tsv
 
-# Layout of release 1.2 by release 1.0's stages, on the patched copy
+# Layout of release 1.2 by release 1.0's stages, on the patched copy, and its views
 LP_MAKE := $(MAKE) BUILD=$(LP_BUILD) RTL_LIST=$(LP_SOURCE)/rtl.f
 lp-layout: $(LP_SOURCE)/design.json
 	$(LP_MAKE) finish
+lp-views: lp-layout
+	$(LP_MAKE) views
+
+# Each register file clock pin driven by its own buffer below its own gate, on the routed DEF
+macro-gate-check:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/check_macro_gates.py --def $(VIEW_DEF) > $(CHECKS_DIR)/macro_gates.log 2>&1; \
+	  status=$$?; grep -h "^macro-gate-check: \(PASS\|FAIL\|.*: the\)" $(CHECKS_DIR)/macro_gates.log; exit $$status
 
 clean:
 	rm -rf $(BUILD)
