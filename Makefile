@@ -17,7 +17,7 @@ ECO_SOURCE := $(ECO_BUILD)/source
 include tools/tools.mk
 include tools/own_checks.mk
 
-.PHONY: lp-source lp-bench lp-verify lp-duty lp-layout lp-views macro-gate-check eco-picture eco-source eco-ci eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
+.PHONY: lp-unit lp-source lp-bench lp-verify lp-duty lp-layout lp-views macro-gate-check eco-picture eco-source eco-ci eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
 .DELETE_ON_ERROR:
 
 all: finish
@@ -162,7 +162,7 @@ lint:
 model-test:
 	cd model && python3 -m pytest -q --slow tests
 
-ci: lint model-test bench ci-flow eco-ci
+ci: lint model-test bench ci-flow eco-ci lp-bench lp-unit
 
 # Figures of the placed design, and its picture
 report: $(BUILD)/3_3_place.odb flow/report.tcl
@@ -332,6 +332,11 @@ lp-bench: $(LP_SOURCE)/design.json
 	$(LP_SIGNOFF) -j $(THREADS) --only design,bench --out $(LP_BUILD)/signoff_bench
 lp-verify: $(LP_SOURCE)/design.json
 	$(LP_SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(LP_BUILD)/signoff_verify
+
+# Unit benches of the gated banks, each beside release 1.1's unit
+lp-unit: $(LP_SOURCE)/design.json
+	lp/unit/rls/run_rls.sh $(LP_BUILD)/unit/rls
+	lp/unit/carrier/run.sh $(LP_SOURCE) $(ECO_SOURCE) $(LP_BUILD)/unit/carrier
 
 # Duty of each register file port and gated bank on the workload, on release 1.1's sources
 lp-duty: $(ECO_SOURCE)/design.json lp/duty.py $(wildcard lp/banks/*.tsv)
