@@ -14,6 +14,11 @@ ECO := eco1
 ECO_BUILD ?= $(BUILD)_$(ECO)
 ECO_SOURCE := $(ECO_BUILD)/source
 
+# Release 1.2, gated register file and bank clocks, laid out afresh in a build of its own
+LP := low_power
+LP_BUILD ?= $(BUILD)_$(LP)
+LP_SOURCE := $(LP_BUILD)/source
+
 include tools/tools.mk
 include tools/own_checks.mk
 
@@ -316,9 +321,6 @@ eco-bench: $(ECO_SOURCE)/design.json
 
 # Release 1.2: release 1.1's function with gated register file and bank clocks, laid out afresh in a build of its own.
 # Its sources are release 1.1's with the patches of lp/ applied after ECO 1's
-LP := low_power
-LP_BUILD ?= $(BUILD)_$(LP)
-LP_SOURCE := $(LP_BUILD)/source
 LP_PATCHES ?= $(sort $(wildcard lp/rtl_*.patch))
 LP_ALL_PATCHES := lp/rtl_lib.patch $(filter-out lp/rtl_lib.patch,$(LP_PATCHES))
 LP_SIGNOFF := signoff run signoff/$(DESIGN)_$(LP).toml -D build=$(BUILD) -D eco=$(ECO_BUILD) -D lp=$(LP_BUILD)
