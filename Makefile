@@ -22,7 +22,7 @@ LP_SOURCE := $(LP_BUILD)/source
 include tools/tools.mk
 include tools/own_checks.mk
 
-.PHONY: lp-unit lp-source lp-bench lp-verify lp-duty lp-layout lp-views macro-gate-check eco-picture eco-source eco-ci eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
+.PHONY: lp-power-plan lp-unit lp-source lp-bench lp-verify lp-duty lp-layout lp-views macro-gate-check eco-picture eco-source eco-ci eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
 .DELETE_ON_ERROR:
 
 all: finish
@@ -344,6 +344,14 @@ lp-unit: $(LP_SOURCE)/design.json
 lp-duty: $(ECO_SOURCE)/design.json lp/duty.py $(wildcard lp/banks/*.tsv)
 	python3 lp/duty.py $(sort $(wildcard lp/banks/*.tsv)) --source $(ECO_SOURCE) --build $(LP_BUILD)/duty --threads $(THREADS) \
 	  --out $(LP_BUILD)/duty.tsv
+
+# Expected power of release 1.2, from release 1.1's sign-off power (LP_PLAN_SIGNOFF, run LP_PLAN_RUN) and the duties
+LP_PLAN_SIGNOFF ?= $(ECO_BUILD)/signoff
+LP_PLAN_RUN ?= release1_1
+lp-power-plan: lp-duty lp/power_plan.py
+	python3 lp/power_plan.py --instances $(LP_PLAN_SIGNOFF)/power/instances.tsv --report $(LP_PLAN_SIGNOFF)/report.json \
+	  --duty $(LP_BUILD)/duty.tsv --synth $(LP_BUILD)/1_synth.v --liberty $(ASAP7_LIB)/fakeregfile_128x64.lib \
+	  $(ASAP7_LIB)/fakeregfile_64x64.lib --run $(LP_PLAN_RUN) --out doc/power_plan.rst
 
 # Layout of release 1.2 by release 1.0's stages, on the patched copy, and its views
 LP_MAKE := $(MAKE) BUILD=$(LP_BUILD) RTL_LIST=$(LP_SOURCE)/rtl.f

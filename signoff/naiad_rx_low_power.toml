@@ -138,3 +138,9 @@ sources.VSS = [["M7", 3.080, 5.340], ["M7", 31.080, 5.340], ["M7", 71.080, 5.340
 start = "$build/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.2 is a new layout of release 1.1's function that the modem top takes in the same place"
+
+# Power goal from the specification's power plan of release 1.2: 45.71 mW expected on the workload at TT, plus 10%,
+# which lies below the 65 mW ceiling
+[[goal]]
+figure = "power_mw"
+max = 50.2
