@@ -76,3 +76,29 @@ $(ECO_BUILD)/eco_points.txt: $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v tools/eco
 	@cd $(ECO_POINTS_DIR) && $(EQUIVALENCE) --config job.yaml > $(ECO_BUILD)/logs/eco_points.log 2>&1; \
 	  status=$$?; if [ $$status -gt 2 ]; then tail -20 $(ECO_BUILD)/logs/eco_points.log; exit 1; fi
 	@python3 tools/eco_points.py $(ECO_POINTS_DIR)/points.json $@ 64
+
+# Release 1.2's synthesized netlist against release 1.1's RTL with the register file gates alone, registers matched by
+# behaviour, with each library clock gate read as the enable of the registers below it. The checker compares the
+# register files at their pins, where a gate on a clock pin cannot stand for an enable, so the reference carries those
+# gates too. With the flow's own check of the netlist against release 1.2's RTL, this makes release 1.2's bank gates
+# equal to release 1.1's enables; the checker takes no second word-level reference as candidate
+LP_RTL_EQUIVALENCE_DIR = $(LP_BUILD)/rtl_equivalence
+$(LP_RTL_EQUIVALENCE_DIR)/pass: $(LP_BUILD)/1_synth.v $(ECO_SOURCE)/design.json lp/rtl_lib.patch tools/lp_rtl_job.yaml
+	@echo "equivalence: release 1.1's RTL with the register file gates against release 1.2's synthesis, clock gates as enables"
+	@rm -rf $(LP_RTL_EQUIVALENCE_DIR) && mkdir -p $(LP_RTL_EQUIVALENCE_DIR)/in
+	@python3 eco/source.py --out $(LP_RTL_EQUIVALENCE_DIR)/reference $(ECO_PATCHES) lp/rtl_lib.patch > $(LP_BUILD)/logs/lp_rtl_reference.log
+	@$(SYNTHESIS) ref --top naiad_rx $(addprefix --lib ,$(LIBERTY_FILES)) --findings $(LP_RTL_EQUIVALENCE_DIR)/in/release.findings \
+	  -o $(LP_RTL_EQUIVALENCE_DIR)/in/release.v $$(cat $(LP_RTL_EQUIVALENCE_DIR)/reference/rtl.f) > $(LP_BUILD)/logs/lp_rtl_ref.log 2>&1 \
+	  || (tail -20 $(LP_BUILD)/logs/lp_rtl_ref.log; exit 1)
+	@cp $(LP_BUILD)/1_synth.v $(LP_RTL_EQUIVALENCE_DIR)/in/patched.v
+	@cp -r $(LP_BUILD)/stages $(LP_RTL_EQUIVALENCE_DIR)/in/stages
+	@sed -e "s|@LIBERTY_FILES@|$(LIBERTY_YAML)|" -e "s|@THREADS@|$(THREADS)|" tools/lp_rtl_job.yaml > $(LP_RTL_EQUIVALENCE_DIR)/job.yaml
+	@if grep -qE '^(x|undriven|full_case|parallel_case) ' $(LP_RTL_EQUIVALENCE_DIR)/in/release.findings; then \
+	  echo "equivalence: the reference leaves values open, so the job takes golden_x: dont_care"; \
+	  grep -E '^(x|undriven|full_case|parallel_case) ' $(LP_RTL_EQUIVALENCE_DIR)/in/release.findings; \
+	  sed -i 's|^golden_x: free|golden_x: dont_care|' $(LP_RTL_EQUIVALENCE_DIR)/job.yaml; fi
+	@cd $(LP_RTL_EQUIVALENCE_DIR) && $(EQUIVALENCE) --config job.yaml > $(LP_BUILD)/logs/lp_rtl_equivalence.log 2>&1 \
+	  || (tail -30 $(LP_BUILD)/logs/lp_rtl_equivalence.log; exit 1)
+	@grep -h "Verdict" $(LP_BUILD)/logs/lp_rtl_equivalence.log
+	@touch $@
+lp-rtl-equivalence: $(LP_RTL_EQUIVALENCE_DIR)/pass
