@@ -22,7 +22,7 @@ LP_SOURCE := $(LP_BUILD)/source
 include tools/tools.mk
 include tools/own_checks.mk
 
-.PHONY: lp-power-plan lp-unit lp-source lp-bench lp-verify lp-duty lp-layout lp-views macro-gate-check eco-picture eco-source eco-ci eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
+.PHONY: gate-report lp-power-plan lp-unit lp-source lp-bench lp-verify lp-duty lp-layout lp-views macro-gate-check eco-picture eco-source eco-ci eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
 .DELETE_ON_ERROR:
 
 all: finish
@@ -360,6 +360,13 @@ lp-layout: $(LP_SOURCE)/design.json
 	$(LP_MAKE) finish
 lp-views: lp-layout
 	$(LP_MAKE) views
+
+# Each clock gate of a stage: its clock arrival, its enable's slack against it and the tree below it
+GATE_REPORT_STAGE ?= 4_1_cts
+gate-report:
+	@NAIAD_BUILD=$(BUILD) NAIAD_THREADS=$(THREADS) NAIAD_STAGE=$(GATE_REPORT_STAGE) $(LAYOUT) flow/gate_report.tcl \
+	  > $(BUILD)/logs/gate_report_$(GATE_REPORT_STAGE).log 2>&1 || (tail -20 $(BUILD)/logs/gate_report_$(GATE_REPORT_STAGE).log; exit 1)
+	@grep -h "^gate-report: [0-9]* gates" $(BUILD)/logs/gate_report_$(GATE_REPORT_STAGE).log
 
 # Each register file clock pin driven by its own buffer below its own gate, on the routed DEF
 macro-gate-check:
