@@ -22,7 +22,7 @@ LP_SOURCE := $(LP_BUILD)/source
 include tools/tools.mk
 include tools/own_checks.mk
 
-.PHONY: gate-report lp-power-plan lp-unit lp-source lp-bench lp-verify lp-duty lp-layout lp-views macro-gate-check eco-picture eco-source eco-ci eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
+.PHONY: lp-picture gate-report lp-power-plan lp-unit lp-source lp-bench lp-verify lp-duty lp-layout lp-views macro-gate-check eco-picture eco-source eco-ci eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
 .DELETE_ON_ERROR:
 
 all: finish
@@ -176,6 +176,10 @@ report: $(BUILD)/3_3_place.odb flow/report.tcl
 
 picture: $(BUILD)/3_3_place.odb flow/picture.tcl
 	@NAIAD_BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+lp-picture: flow/picture.tcl
+	@NAIAD_BUILD=$(LP_BUILD) NAIAD_PICTURE=6_final NAIAD_PICTURE_GATES=1 QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl \
+	  > $(LP_BUILD)/logs/picture_routed.log 2>&1
 
 eco-picture: $(ECO_BUILD)/6_final.gds flow/eco_picture.tcl
 	@NAIAD_BUILD=$(ECO_BUILD) QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/eco_picture.tcl > $(ECO_BUILD)/logs/eco_picture.log 2>&1

@@ -39,6 +39,15 @@ foreach unit {u_ingress u_correlator u_volterra u_transform u_carrier u_rls u_ap
   incr group
 }
 
+# Mark the clock gates, where asked
+if {[info exists ::env(NAIAD_PICTURE_GATES)]} {
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      select -type Inst -name [$inst getName] -highlight 7
+    }
+  }
+}
+
 # The whole die, since an offscreen window has no size of its own
 set die [$block getDieArea]
 save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width 1600 $build_dir/$stage.png
