@@ -206,3 +206,66 @@ Second review
      - Both pass. An RTL copy without the limit fails ``fade`` in the first
        frame after the amplitude returns. No update of ``fade`` loses
        definiteness, so only the unit bench exercises the reinitialization.
+
+Low-power review (release 1.2)
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 7 25 20 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - LP-1
+     - A bank gate hung below its unit's gate never opens for banks that load
+       while the unit idles: the RLS engine's ``send_word`` and
+       ``weight_data`` in the weight send, and the SNR report's banks after
+       the carrier pass. The filter then commits a stale weight set, or the
+       SNR report repeats a stale interval.
+     - blocker
+     - Each bank's gate takes the clock that the bank has in release 1.1, so
+       ``send_word``, ``weight_data`` and the SNR interval counts
+       (``symbol_count``, ``report_symbols``) have gates fed from ``clk``. The
+       SNR report words are port registers of the SNR interface and stay on
+       ``clk``.
+     - Bench ``workload`` with the RLS engine on, and every case that reads
+       SNR reports. Unit benches ``lp/unit/rls`` (the weight send, compared
+       with release 1.1's engine in every cycle, with the unit's clock idle at
+       every load) and ``lp/unit/carrier`` (the interval counts, loaded with
+       the carrier gate closed).
+     - Pass on the patched sources: bench 16 of 16, ``lp/unit/rls`` 12 of 12,
+       ``lp/unit/carrier`` 2 of 2. With the gates moved below the unit gates,
+       11 of 16 bench runs, every RLS unit run and both carrier scenarios
+       fail.
+   * - LP-2
+     - Gated port registers conflict with the tree stage, which moves every
+       port register to new leaves from one ungated parent, and may leave a
+       gate with nothing to drive. ``soft_data`` then takes a beat during a
+       stall, and a gated group sits one gate delay behind the ungated port
+       registers, past the 30 ps port register skew.
+     - blocker
+     - Port registers are not gated and keep their enables in the data path,
+       ``soft_data``, the SNR report words and ``request_data`` among them.
+     - Bench ``backpressure`` (two seeds) and ``overflow``. Sign-off
+       ``clocks`` (port register skew) and the own skew check.
+     - Pass: bench 16 of 16; port register skew 22.9 ps on run ``lp_try2``
+       (release 1.1: 12.8 ps).
+   * - LP-3
+     - The tree stage takes every ``rclk`` and ``wclk`` pin off its net and
+       hangs it on a BUFx12f leaf of the ungated tree, so the wrapper's gates
+       drive nothing and every register file is still clocked each cycle. An
+       ICGx1 driving a 25 fF pin directly gives about 229 ps of slew.
+     - blocker
+     - The tree stage takes each register file's gate off the tree with its
+       pin and puts it between the pin's BUFx12f leaf and the leaf's parent,
+       so the buffer still drives the pin.
+     - Own check ``make macro-gate-check`` on the routed DEF. Sign-off
+       ``power`` against the goal, ``clocks`` for slew, ``equiv`` for the
+       register files' clock pins against the patched RTL.
+     - Pass: the gate check passes on release 1.2 (20 of 20 pins) and fails
+       on release 1.1's layout (20 of 20 pins without a gate). Power 45.67 mW
+       against a goal of 50.2 mW and clock slew 31.7 ps on run ``lp_try2``.
