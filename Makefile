@@ -344,6 +344,7 @@ lp-unit: $(LP_SOURCE)/design.json
 	lp/unit/rls/run_rls.sh $(LP_BUILD)/unit/rls
 	lp/unit/carrier/run.sh $(LP_SOURCE) $(ECO_SOURCE) $(LP_BUILD)/unit/carrier
 	lp/unit/macro/run.sh $(LP_SOURCE) $(LP_BUILD)/unit/macro
+	lp/unit/apb/run.sh $(LP_SOURCE) $(ECO_SOURCE) $(LP_BUILD)/unit/apb
 
 # Duty of each register file port and gated bank on the workload, on release 1.1's sources
 lp-duty: $(ECO_SOURCE)/design.json lp/duty.py $(wildcard lp/banks/*.tsv)
