@@ -4,10 +4,14 @@
 set -u
 
 below_unit_gate=0
-if [ "${1:-}" = "--below-unit-gate" ]; then
-  below_unit_gate=1
-  shift
-fi
+fault_patch=
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --below-unit-gate) below_unit_gate=1; shift ;;
+    --patch) fault_patch=$(cd "$(dirname "$2")" && pwd)/$(basename "$2"); shift 2 ;;
+    *) break ;;
+  esac
+done
 build=${1:-${TMPDIR:-/tmp}/naiad_lp_rls}
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 runs_passed=0
@@ -63,6 +67,15 @@ with open(path, "w") as handle:
 EOF
   then
     echo "FAIL faulty copy: the gates were not found"
+    exit 1
+  fi
+fi
+
+# Apply a change to release 1.2's copy, such as a hand-built mutant
+if [ -n "$fault_patch" ]; then
+  echo "Applying $fault_patch to release 1.2's copy"
+  if ! (cd "$build/release12" && patch -p1 -F0 < "$fault_patch") > "$build/fault.log" 2>&1; then
+    echo "FAIL faulty copy: $fault_patch does not apply, see $build/fault.log"
     exit 1
   fi
 fi
