@@ -233,3 +233,9 @@ Verification runs
      - design, bench, coverage and mutants pass (28 of 30, 18 of 20); release
        1.0's RTL and five faulty copies of the patched RTL fail
      - ``eco1_bench.rst``
+   * - mutants of release 1.2's patched sources
+     - ``c75aeb3``
+     - pass (28 of 30, 17 of 20, none proved); survivor 18 caught by the APB
+       unit bench, 97 and 101 only by side-by-side unit benches, 5 and 90
+       equivalent
+     - ``lp_mutants.rst``
