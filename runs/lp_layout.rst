@@ -118,6 +118,16 @@ gave the same DEF, which the record run then signed off.
 What failed on the way
 ----------------------
 
+* The first record run of this layout stopped in sign-off's ``rtl`` check,
+  whose RTL reader left the RLS copy unit's FIFO fields, the carrier stage's
+  pilot table and the Volterra filter's pending weight sets as memory cells
+  (``$mem_v2``). Each of these arrays had a gate for every entry, so it was
+  written on several clocks, which its memory mapping does not take. The same
+  arrays kept sign-off's mutant prover from modelling the design. Each entry
+  now keeps its registers inside its own generate block, and the array is a
+  continuous copy of them (commit ``0e4da75``); the record run was made on
+  the layout of that commit.
+
 * The first check of release 1.2's RTL against release 1.1's took a word-level
   reference on both sides, which the checker refuses as candidate. The check
   now takes release 1.2's synthesized netlist, and its reference carries the
