@@ -105,12 +105,23 @@ With the core reset left out of the ``access_data`` gate, the side-by-side
 runs fail at all three seeds (2,641 to 4,198 errors, starting with
 ``access_data clock idle on a load``), while the locked bench still passes.
 
+After the per-entry registers
+-----------------------------
+
+The gated arrays now keep each entry in registers of their own (commit
+``0e4da75``), which the prover can read. The same run on those sources
+(``make lp-verify``, on the sources of commit ``f6aaeac``) gave::
+
+   all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+   control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+Survivor 5 was set aside by the tool's rule (a change to a RAM's idle pins,
+unused reads, word order or scan mode) and redrawn, and survivor 90 was proved
+equivalent. Survivors 18, 97 and 101 remain, with the outcomes above.
+
 Open items
 ----------
 
-* Survivors 5 and 90 will stay survivors in every mutation run of release 1.2,
-  because the prover cannot read the gated arrays. The sign-off checks were
-  not changed.
 * Survivors 97 and 101 fail only the side-by-side benches, and only at a
   unit's port in cycles where the unit that reads the port ignores it.
 * The checks with the address and ``table_write`` compared under their
