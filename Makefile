@@ -115,7 +115,7 @@ $(VIEWS)/naiad_rx_%.lib $(VIEWS)/naiad_rx_%.sdc: flow/timing_views.tcl flow/top_
 	@echo "views: flow/timing_views.tcl, $*"
 	@NAIAD_BUILD=$(BUILD) NAIAD_THREADS=$(THREADS) NAIAD_MODE=$(word 1,$(subst _, ,$*)) NAIAD_CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(LAYOUT) flow/timing_views.tcl > $(BUILD)/logs/views_$*.log 2>&1 || (tail -30 $(BUILD)/logs/views_$*.log; exit 1)
-	@grep -h "^views: .*port registers" $(BUILD)/logs/views_$*.log
+	@grep -h "^views: .*\(port registers\|corrected\)" $(BUILD)/logs/views_$*.log
 	@sed -i -e '1i /* generated-by: flow/timing_views.tcl (make views) */' -e '1{/generated-by:/d}' $(VIEWS)/naiad_rx_$*.lib
 
 $(VIEWS):
