@@ -99,7 +99,10 @@ The models take the functional or shift clocks on the built trees, with
 ``scan_en`` and ``test_mode`` as the mode sets them, and no budgets, margins
 or derates, which are the modem top's. The corners are SS (0.63 V, 100 C), TT
 (0.70 V, 25 C) and FF (0.77 V, 0 C). Paths through the register files rest on
-their typical-only view, so the models are estimates there.
+their typical-only view, so the models are estimates there. The model writer
+never follows a path from one output of a cell to another (a full adder's
+carry to its sum), so where the block's worst path from or to a port does,
+``make views`` times that table again on the block at each of its points.
 
 The constraints for the top keep the clocks, the case analysis, the port
 budgets and the reset exceptions of the block's own constraints. They leave

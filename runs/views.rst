@@ -94,6 +94,70 @@ Each check was run on damaged copies, and each failed:
      - a pin moved in the committed LEF, and one ``func_FF`` value raised 5%
      - 11 of 13 items pass, both files named
 
+Arcs between outputs of a cell
+------------------------------
+
+On release 1.2's layout (build ``naiad_rx_low_power``) the liberty-view-check
+failed on ``func`` and ``shift`` at SS, each on one figure, the setup of a
+falling ``soft_ready`` to ``clk``::
+
+   liberty-view-check: naiad_rx_func_SS: soft_ready clk setup fall: model 198.85 ps, block 201.80 ps (-2.94 ps) at u_carrier.u_fifo.second_index[5]$_SDFF_PP1_/D
+   liberty-view-check: naiad_rx_shift_SS: soft_ready clk setup fall: model 196.91 ps, block 199.85 ps (-2.94 ps) at u_carrier.u_fifo.second_index[5]$_SDFF_PP1_/D
+
+The block's worst path from ``soft_ready`` goes from the carry output to the
+sum output of the full adder ``u_carrier.u_fifo._06650_`` (CON to SN). The
+model writer never follows an arc between two outputs of a cell, so the model
+held the next path. The same gap was 1.32 ps at TT and 0.80 ps at FF, inside
+the tolerance. Releases 1.0 and 1.1 have no port path through such an arc.
+
+``flow/timing_views.tcl`` now looks for every setup, hold and clock-to-output
+figure whose worst block path takes such an arc, after the model is written,
+and times that table again on the block at each of its grid points, with the
+transitions and load of the point. It keeps the table's indices and logs each
+table that it corrects. On release 1.2 it corrected the one table in each
+model (64 points):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Change of the table
+     - Check before (model less block)
+     - Check after
+   * - ``func_SS``
+     - +2.97 to +3.00 ps
+     - -2.94 ps, FAIL
+     - +0.05 ps, PASS
+   * - ``func_TT``
+     - +1.34 to +1.37 ps
+     - -1.32 ps, PASS
+     - +0.04 ps, PASS
+   * - ``func_FF``
+     - +0.81 to +0.84 ps
+     - -0.80 ps, PASS
+     - +0.03 ps, PASS
+   * - ``shift_SS``
+     - +2.97 to +3.00 ps
+     - -2.94 ps, FAIL
+     - +0.05 ps, PASS
+   * - ``shift_FF``
+     - +0.81 to +0.84 ps
+     - -0.80 ps, PASS
+     - +0.03 ps, PASS
+
+The views of releases 1.0 and 1.1, written again from their builds with this
+step, are byte for byte the committed ``.lib`` and ``.sdc`` files, and the
+liberty-view-check passes on all five models of each. The step adds about
+1 s to each model's session. A table that names no such path, or a template
+variable that the step cannot set, stops ``make views``, which was seen on a
+copy of the step that looked for a misspelt table.
+
+Two things are not covered. The paths are looked for at zero transition and
+load only, so a table whose worst path takes such an arc at other points
+alone is not found. The output transition tables of a corrected
+clock-to-output arc are kept as written, and no such arc occurs in the three
+releases.
+
 LVS netlist
 -----------
 
