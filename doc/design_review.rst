@@ -252,8 +252,8 @@ Low-power review (release 1.2)
        ``soft_data``, the SNR report words and ``request_data`` among them.
      - Bench ``backpressure`` (two seeds) and ``overflow``. Sign-off
        ``clocks`` (port register skew) and the own skew check.
-     - Pass: bench 16 of 16; port register skew 22.9 ps on run ``lp_try2``
-       (release 1.1: 12.8 ps).
+     - Pass: bench 16 of 16; port register skew 14.5 ps on run ``lp1``
+       (release 1.1: 12.8 ps), and the own skew check of ``clk``.
    * - LP-3
      - The tree stage takes every ``rclk`` and ``wclk`` pin off its net and
        hangs it on a BUFx12f leaf of the ungated tree, so the wrapper's gates
@@ -267,5 +267,7 @@ Low-power review (release 1.2)
        ``power`` against the goal, ``clocks`` for slew, ``equiv`` for the
        register files' clock pins against the patched RTL.
      - Pass: the gate check passes on release 1.2 (20 of 20 pins) and fails
-       on release 1.1's layout (20 of 20 pins without a gate). Power 45.67 mW
-       against a goal of 50.2 mW and clock slew 31.7 ps on run ``lp_try2``.
+       on release 1.1's layout (20 of 20 pins without a gate). On run ``lp1``
+       power is 45.62 mW against a goal of 50.2 mW, clock slew 32.5 ps, and
+       ``equiv`` and ``rtl`` prove all 1,452 register file inputs, the clock
+       pins among them, equal to the synthesized netlist and the patched RTL.
