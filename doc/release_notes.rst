@@ -1,6 +1,82 @@
 Naiad-RX release notes
 ======================
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's function with less power at the same clock. Its
+register map, ``ID`` (0x4E520101), ports, pins, pin order, outline, power
+grid and feed points are those of release 1.1, so software sees no difference
+and the modem top can place either release in the same place. It passes
+release 1.1's testbench unchanged at 800 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - Power on the workload at TT, as sign-off counts it
+     - 83.79 mW
+     - 45.62 mW
+   * - Register files (Liberty and the per-macro figures)
+     - 62.47 mW
+     - 28.04 mW
+   * - Registers, logic, clock trees
+     - 10.42, 6.82, 4.09 mW
+     - 7.71, 6.45, 3.42 mW
+   * - Clock gates
+     - 6 (five units and the FIFO)
+     - 151: the same 6, 20 on the register file ports, 125 on flop banks
+   * - Synthesized and placed cells
+     - 97,336 and 104,007
+     - 91,429 and 100,083
+   * - Setup (SS) and hold (FF), ``func``
+     - +63.8 and +10.1 ps
+     - +67.9 and +9.7 ps
+   * - Port register skew, clock slew (TT)
+     - 12.8 and 33.6 ps
+     - 14.5 and 32.5 ps
+   * - Static IR drop (VDD, VSS)
+     - 2.11% and 2.15%
+     - 1.17% and 1.19%
+
+Each register file port has a clock gate, enabled by the port's enable, in
+place of its leaf of the clock tree, with the leaf's BUFx12f below the gate
+driving the pin. Flop banks of at least 16 flops that load in under about
+half of the cycles have a gate on the clock that they had in release 1.1,
+enabled by their load enable or any synchronous reset or restart acting on
+them. Port registers keep their clock and their enables. The gated banks no
+longer need their hold multiplexers, which takes 5,907 cells out of the
+synthesis. The figures are from the record run ``lp1`` (``runs/``); the
+specification's section on release 1.2's power derives the expected 45.71 mW
+and the goal of 50.2 mW.
+
+Release 1.2 was laid out afresh, so its placement, tree and routing are its
+own, and its views are in ``views/low_power/``. The LEF abstract, pin order
+and feed points equal release 1.1's. The timing models differ, since the
+layout is new.
+
+Open for release 1.2, besides the items of releases 1.1 and 1.0 below that
+still stand:
+
+* The SNR report words are port registers of the SNR interface, so they stay
+  on ``clk`` (0.12 mW). Their interval counts, which load after the carrier
+  pass, have gates fed from ``clk``.
+* The locked RLS and stream unit benches fail under Verilator on release
+  1.2's RTL and pass in the four-state simulator, because they drive inputs at
+  the rising edge (``runs/lp_layout.rst``).
+* Release 1.2's RTL is proved equal to release 1.1's through its synthesized
+  netlist, with the checker reading each bank gate as an enable. The register
+  file gates are outside that proof, since the checker compares the register
+  files at their pins; ``lp/unit/macro`` and the layout's gate check stand in.
+* Three mutants survive the top-level bench (18, 97 and 101); the APB unit
+  bench catches 18, and 97 and 101 change only a unit port that nothing reads
+  at the time (``runs/lp_mutants.rst``).
+* The model writer never follows a path from one output of a cell to another,
+  so ``make views`` times one table of each model again on the block
+  (``runs/views.rst``).
+
 Release 1.1
 -----------
 
