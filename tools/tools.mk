@@ -81,16 +81,17 @@ $(ECO_BUILD)/eco_points.txt: $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v tools/eco
 # behaviour, with each library clock gate read as the enable of the registers below it. The checker compares the
 # register files at their pins, where a gate on a clock pin cannot stand for an enable, so the reference carries those
 # gates too. With the flow's own check of the netlist against release 1.2's RTL, this makes release 1.2's bank gates
-# equal to release 1.1's enables; the checker takes no second word-level reference as candidate
+# equal to release 1.1's enables; the checker takes no second word-level reference as candidate. The per-entry
+# registers of the gated arrays take release 1.1's array names in the candidate's copy, so that the search pairs them
 LP_RTL_EQUIVALENCE_DIR = $(LP_BUILD)/rtl_equivalence
-$(LP_RTL_EQUIVALENCE_DIR)/pass: $(LP_BUILD)/1_synth.v $(ECO_SOURCE)/design.json lp/rtl_lib.patch tools/lp_rtl_job.yaml
+$(LP_RTL_EQUIVALENCE_DIR)/pass: $(LP_BUILD)/1_synth.v $(ECO_SOURCE)/design.json lp/rtl_lib.patch lp/pair_names.py tools/lp_rtl_job.yaml
 	@echo "equivalence: release 1.1's RTL with the register file gates against release 1.2's synthesis, clock gates as enables"
 	@rm -rf $(LP_RTL_EQUIVALENCE_DIR) && mkdir -p $(LP_RTL_EQUIVALENCE_DIR)/in
 	@python3 eco/source.py --out $(LP_RTL_EQUIVALENCE_DIR)/reference $(ECO_PATCHES) lp/rtl_lib.patch > $(LP_BUILD)/logs/lp_rtl_reference.log
 	@$(SYNTHESIS) ref --top naiad_rx $(addprefix --lib ,$(LIBERTY_FILES)) --findings $(LP_RTL_EQUIVALENCE_DIR)/in/release.findings \
 	  -o $(LP_RTL_EQUIVALENCE_DIR)/in/release.v $$(cat $(LP_RTL_EQUIVALENCE_DIR)/reference/rtl.f) > $(LP_BUILD)/logs/lp_rtl_ref.log 2>&1 \
 	  || (tail -20 $(LP_BUILD)/logs/lp_rtl_ref.log; exit 1)
-	@cp $(LP_BUILD)/1_synth.v $(LP_RTL_EQUIVALENCE_DIR)/in/patched.v
+	@python3 lp/pair_names.py $(LP_BUILD)/1_synth.v $(LP_RTL_EQUIVALENCE_DIR)/in/patched.v
 	@cp -r $(LP_BUILD)/stages $(LP_RTL_EQUIVALENCE_DIR)/in/stages
 	@sed -e "s|@LIBERTY_FILES@|$(LIBERTY_YAML)|" -e "s|@THREADS@|$(THREADS)|" tools/lp_rtl_job.yaml > $(LP_RTL_EQUIVALENCE_DIR)/job.yaml
 	@if grep -qE '^(x|undriven|full_case|parallel_case) ' $(LP_RTL_EQUIVALENCE_DIR)/in/release.findings; then \
