@@ -176,6 +176,41 @@ this table.
      - 15,980.5
      - 104,007 placed
      - ``release.rst``
+   * - lp_try1
+     - ``9e56590``, register file gates alone
+     - release 1.2's first layout; sign-off's power, clocks and slack: pass,
+       50.1 mW
+     - passed, figure not kept
+     - 0
+     - passed, figure not kept
+     - 0
+     - 0
+     - 
+     - 
+     - ``lp_layout.rst``
+   * - lp_try2
+     - ``c75aeb3``, every release 1.2 patch
+     - sign-off's slack, clocks, power, IR, electrical: pass, 45.67 mW
+     - +49.2
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 
+     - 
+     - ``lp_layout.rst``
+   * - lp1
+     - ``f6aaeac``, release 1.2 with per-entry registers in the gated arrays
+     - release 1.2's GDS and views, sign-off --record: PASS, 45.62 mW against
+       the 50.2 mW goal; every own check passes with the corrected models
+     - +67.9
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 15,694.1
+     - 100,083 placed
+     - ``lp_layout.rst``, ``signoff_lp1.txt``
 
 Verification runs
 -----------------
@@ -239,3 +274,15 @@ Verification runs
        unit bench, 97 and 101 only by side-by-side unit benches, 5 and 90
        equivalent
      - ``lp_mutants.rst``
+   * - mutants of release 1.2 with per-entry registers
+     - ``f6aaeac``
+     - pass (29 of 30, 18 of 20); survivors 18, 97 and 101, 5 set aside by
+       rule, 90 proved equivalent
+     - ``lp_mutants.rst``
+   * - release 1.2's RTL against release 1.1's, gates as enables
+     - ``a806239``, then ``acb7a6b``
+     - EQUIVALENT through release 1.2's synthesis, from reset, with the
+       reference carrying the register file gates; after the per-entry
+       registers undecided at 1,680 s, then EQUIVALENT with the arrays'
+       registers paired by name
+     - ``lp_layout.rst``

@@ -143,3 +143,23 @@ What failed on the way
   falling edge.
 * ``make lp-source`` is not remade when only ``LP_PATCHES`` changes on the
   command line; remove the copy first.
+* After the per-entry registers, the check of release 1.2's synthesis against
+  release 1.1's RTL found no partner for 4,702 registers and stopped
+  undecided when its search budget ran out (1,680 s). ``lp/pair_names.py``
+  now gives the 1,504 registers of the three arrays release 1.1's array names
+  in the candidate's copy, and the check then passed in about two minutes.
+
+Release 1.2's RTL against release 1.1's
+---------------------------------------
+
+``make lp-rtl-equivalence`` proves release 1.2's synthesized netlist equal to
+release 1.1's RTL with ``lp/rtl_lib.patch``, from reset, with ``scan_en`` held
+at 0 and every library clock gate read as the enable of its registers::
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with
+   registers free (not paired one to one), assuming inputs held at constants: scan_en=0; the run starts
+   from a reset ... clock_gates: as_enables ...; boxes, compared at their pins alone: 10
+
+Sign-off's ``rtl`` and ``equiv`` tie that netlist to release 1.2's RTL. The
+first job, without the register file gates in its reference, failed on the 20
+register file clock pins, which shows that the check can fail.
