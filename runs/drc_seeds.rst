@@ -53,3 +53,46 @@ the die, with 18 to 28 windows shared by any two runs. Windows over the
 register files hold no active layer, so this count leaves them out and is an
 estimate. No marker was found, so nothing was changed in the flow, and the
 whole sign-off was not run again for this.
+
+Release 1.2
+-----------
+
+Release 1.2 is a layout of its own, so the deck was run with four further
+seeds on its GDS (run ``lp1``, which the release run rebuilt byte for byte),
+each in its own output folder::
+
+   signoff run signoff/naiad_rx_low_power.toml -D build=<build>/naiad_rx -D eco=<build>/naiad_rx_eco1 \
+     -D lp=<build>/naiad_rx_low_power -j 3 --only drc --seed N --out <folder>/lp_drc_seedN
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Markers judged
+     - Stock markers, not judged
+     - Result
+   * - 0 (the whole sign-off run ``lp1``)
+     - 0
+     - 170,867
+     - pass
+   * - 1
+     - 0
+     - 172,956
+     - pass
+   * - 2
+     - 0
+     - 173,688
+     - pass
+   * - 3
+     - 0
+     - 170,715
+     - pass
+   * - 4
+     - 0
+     - 173,661
+     - pass
+
+Read from the window files that each run writes, the five draws covered about
+201 of the die's 378 windows, and 116 of the 151 clock gates lie in a window
+that was checked. The other 35 gates, and the windows of no draw, were not
+checked by the deck.
