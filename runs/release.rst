@@ -1,6 +1,130 @@
 Release runs
 ============
 
+Release 1.2 run
+---------------
+
+Run ``release1_2`` is ``make release`` in a clean clone of commit
+``c02f492``, with an empty build. It rebuilt release 1.0 from the RTL to GDS
+at 8 threads with its views, then ECO 1 on that routed database with its
+views, then release 1.2 afresh from its patched copy with its views. It ran
+sign-off with its release bars on each of the three configurations (each
+``-j 8 --release``), each followed by every own check on that configuration's
+layout; for release 1.2 these include ``macro-gate-check``. The run took 106
+minutes on 15 cores, beside DRC draws and a CI run for its first half. The
+verdicts::
+
+   SIGNOFF PASS naiad_rx: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS naiad_rx_eco1: 30 passed; not applicable: lock, antenna, levels, faults
+   SIGNOFF PASS naiad_rx_low_power: 30 passed; not applicable: lock, antenna, levels, faults
+   release: 1.0 eco1 low_power: sign-off and own checks passed
+
+``record`` passed 19 of 19 items for each configuration, and
+``signoff_release1_2.txt`` holds the lines of the three logs. The builds are
+byte for byte those of the earlier runs: release 1.0's DEF and GDS equal
+those of ``release1``'s rebuild, ECO 1's DEF and GDS those of
+``release1_1``, and release 1.2's DEF those of the record run ``lp1``, whose
+figures the release equalled in every item but the simulator's run time. So
+the four further DRC draws on ``lp1``'s GDS (``drc_seeds.rst``) judged the
+release layout too. ``views/low_power/MANIFEST.txt`` is this run's. Every own
+check passed on all three layouts; release 1.2's models all lie within 2 ps
+or 1% of the block's own timing, with one table of each corrected as
+``views.rst`` describes.
+
+Release 1.1 against release 1.2 in this run, on the workload at TT unless
+the row says otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Power, as sign-off counts it
+     - 83.79 mW
+     - 45.62 mW
+   * - Register files (Liberty and the per-macro figures)
+     - 62.47 mW
+     - 28.04 mW
+   * - Registers
+     - 10.42 mW
+     - 7.71 mW
+   * - Logic
+     - 6.82 mW
+     - 6.45 mW
+   * - Clock trees and gates
+     - 4.09 mW
+     - 3.42 mW
+   * - Leakage, within the above
+     - 1.32 mW
+     - 1.32 mW
+   * - Setup, ``func`` at SS, TT, FF
+     - +63.8, +282.4, +361.2 ps
+     - +67.9, +263.9, +343.9 ps
+   * - Hold, ``func`` at SS, TT, FF
+     - +30.2, +17.1, +10.1 ps
+     - +28.8, +16.9, +9.7 ps
+   * - Setup and hold, ``shift``
+     - +946.0 (SS), +10.1 (FF) ps
+     - +958.3 (SS), +9.7 (FF) ps
+   * - Clock skew, sign-off
+     - 37.3 ps
+     - 36.4 ps
+   * - Port register skew (SS)
+     - 12.8 ps
+     - 14.5 ps
+   * - Clock slew (TT)
+     - 33.6 ps
+     - 32.5 ps
+   * - Insertion of ``clk`` at SS (sign-off's mean arrival)
+     - 312.3 ps
+     - 310.9 ps
+   * - Own check of ``clk``: skew, insertion (earliest)
+     - 55.7 ps, 372.8 ps (317.1)
+     - 87.3 ps, 390.2 ps (302.9)
+   * - Synthesized cells, placed cells
+     - 97,336 and 104,007
+     - 91,429 and 100,083
+   * - Cell area, utilization after routing
+     - 15,980.5 µm², 56.3%
+     - 15,694.1 µm², 55.4%
+   * - SLVT share
+     - 0.68%
+     - 0.43%
+   * - Static IR drop, VDD and VSS
+     - 2.11% and 2.15% (15.0 mV)
+     - 1.17% and 1.19% (8.3 mV)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register file
+     - Release 1.1 (mW)
+     - Release 1.2 (mW)
+   * - ``u_sample_buffer.u_ram0``, ``u_ram1``
+     - 6.43 each
+     - 2.25 each
+   * - ``u_transform.u_bank0`` to ``u_bank3``
+     - 5.95 to 5.96
+     - 3.13, 3.13, 3.01, 3.02
+   * - ``u_carrier.u_ram0``, ``u_ram1``
+     - 6.44 each
+     - 2.56, 2.82
+   * - ``u_rls.u_ram0``, ``u_ram1``
+     - 6.45 each
+     - 2.92, 2.94
+   * - Total
+     - 62.47
+     - 28.04
+
+Each register file's figure is its Liberty power on the run plus the locked
+2.0 or 1.5 mW. The own check's skew of ``clk`` grew by 31.6 ps, since the
+registers behind the 125 bank gates sit up to two cells below a gate; it stays
+within its 125 ps bound, and sign-off's skew and port register skew barely
+moved. ``lock`` was not applicable in the clone, which lies outside the folder
+that holds the locked limits; the record run ``lp1``, from the project's own
+folder, compared the locked files and passed.
+
 Release 1.1 run
 ---------------
 
