@@ -118,10 +118,10 @@ the row says otherwise:
      - 28.04
 
 Each register file's figure is its Liberty power on the run plus the locked
-2.0 or 1.5 mW. The own check's skew of ``clk`` grew by 31.6 ps, since the
-registers behind the 125 bank gates sit up to two cells below a gate; it stays
-within its 125 ps bound, and sign-off's skew and port register skew barely
-moved. ``lock`` was not applicable in the clone, which lies outside the folder
+2.0 or 1.5 mW. The own check's skew of ``clk`` grew by 31.6 ps and stays
+within its 125 ps bound, while sign-off's skew and port register skew moved by
+less than 2 ps; the cause of the difference between the two measures was not
+traced. ``lock`` was not applicable in the clone, which lies outside the folder
 that holds the locked limits; the record run ``lp1``, from the project's own
 folder, compared the locked files and passed.
 
