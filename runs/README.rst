@@ -250,6 +250,11 @@ Verification runs
      - ``8d37bfc``
      - pass in 13 minutes
      - 
+   * - ``make ci`` from a clean clone, empty home, with release 1.2's bench
+       and unit benches
+     - ``e7bc256``, then ``8f70f6f``
+     - pass in 12 and 11.5 minutes
+     - 
    * - reference model's long noisy run
      - ``910c5fb``
      - pass; gain 0.9989 in the second and the last quarter
