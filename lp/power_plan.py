@@ -177,6 +177,11 @@ def main():
     lines = [(name, count, clock, f"{100 * old:.1f}", f"{100 * new:.2f}", f"{value:.1f}", f"{saving:.1f}")
              for name, count, clock, old, new, value, saving in bank_rows]
     out.append(table(("bank", "flops", "clock in release 1.1", "clock %", "duty %", "flops uW", "saving uW"), lines))
+    out.append("Every candidate bank of the bank lists, with its duty and the decision:\n")
+    lines = [(name, row["flops"], row["clock"], f"{100 * float(row['duty']):.2f}", row["decision"])
+             for name, row in sorted(duties.items())
+             if not name.endswith((" read", " write")) and name not in UNIT_GATES.values()]
+    out.append(table(("bank", "flops", "clock in release 1.1", "duty %", "decision"), lines))
     lines = [
         ("register file ports, 20 gates", f"{-macro_saving / 1000:.2f}"),
         (f"gated banks, {len(bank_rows)} banks", f"{-bank_saving / 1000:.2f}"),
