@@ -3,11 +3,12 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling on the synthesized size, twice the planned 50,000 cells
+# Synthesized size: sign-off allows size_ratio times this, so the ceiling is 100,000 cells, twice the planned 50,000
 cells = 100000
 
 [limits]
 ir_drop_pct = 3.0
+size_ratio = 1.0
 
 # Seven-layer stack
 [routing]
