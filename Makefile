@@ -19,10 +19,15 @@ LP := low_power
 LP_BUILD ?= $(BUILD)_$(LP)
 LP_SOURCE := $(LP_BUILD)/source
 
+# Release 1.3, release 1.2 at 900 MHz on the same footprint, in a build of its own
+GRADE := 900
+GRADE_BUILD ?= $(BUILD)_$(GRADE)
+GRADE_SOURCE := $(GRADE_BUILD)/source
+
 include tools/tools.mk
 include tools/own_checks.mk
 
-.PHONY: lp-picture gate-report lp-power-plan lp-unit lp-source lp-bench lp-verify lp-duty lp-layout lp-views macro-gate-check eco-picture eco-source eco-ci eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
+.PHONY: grade-source grade-bench grade-verify lp-picture gate-report lp-power-plan lp-unit lp-source lp-bench lp-verify lp-duty lp-layout lp-views macro-gate-check eco-picture eco-source eco-ci eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
 .DELETE_ON_ERROR:
 
 all: finish
@@ -365,6 +370,22 @@ lp-layout: $(LP_SOURCE)/design.json
 	$(LP_MAKE) finish
 lp-views: lp-layout
 	$(LP_MAKE) views
+
+# Release 1.3: release 1.2's sources with the patches of grade/ applied after release 1.2's, clk at 1.111 ns
+GRADE_PATCHES ?= $(sort $(wildcard grade/*.patch))
+GRADE_SIGNOFF := signoff run signoff/$(DESIGN)_$(GRADE).toml -D build=$(BUILD) -D eco=$(ECO_BUILD) -D lp=$(LP_BUILD) \
+  -D grade=$(GRADE_BUILD)
+
+$(GRADE_SOURCE)/design.json: grade/source.py lp/source.py eco/source.py $(ECO_PATCHES) $(LP_ALL_PATCHES) $(GRADE_PATCHES) \
+  design.json $(ECO_TRACKED) $(ECO_SOURCE)/design.json
+	@python3 grade/source.py --out $(GRADE_SOURCE) --release $(ECO_SOURCE) $(ECO_PATCHES) $(LP_ALL_PATCHES) $(GRADE_PATCHES)
+grade-source: $(GRADE_SOURCE)/design.json
+
+# Sign-off's checks of the grade's patched sources: the bench alone, or with coverage and mutants
+grade-bench: $(GRADE_SOURCE)/design.json
+	$(GRADE_SIGNOFF) -j $(THREADS) --only design,bench --out $(GRADE_BUILD)/signoff_bench
+grade-verify: $(GRADE_SOURCE)/design.json
+	$(GRADE_SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(GRADE_BUILD)/signoff_verify
 
 # Each clock gate of a stage: its clock arrival, its enable's slack against it and the tree below it
 GATE_REPORT_STAGE ?= 4_1_cts

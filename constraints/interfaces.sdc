@@ -59,9 +59,13 @@ set_input_delay {*}[at_mean_arrival pclk] -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}[at_mean_arrival pclk] -max $apb_scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}[at_mean_arrival pclk] -min 0 [get_ports {scan_out[7]}]
 
-# APB requests, acknowledges and the core reset cross through two-flop synchronizers, so bound each transfer to one core period
-set_max_delay 1250 -from [get_clocks clk] -to [get_clocks pclk] -ignore_clock_latency
-set_max_delay 1250 -from [get_clocks pclk] -to [get_clocks clk] -ignore_clock_latency
+# APB requests, acknowledges and the core reset cross through two-flop synchronizers, so bound each transfer to one
+# functional core period; a mode file of the 900 MHz grade sets crossing_bound before it sources this file
+if {![info exists crossing_bound]} {
+  set crossing_bound 1250
+}
+set_max_delay $crossing_bound -from [get_clocks clk] -to [get_clocks pclk] -ignore_clock_latency
+set_max_delay $crossing_bound -from [get_clocks pclk] -to [get_clocks clk] -ignore_clock_latency
 
 # The synchronizers take any arrival, so no hold check applies between the two clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
