@@ -308,11 +308,10 @@ def main():
         if new_values[net] != old_values[old_points[point]]:
             changed.append(point)
 
-    # Random words miss rare conditions (a decoded address), so the proof's list joins them. Points that rest on
-    # a new register are left out of the proof, and their count must match the ones found here
+    # Random words miss rare conditions (a decoded address), so the proof's list joins them. The proof decides every
+    # point, those that rest on a new register included, so each point that differs on random words must be in it
     proved = set()
     unpaired = set()
-    resting = None
     with open(args.points) as handle:
         for line in handle:
             words = line.split()
@@ -321,12 +320,8 @@ def main():
                 proved.add((name, {"data": "D"}.get(pin, pin)))
             elif words[0] == "unpaired" and words[1] == "candidate":
                 unpaired.add(words[2])
-            elif words[0] == "resting":
-                resting = int(words[1])
             else:
                 sys.exit(f"eco-cones: unread line in {args.points}: {line.strip()}")
-    if resting is None:
-        sys.exit(f"eco-cones: {args.points} gives no count of points resting on new registers")
     if unpaired != set(added):
         sys.exit(f"eco-cones: the proof leaves {sorted(unpaired)} unpaired, this script finds {added} new")
     for point in sorted(proved):
@@ -340,10 +335,8 @@ def main():
         new.cone(new_points[point], cells, leaves)
         if any(new.leaf_key(net) in new_leaves for net in leaves):
             resting_here.append(point)
-        elif point not in proved:
+        if point not in proved:
             sys.exit(f"eco-cones: {point} differs on random words, but the proof does not list it")
-    if len(resting_here) != resting:
-        sys.exit(f"eco-cones: {len(resting_here)} points rest on new registers here, {resting} in the proof")
     changed = sorted(set(changed) | proved)
     print(f"eco-cones: {len(proved)} points differ by the proof, {len(resting_here)} rest on new registers")
     print(f"eco-cones: {len(added)} new state cells: {' '.join(added)}")

@@ -16,10 +16,12 @@ How the stage works
 
 ``make eco-layout`` applies the patches to a copy of the sources in
 ``build/naiad_rx_eco1/source``, synthesizes the copy with release 1.0's script
-and then finds the registers whose next state changed. An equivalence sweep
-pairs the registers of both syntheses by name and proves every other point
-equal; ``flow/eco_cones.py`` adds the points that differ on random words at
-the leaves and checks that both lists agree. The stage then works on release
+and then finds the registers whose next state changed. The equivalence
+checker pairs the registers of both syntheses by name, lists the points that
+differ, and proves every other point equal with the listed points cut and each
+new register given a partner (``eco_rebuild.rst``); ``flow/eco_cones.py`` adds
+the points that differ on random words at the leaves and checks that every one
+of them is in the proved list. The stage then works on release
 1.0's ``6_final.odb`` (``flow/eco_status.tcl``):
 
 #. It creates the new registers as scan twins (``SDFHx1``) and copies the data
