@@ -129,13 +129,59 @@ foreach clock_name {clk pclk} {
     }
     continue
   }
-  with_output_to_variable report_text [list report_clock_latency -clock $clock_name]
-  if {![regexp {rise -> rise.*?\n\s*([0-9.]+)\s+([0-9.]+) latency\s*\n\s*([0-9.]+) skew} $report_text -> earliest latest skew]} {
-    judge ${clock_name}_skew unread [format "<=%.0fps" [dict get $skew_limit_ps $clock_name]] 0
+
+  # Take as sinks the register clock pins, which hold the register files' read clocks, and the register files' write clocks.
+  # The timer counts a write clock as no register clock since nothing is launched from it, though it has setup and hold checks.
+  # A clock gate's CLK pin only has a gating check and is no sink
+  set sinks [all_registers -rise_clock $clock_name -clock_pins]
+  set macro_cells [get_cells -quiet [lmap macro [find_macros] {$macro getName}]]
+  foreach pin [get_pins -quiet -of_objects $macro_cells -filter "direction==input"] {
+    if {![get_property $pin is_register_clock] && $clock_name in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+      lappend sinks $pin
+    }
+  }
+
+  # Read each sink's rising arrival, early for the earliest and late for the latest
+  set earliest {}
+  set latest {}
+  set register_earliest {}
+  set register_latest {}
+  set unread 0
+  foreach pin $sinks {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+      incr unread
+      continue
+    }
+    set name [get_full_name $pin]
+    if {$earliest eq "" || $early < [lindex $earliest 1]} {
+      set earliest [list $name $early]
+    }
+    if {$latest eq "" || $late > [lindex $latest 1]} {
+      set latest [list $name $late]
+    }
+    if {[get_cells -of_objects $pin] in $macro_cells} {
+      continue
+    }
+    if {$register_earliest eq "" || $early < $register_earliest} {
+      set register_earliest $early
+    }
+    if {$register_latest eq "" || $late > $register_latest} {
+      set register_latest $late
+    }
+  }
+  if {$unread || $earliest eq "" || $register_earliest eq ""} {
+    judge ${clock_name}_skew "unread([llength $sinks]_sinks,${unread}_without_arrival)" [format "<=%.0fps" [dict get $skew_limit_ps $clock_name]] 0
+    judge ${clock_name}_insertion unread [format "<=%.0fps" [dict get $insertion_limit_ps $clock_name]] 0
     continue
   }
+  set skew [expr {[lindex $latest 1] - [lindex $earliest 1]}]
   judge ${clock_name}_skew [format "%.1fps" $skew] [format "<=%.0fps" [dict get $skew_limit_ps $clock_name]] [expr {$skew <= [dict get $skew_limit_ps $clock_name]}]
-  judge ${clock_name}_insertion [format "%.1fps(earliest_%.1fps)" $latest $earliest] [format "<=%.0fps" [dict get $insertion_limit_ps $clock_name]] [expr {$latest <= [dict get $insertion_limit_ps $clock_name]}]
+  judge ${clock_name}_insertion [format "%.1fps(earliest_%.1fps)" [lindex $latest 1] [lindex $earliest 1]] [format "<=%.0fps" [dict get $insertion_limit_ps $clock_name]] \
+    [expr {[lindex $latest 1] <= [dict get $insertion_limit_ps $clock_name]}]
+  puts [format "own-check-info: %s sinks %d, earliest %s at %.1f ps, latest %s at %.1f ps, flip-flops alone %.1f ps of skew" \
+    $clock_name [llength $sinks] {*}$earliest {*}$latest [expr {$register_latest - $register_earliest}]]
 }
 
 # Pins in the order of the interface
