@@ -120,10 +120,109 @@ the row says otherwise:
 Each register file's figure is its Liberty power on the run plus the locked
 2.0 or 1.5 mW. The own check's skew of ``clk`` grew by 31.6 ps and stays
 within its 125 ps bound, while sign-off's skew and port register skew moved by
-less than 2 ps; the cause of the difference between the two measures was not
-traced. ``lock`` was not applicable in the clone, which lies outside the folder
-that holds the locked limits; the record run ``lp1``, from the project's own
+less than 2 ps. The register files' clocks, which arrive one gate later than
+in release 1.1, account for the difference, as the next section shows.
+``lock`` was not applicable in the clone, which lies outside the folder that
+holds the locked limits; the record run ``lp1``, from the project's own
 folder, compared the locked files and passed.
+
+Clock skew of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two measures take different sinks. Sign-off's clock skew spans the
+flip-flops alone, since it leaves out clock gates and macros. On release 1.2
+it reads the 17,676 flip-flop clock pins of ``clk`` at SS in ``func`` from
+``u_carrier.u_report.return_bin[1]`` (299.1 ps) to
+``u_carrier.sweep_address[6]`` (335.6 ps), which gives 36.4 ps. The own check
+read every register clock pin on the timer's estimate of the wires, the ten
+register files' read clocks among them. Its earliest and latest sinks were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Earliest sink
+     - Latest sink
+     - Skew
+   * - 1.1
+     - ``u_carrier.u_fifo.count[2]`` (flip-flop), 317.1 ps
+     - ``u_carrier.u_ram1`` read clock (register file), 372.8 ps
+     - 55.7 ps
+   * - 1.2
+     - ``u_correlator.energy_step2[9]`` (flip-flop), 302.9 ps
+     - ``u_carrier.u_ram0`` read clock (register file), 390.2 ps
+     - 87.3 ps
+
+No timed path joins either pair, in either direction, nor joins release
+1.2's earliest sink with ``u_carrier.u_ram1``. The own check counted no clock gate: the
+gates' CLK pins arrive from 159 ps (the RLS engine's unit gate), earlier than
+its earliest sink. Without the register files the flip-flops span 51.0 ps on
+release 1.1 and 43.4 ps on release 1.2, so the flip-flops' tree improved and
+the growth comes from the register files alone.
+
+Each register file clock pin now passes its ICGx1 gate (36 to 43 ps from CLK
+to GCLK at SS) before its BUFx12f leaf. The leaf still hangs from the parent of
+the nearest flip-flop leaf, as in release 1.1, with the gate between them.
+Nine of the ten register files are therefore clocked 48 to 62 ps after the
+mean arrival of the flip-flops that exchange data with them (release 1.1: -4
+to +30 ps), although the specification (section Clock tree) has each register
+file clocked with the flip-flops around it. Nothing fails. On the own check's estimate, every
+path into a register file keeps at least 172 ps of setup slack and 117 ps of
+hold slack, every path out of one at least 534 ps and 200 ps, and sign-off's
+``slack`` passed. The measure is therefore right and the skew is the tree's.
+Rebalancing the register files, for example with each gate hung a level
+higher in the tree, would lay out release 1.2 again and has not been done.
+
+The own check had one gap of its own. The timer counts a clock pin as a
+register clock only when data is launched from it, so the register files'
+write clocks, which carry setup and hold checks, were left out. The check now
+takes the register clock pins and every clock pin of a register file, never a
+gate's CLK pin, and names its earliest and latest sink and the flip-flops'
+skew alone. Run ``own_skew`` ran ``make own-checks`` at 2 threads, with the
+variables of the release target, on the routed databases of the release
+build, before and after the change::
+
+   own-check: clk_skew 87.8ps <=125ps PASS
+   own-check: clk_insertion 390.7ps(earliest_302.9ps) <=500ps PASS
+   own-check-info: clk sinks 17696, earliest u_correlator.energy_step2[9]$_DFF_P_/CLK at 302.9 ps, latest u_carrier.u_ram1.g_128x64.u_macro/wclk at 390.7 ps, flip-flops alone 43.4 ps of skew
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Skew, insertion (earliest), before
+     - Skew, insertion (earliest), after
+     - Flip-flops alone
+   * - 1.0
+     - 55.7 ps, 372.8 ps (317.1)
+     - 56.5 ps, 373.5 ps (317.1)
+     - 51.0 ps
+   * - 1.1
+     - 55.7 ps, 372.8 ps (317.1)
+     - 56.5 ps, 373.5 ps (317.1)
+     - 51.0 ps
+   * - 1.2
+     - 87.3 ps, 390.2 ps (302.9)
+     - 87.8 ps, 390.7 ps (302.9)
+     - 43.4 ps
+
+The latest sink of every release is now ``u_carrier.u_ram1``'s write clock.
+``pclk`` is unchanged (7.8 ps on releases 1.0 and 1.1, 8.8 ps on release 1.2)
+and every item of ``make own-checks`` passed again on the three layouts. The check was seen to
+fail on two copies of release 1.2 with five BUFx2 cells inserted ahead of one
+sink. With the chain ahead of ``u_carrier.u_ram1``'s write clock, the old
+check passed (87.3 ps) and the new one failed on skew (270.1 ps) and
+insertion (573.0 ps). With the chain ahead of the flip-flop
+``u_carrier.u_fifo.soft_data[19]``, both failed on skew (170.7 and 170.6 ps).
+
+The own check times the placement estimate without derates, while sign-off
+times the extracted wires at SS midway between the early and the late arrival,
+so the two figures differ by several picoseconds even on the same sinks
+(43.4 and 36.4 ps on release 1.2's flip-flops). The offsets of the register
+files from their flip-flops, the slacks above and the absence of paths between
+the extreme sinks were read in timer sessions on the routed databases, and no
+committed check measures them. The other own checks of the release target
+were not run again.
 
 Release 1.1 run
 ---------------
