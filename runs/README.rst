@@ -293,7 +293,7 @@ Verification runs
      - ``lp_layout.rst``
    * - own checks of the release build's three routed databases, with the
        register files' write clocks as sinks (``own_skew``)
-     - ``3eca69c``
+     - ``e79ec94``
      - pass; skew of ``clk`` 56.5, 56.5 and 87.8 ps on releases 1.0, 1.1 and
        1.2, the latest sink a register file's write clock; two copies of
        release 1.2 with a late sink fail
