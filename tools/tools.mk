@@ -117,3 +117,12 @@ $(LP_RTL_EQUIVALENCE_DIR)/pass: $(LP_BUILD)/1_synth.v $(ECO_SOURCE)/design.json 
 	@grep -h "Verdict" $(LP_BUILD)/logs/lp_rtl_equivalence.log
 	@touch $@
 lp-rtl-equivalence: $(LP_RTL_EQUIVALENCE_DIR)/pass
+
+# The locked RLS and stream unit benches, unchanged, on release 1.2's patched copy. They run in the four-state
+# simulator, since under Verilator an input that the bench drives at a rising edge reaches the flops on clk at that
+# edge but a clock gate only at the next one, which release 1.2's gated banks do not survive (see the README)
+.PHONY: lp-unit-locked
+LP_UNIT_LOCKED_DIR = $(LP_BUILD)/unit_locked
+lp-unit-locked: $(LP_SOURCE)/design.json tools/lp_unit_locked.sh
+	@rm -rf $(LP_UNIT_LOCKED_DIR)
+	@THREADS=$(THREADS) tools/lp_unit_locked.sh $(LP_SOURCE) $(LP_UNIT_LOCKED_DIR)
