@@ -172,7 +172,7 @@ lint:
 model-test:
 	cd model && python3 -m pytest -q --slow tests
 
-ci: lint model-test bench ci-flow eco-ci lp-bench lp-unit
+ci: lint model-test bench ci-flow eco-ci lp-bench lp-unit lp-unit-locked
 
 # Figures of the placed design, and its picture
 report: $(BUILD)/3_3_place.odb flow/report.tcl
