@@ -298,3 +298,10 @@ Verification runs
        1.2, the latest sink a register file's write clock; two copies of
        release 1.2 with a late sink fail
      - ``release.rst``
+   * - locked RLS and stream unit benches on release 1.2's copy, in the
+       four-state simulator (``lp_unit_locked``)
+     - ``d8dfeb9``
+     - 25 of 25 runs pass from a clean clone in 16 s, where both benches
+       fail under Verilator; three faulty copies and one with a bench file
+       missing fail the target
+     - ``lp_unit_locked.rst``
