@@ -305,3 +305,9 @@ Verification runs
        fail under Verilator; three faulty copies and one with a bench file
        missing fail the target
      - ``lp_unit_locked.rst``
+   * - bench of release 1.3 at 1.111 ns with ``fade`` re-timed
+     - ``1f4e173``
+     - design and bench pass, 12 of 12 runs; the timed clear meets the last
+       limited update in one cycle with a delay of 4 (6 at 1.25 ns); the
+       locked ``fade`` fails at 1.111 ns and the re-timed one at 1.25 ns
+     - ``grade_bench.rst``
