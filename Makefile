@@ -27,7 +27,7 @@ GRADE_SOURCE := $(GRADE_BUILD)/source
 include tools/tools.mk
 include tools/own_checks.mk
 
-.PHONY: grade-source grade-bench grade-verify grade-fade-timing lp-picture gate-report lp-power-plan lp-unit lp-source lp-bench lp-verify lp-duty lp-layout lp-views macro-gate-check eco-picture eco-source eco-ci eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
+.PHONY: grade-source grade-bench grade-verify grade-fade-timing grade-unit lp-picture gate-report lp-power-plan lp-unit lp-source lp-bench lp-verify lp-duty lp-layout lp-views macro-gate-check eco-picture eco-source eco-ci eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
 .DELETE_ON_ERROR:
 
 all: finish
@@ -391,6 +391,10 @@ grade-verify: $(GRADE_SOURCE)/design.json
 # FADE_TIMING="--delays 0,1,... --samples ..." to search for the figures again
 grade-fade-timing: $(GRADE_SOURCE)/design.json
 	python3 grade/fade_timing.py --source $(GRADE_SOURCE) --build $(GRADE_BUILD)/fade_timing --threads $(THREADS) $(FADE_TIMING)
+
+# RLS update and interval of the grade's sources at 12, 16 and 20 kernels and at the built count
+grade-unit: $(GRADE_SOURCE)/design.json
+	THREADS=$(THREADS) grade/unit/rls/run.sh $(GRADE_SOURCE) $(GRADE_BUILD)/unit/rls
 
 # Each clock gate of a stage: its clock arrival, its enable's slack against it and the tree below it
 GATE_REPORT_STAGE ?= 4_1_cts
