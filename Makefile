@@ -27,7 +27,8 @@ GRADE_SOURCE := $(GRADE_BUILD)/source
 include tools/tools.mk
 include tools/own_checks.mk
 
-.PHONY: grade-source grade-bench grade-verify grade-fade-timing grade-unit lp-picture gate-report lp-power-plan lp-unit lp-source lp-bench lp-verify lp-duty lp-layout lp-views macro-gate-check eco-picture eco-source eco-ci eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
+.PHONY: lp-picture gate-report lp-power-plan lp-unit lp-source lp-bench lp-verify lp-duty lp-layout lp-views macro-gate-check eco-picture eco-source eco-ci eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
+.PHONY: grade-source grade-bench grade-verify grade-fade-timing grade-unit grade-power-plan
 .DELETE_ON_ERROR:
 
 all: finish
@@ -395,6 +396,20 @@ grade-fade-timing: $(GRADE_SOURCE)/design.json
 # RLS update and interval of the grade's sources at 12, 16 and 20 kernels and at the built count
 grade-unit: $(GRADE_SOURCE)/design.json
 	THREADS=$(THREADS) grade/unit/rls/run.sh $(GRADE_SOURCE) $(GRADE_BUILD)/unit/rls
+
+# Expected power of release 1.3, from release 1.2's sign-off power (GRADE_PLAN_SIGNOFF, run GRADE_PLAN_RUN) at the
+# grade's clock, with the layout's Vt swaps and added cells as assumed counts
+GRADE_PLAN_SIGNOFF ?= $(LP_BUILD)/signoff
+GRADE_PLAN_RUN ?= lp1
+GRADE_PLAN_LVT ?= 15000
+GRADE_PLAN_SLVT ?= 3000
+GRADE_PLAN_FLOPS ?= 1000
+GRADE_PLAN_CELLS ?= 3000
+grade-power-plan: grade/power_plan.py
+	python3 grade/power_plan.py --instances $(GRADE_PLAN_SIGNOFF)/power/instances.tsv \
+	  --report $(GRADE_PLAN_SIGNOFF)/report.json --limits signoff/$(DESIGN)_$(GRADE).limits.toml --liberty-dir $(ASAP7_LIB) \
+	  --run $(GRADE_PLAN_RUN) --lvt $(GRADE_PLAN_LVT) --slvt $(GRADE_PLAN_SLVT) --added-flops $(GRADE_PLAN_FLOPS) \
+	  --added-cells $(GRADE_PLAN_CELLS) --out doc/grade_power_plan.rst
 
 # Each clock gate of a stage: its clock arrival, its enable's slack against it and the tree below it
 GATE_REPORT_STAGE ?= 4_1_cts
