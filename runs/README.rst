@@ -311,3 +311,12 @@ Verification runs
        limited update in one cycle with a delay of 4 (6 at 1.25 ns); the
        locked ``fade`` fails at 1.111 ns and the re-timed one at 1.25 ns
      - ``grade_bench.rst``
+   * - cycle budgets of the 900 MHz grade: RLS unit testbench at 12 to 20
+       kernels, trial MAC, reciprocal and butterfly stages, transform chain
+     - ``d8ee0ce``
+     - update and interval 131 and 156 cycles at 12 kernels, 190 and 219 at
+       16, 266 and 299 at 20; a MAC stage costs 6 cycles (5 from 18 kernels),
+       a reciprocal stage 1, a butterfly stage 1 per transform; chain 963 of
+       1,088. The locked RLS unit testbench fails on release 1.2's sources
+       (rising-edge race)
+     - ``grade_cycles.rst``
