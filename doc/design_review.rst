@@ -271,3 +271,94 @@ Low-power review (release 1.2)
        power is 45.62 mW against a goal of 50.2 mW, clock slew 32.5 ps, and
        ``equiv`` and ``rtl`` prove all 1,452 register file inputs, the clock
        pins among them, equal to the synthesized netlist and the patched RTL.
+
+900 MHz grade review (release 1.3)
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 7 25 20 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - SG-1
+     - Sign-off runs every bench run at the period of the first clock in the
+       design description and takes power from the workload at the SDC's
+       period. Kept at 1.25 ns, the workload runs 12.5% slow and ``power`` and
+       ``ir`` fail. Stated at 1.111 ns, the locked ``fade`` case reads
+       ``STATUS`` as 0x00 where 0x10 is expected after an APB reset, because
+       its clear is timed to release 1.1's clock ratio, and ``bench``,
+       ``gatesim`` and ``mutants`` fail with it.
+     - blocker
+     - The grade's design description states 1.111 ns. The two stimulus
+       figures that time ``fade``'s clear are found again at the new ratio,
+       in a patch of the grade's build that changes nothing else, and the
+       other eleven cases run as locked. The locked ``fade`` stays for
+       releases 1.1 and 1.2, bound to the 1.25 ns ratio.
+     - Sign-off ``bench``, ``gatesim``, ``mutants`` and ``power`` of release
+       1.3 (``make grade-bench``, ``make grade-verify``, then the whole
+       sign-off). A diff of the re-timing patch against the locked case
+       generator that shows only the two figures.
+     - Open. The re-timing patch and the grade's runs are not made yet.
+   * - SG-2
+     - The locked ``cells = 100000`` is read by sign-off as the planned size
+       with a ratio of 1.5, so ``size`` passes up to 150,000 cells, while the
+       limits, the README and the specification give a ceiling of 100,000.
+       Retiming, upsizing and hold repair at the faster clock add cells that
+       no check would stop.
+     - major
+     - Every limits file sets ``size_ratio = 1.0``, so ``cells`` is the
+       ceiling itself.
+     - Sign-off ``size`` of every configuration.
+     - Open for release 1.3, which is not synthesized yet. Releases 1.0, 1.1
+       and 1.2 pass ``size`` with the ratio of 1.0 on their synthesized
+       netlists: 95,673, 96,921 and 90,985 cells, buffers and ties aside,
+       from the netlists of 96,205, 97,336 and 91,429 cells of run
+       ``release1_2``.
+   * - SG-3
+     - An added RLS stage was counted once per update and held against 320
+       cycles only. A stage delays every dependent result that passes it,
+       and four updates arrive in every pair of 1,088 cycles, so the interval
+       between update starts must stay within 272 cycles. At 20 kernels the
+       interval already exceeds it, while the locked goal, scaled to 16
+       kernels, still passes.
+     - major
+     - Stages are counted once per dependent result. The update and the
+       interval stay within 320 cycles at 16 kernels and within 272 at 16 and
+       at the built ``KERNELS``. The specification gives both at 12, 16 and 20
+       kernels, the cost of a MAC and of a reciprocal stage, and the largest
+       count that fits.
+     - The RLS unit testbench at 12, 16 and 20 kernels (``make grade-unit``),
+       which fails above 272 cycles at 16 and at the built count. Bench
+       ``workload`` figure and its locked goal.
+     - Open for release 1.3's RTL, which adds no stage yet. On release 1.2's
+       sources the unit testbench passes at 12, 16 and 20 kernels with
+       intervals of 156, 219 and 299 cycles, and trial copies with one MAC or
+       one reciprocal stage pass with the specification's figures (run
+       ``grade_cycles``). A copy built at 20 kernels fails. The locked RLS
+       unit testbench fails its weight checks on release 1.2's sources,
+       because it drives on the rising edge and races the gated banks, and
+       ``make grade-unit`` drives it on the falling edge.
+   * - SG-4
+     - Timed on release 1.2's layout at 1.111 ns, ``snr_ready`` drives the
+       report words' enables through about 90 loads and misses by 26 ps after
+       its 625 ps budget, and ``soft_ready`` keeps 6 ps.
+     - major
+     - A ready input that fans out to wide enables is registered at the port
+       with a skid buffer, or its fan-out is cut into a tree that the budget
+       allows. The valid/ready rules do not change, and the interface
+       specification states any change at the ports.
+     - Sign-off ``slack`` (port budgets) and ``clocks`` (port register skew)
+       of release 1.3. Bench ``backpressure`` and ``overflow`` at 1.111 ns.
+     - Open. Release 1.3 is not laid out yet.
+
+Three minor points need no row. By sign-off's timing the worst paths of
+release 1.2 miss 1.111 ns by about 71 ps, not 140. The expected power does not
+scale the per-macro figures with the clock. The specification gives the
+prefix's and the filter's span at 450 MS/s. Both grades keep the same ``ID``,
+because the function and register map are unchanged and the locked testbench
+reads it.
