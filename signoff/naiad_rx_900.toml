@@ -139,3 +139,9 @@ sources.VSS = [["M7", 3.080, 5.340], ["M7", 31.080, 5.340], ["M7", 71.080, 5.340
 start = "$build/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.3 is a new layout of release 1.2's function that the modem top takes in the same place"
+
+# Power goal from the specification's expected power of release 1.3: 50.12 mW on the workload at TT, plus 10%, with
+# the Vt swaps and added cells that the plan assumes
+[[goal]]
+figure = "power_mw"
+max = 55.1
