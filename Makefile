@@ -27,7 +27,7 @@ GRADE_SOURCE := $(GRADE_BUILD)/source
 include tools/tools.mk
 include tools/own_checks.mk
 
-.PHONY: lp-picture gate-report lp-power-plan lp-unit lp-source lp-bench lp-verify lp-duty lp-layout lp-views macro-gate-check eco-picture eco-source eco-ci eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
+.PHONY: eco-drc-windows lp-picture gate-report lp-power-plan lp-unit lp-source lp-bench lp-verify lp-duty lp-layout lp-views macro-gate-check eco-picture eco-source eco-ci eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
 .PHONY: grade-source grade-bench grade-verify grade-fade-timing grade-unit grade-power-plan
 .DELETE_ON_ERROR:
 
@@ -417,6 +417,12 @@ gate-report:
 	@NAIAD_BUILD=$(BUILD) NAIAD_THREADS=$(THREADS) NAIAD_STAGE=$(GATE_REPORT_STAGE) $(LAYOUT) flow/gate_report.tcl \
 	  > $(BUILD)/logs/gate_report_$(GATE_REPORT_STAGE).log 2>&1 || (tail -20 $(BUILD)/logs/gate_report_$(GATE_REPORT_STAGE).log; exit 1)
 	@grep -h "^gate-report: [0-9]* gates" $(BUILD)/logs/gate_report_$(GATE_REPORT_STAGE).log
+
+# Windows of the cells that ECO 1 added, against the windows that DRC runs drew (DRC_RUNS, their drc folders)
+DRC_RUNS ?= $(ECO_BUILD)/signoff/drc
+eco-drc-windows:
+	$(STREAM) scripts/drc_windows.py --old $(BUILD)/6_final.def --new $(ECO_BUILD)/6_final.def --lef $(VIEW_CELL_LEFS) \
+	  --runs $(DRC_RUNS)
 
 # Each register file clock pin driven by its own buffer below its own gate, on the routed DEF
 macro-gate-check:

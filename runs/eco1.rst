@@ -151,6 +151,66 @@ Located by the centre of the active layer in each window's GDS, the five
 draws covered about 205 distinct windows. The ECO's 109 cells lie in 16
 windows, and 13 of them were checked; three were in no draw.
 
+Six more seeds were run in full on the GDS of the rebuilt release 1.1 (equal
+byte for byte to run ``release1_1``'s), each in its own output folder and at
+3 threads, by the command above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Markers judged
+     - Stock markers, not judged
+     - Result
+   * - 5
+     - 0
+     - 173,893 in 15 rules
+     - pass
+   * - 6
+     - 0
+     - 171,796 in 14 rules
+     - pass
+   * - 7
+     - 0
+     - 172,768 in 14 rules
+     - pass
+   * - 8
+     - 0
+     - 171,046 in 14 rules
+     - pass
+   * - 9
+     - 0
+     - 170,265 in 13 rules
+     - pass
+   * - 14
+     - 0
+     - 170,505 in 14 rules
+     - pass
+
+``make eco-drc-windows DRC_RUNS="<folders>"`` (``scripts/drc_windows.py``)
+takes the ECO's cells as those of release 1.1's DEF that release 1.0's lacks,
+fillers and taps aside, and places each in the windows that its outline
+touches on the deck's grid of 27 x 14 windows (9.68 x 9.334 µm). It locates
+each drawn window by the centre of its clip on layer 1/0 and fails while a
+window of the ECO's cells is in no draw. On the draws of seeds 0 to 4 it
+failed as it should (13 of 16 windows, windows 2,5, 3,4 and 7,9 in no draw),
+and on seeds 0 to 9 and 14 it passed::
+
+   drc-windows: 109 added cells in 16 windows of 9.68 x 9.334 um
+   drc-windows: window 2,5: 1 added cells, drawn by seed14
+   drc-windows: window 3,4: 1 added cells, drawn by seed9
+   drc-windows: window 7,9: 5 added cells, drawn by seed8
+   drc-windows: PASS, 16 of 16 windows of added cells drawn
+
+The draws of seeds 0 to 4 were read again from their clips, since the earlier
+runs' folders were gone. Each was started with ``--only drc`` on the same GDS
+and stopped once its 76 clips were written, so their deck results are still
+those of the table above. Seeds 10 to 13 and 15 to 19 were read the same way
+to find the seeds that draw the three windows. Seed 8 is the first to draw
+window 7,9, seed 9 window 3,4 and seed 14 window 2,5, and only those three of
+the previewed seeds were run in full. Seeds 5 to 7 had been run in full before
+their draws were read, and drew none of the three.
+
 What failed on the way
 ----------------------
 
