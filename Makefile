@@ -27,7 +27,7 @@ GRADE_SOURCE := $(GRADE_BUILD)/source
 include tools/tools.mk
 include tools/own_checks.mk
 
-.PHONY: eco-drc-windows lp-picture gate-report lp-power-plan lp-unit lp-source lp-bench lp-verify lp-duty lp-layout lp-views macro-gate-check eco-picture eco-source eco-ci eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
+.PHONY: eco-drc-windows macro-clock-report lp-picture gate-report lp-power-plan lp-unit lp-source lp-bench lp-verify lp-duty lp-layout lp-views macro-gate-check eco-picture eco-source eco-ci eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
 .PHONY: grade-source grade-bench grade-verify grade-fade-timing grade-unit grade-power-plan
 .DELETE_ON_ERROR:
 
@@ -76,7 +76,7 @@ $(BUILD)/3_3_place.odb: flow/place.tcl $(BUILD)/3_2_scan_stitch.odb
 place: $(BUILD)/3_3_place.odb
 
 # Clock trees, timing repair at both corners, legal placement
-$(BUILD)/4_1_cts.odb: flow/cts.tcl $(BUILD)/3_3_place.odb
+$(BUILD)/4_1_cts.odb: flow/cts.tcl flow/macro_clock.tcl $(BUILD)/3_3_place.odb
 	$(call run_layout,cts)
 cts: $(BUILD)/4_1_cts.odb
 
@@ -247,7 +247,7 @@ signoff release:
 	  echo "$@: release 1.2, signoff/$(DESIGN)_$(LP).toml"; \
 	  $(LP_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(LP_BUILD)/signoff > $(LP_BUILD)/logs/signoff.log 2>&1 || status=1; \
 	  tail -60 $(LP_BUILD)/logs/signoff.log; \
-	  for check in $(OWN_CHECKS) macro-gate-check; do $(LP_MAKE) $$check $(LP_OWN_CHECKS_FINAL) || status=1; done; \
+	  for check in $(OWN_CHECKS) macro-gate-check macro-clock-report; do $(LP_MAKE) $$check $(LP_OWN_CHECKS_FINAL) || status=1; done; \
 	fi; \
 	echo "$@: $(SIGNOFF_CONFIGS): sign-off and own checks $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
 	exit $$status
@@ -423,6 +423,16 @@ DRC_RUNS ?= $(ECO_BUILD)/signoff/drc
 eco-drc-windows:
 	$(STREAM) scripts/drc_windows.py --old $(BUILD)/6_final.def --new $(ECO_BUILD)/6_final.def --lef $(VIEW_CELL_LEFS) \
 	  --runs $(DRC_RUNS)
+
+# Each register file clock pin against the mean clock arrival of the flip-flops that exchange data with it, on a
+# stage's database at one corner
+MACRO_CLOCK_STAGE ?= 6_final
+MACRO_CLOCK_CORNER ?= SS
+macro-clock-report:
+	@NAIAD_BUILD=$(BUILD) NAIAD_THREADS=$(THREADS) NAIAD_STAGE=$(MACRO_CLOCK_STAGE) NAIAD_CORNER=$(MACRO_CLOCK_CORNER) \
+	  $(LAYOUT) flow/macro_clock_report.tcl > $(BUILD)/logs/macro_clock_$(MACRO_CLOCK_STAGE).log 2>&1; \
+	  status=$$?; grep -h "^macro-clock:" $(BUILD)/logs/macro_clock_$(MACRO_CLOCK_STAGE).log \
+	  || tail -20 $(BUILD)/logs/macro_clock_$(MACRO_CLOCK_STAGE).log; exit $$status
 
 # Each register file clock pin driven by its own buffer below its own gate, on the routed DEF
 macro-gate-check:

@@ -207,6 +207,156 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 free_scan_enable
 estimate_parasitics -placement
+
+# A register file clock gate delays its pin by the gate's own delay, so hung from the parent of the nearest leaf the
+# register file is clocked after the flip-flops that exchange data with it. Feed each register file's gates instead
+# from a tap, a copy of a tree buffer some levels up, placed beside that buffer so that the tree's nets take no long
+# wire to the gates. Move each tap up or back down a level at a time while that brings the worse of its pins nearer
+# the mean arrival of the pin's flip-flops on the timer, and repeat the moves until none helps
+source $flow_dir/macro_clock.tcl
+proc tree_parent {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    return NULL
+  }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+proc gate_offset {gate} {
+  set target [lindex [arrival_spread [dict get $::gate_partners $gate]] 0]
+  expr {[clock_arrival [dict get $::gate_pins $gate]] - $target}
+}
+proc worst_offset {gates} {
+  set worst 0.0
+  set sum 0.0
+  foreach gate $gates {
+    set offset [gate_offset $gate]
+    set sum [expr {$sum + $offset}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+  }
+  return [list $worst [expr {$sum / [llength $gates]}]]
+}
+
+# Hang a register file's gates on their first nets (level 0), or on a tap copied from the driver of the net that
+# many levels above the first gate's net; return 0 where the tree has no such level
+proc set_tap_level {macro_name level} {
+  set block [ord::get_db_block]
+  set gates [dict get $::macro_gates_of $macro_name]
+  if {[dict exists $::macro_taps $macro_name]} {
+    set tap [dict get $::macro_taps $macro_name]
+    set tap_net [[$tap findITerm Y] getNet]
+    foreach gate $gates {
+      [$gate findITerm CLK] disconnect
+    }
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $tap_net
+    dict unset ::macro_taps $macro_name
+  }
+  set net [dict get $::gate_first_net [lindex $gates 0]]
+  for {set index 0} {$index < $level && $net ne "NULL"} {incr index} {
+    set net [tree_parent $net]
+  }
+  set feed [expr {$net eq "NULL" ? "NULL" : [tree_parent $net]}]
+  if {$level > 0 && $feed eq "NULL"} {
+    set level 0
+    set result 0
+  } else {
+    set result 1
+  }
+  if {$level == 0} {
+    foreach gate $gates {
+      if {[[$gate findITerm CLK] getNet] ne "NULL"} {
+        [$gate findITerm CLK] disconnect
+      }
+      [$gate findITerm CLK] connect [dict get $::gate_first_net $gate]
+    }
+  } else {
+    set copied [[$net getFirstOutput] getInst]
+    set name "[string map {. _} $macro_name]_gate_tap"
+    set tap [odb::dbInst_create $block [$copied getMaster] $name]
+    set tap_net [odb::dbNet_create $block ${name}_clk]
+    $tap_net setSigType CLOCK
+    [$tap findITerm A] connect $feed
+    [$tap findITerm Y] connect $tap_net
+    foreach gate $gates {
+      if {[[$gate findITerm CLK] getNet] ne "NULL"} {
+        [$gate findITerm CLK] disconnect
+      }
+      [$gate findITerm CLK] connect $tap_net
+    }
+    $tap setLocation {*}[$copied getLocation]
+    $tap setPlacementStatus PLACED
+    dict set ::macro_taps $macro_name $tap
+  }
+  dict set ::macro_tap_level $macro_name $level
+  estimate_parasitics -placement
+  return $result
+}
+
+set gate_partners [dict create]
+set gate_pins [dict create]
+set gate_first_net [dict create]
+set macro_gates_of [dict create]
+set macro_taps [dict create]
+set macro_tap_level [dict create]
+foreach entry $macro_clock_pins {
+  lassign $entry pin gate
+  if {$gate eq "NULL"} {
+    continue
+  }
+  set macro_name [[$pin getInst] getName]
+  set pin_name $macro_name/[[$pin getMTerm] getName]
+  set partners [macro_clock_partners $macro_name [[$pin getMTerm] getName]]
+  if {![llength $partners]} {
+    error "cts: $pin_name exchanges data with no flip-flop"
+  }
+  dict set gate_partners $gate $partners
+  dict set gate_pins $gate $pin_name
+  dict set gate_first_net $gate [[$gate findITerm CLK] getNet]
+  dict lappend macro_gates_of $macro_name $gate
+  dict set macro_tap_level $macro_name 0
+  unset_dont_touch [get_cells [$gate getName]]
+  puts [format "cts: %s %d flip-flops, offset from their mean %.1f ps" $pin_name [llength $partners] [gate_offset $gate]]
+}
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set moves 0
+  foreach macro_name [dict keys $macro_gates_of] {
+    set gates [dict get $macro_gates_of $macro_name]
+    lassign [worst_offset $gates] worst mean
+    set level [dict get $macro_tap_level $macro_name]
+    set next [expr {$mean > 0 ? $level + 1 : $level - 1}]
+    if {$next < 0} {
+      continue
+    }
+    if {![set_tap_level $macro_name $next]} {
+      set_tap_level $macro_name $level
+      continue
+    }
+    lassign [worst_offset $gates] moved
+    if {abs($moved) >= abs($worst)} {
+      set_tap_level $macro_name $level
+      continue
+    }
+    incr moves
+  }
+  puts "cts: pass $pass of the register file taps, $moves moves"
+  if {!$moves} {
+    break
+  }
+}
+foreach macro_name [dict keys $macro_gates_of] {
+  foreach gate [dict get $macro_gates_of $macro_name] {
+    set_dont_touch [get_cells [$gate getName]]
+    puts [format "cts: %s offset %.1f ps, gate %s on %s, tap level %d" [dict get $gate_pins $gate] [gate_offset $gate] \
+      [$gate getName] [[[$gate findITerm CLK] getNet] getName] [dict get $macro_tap_level $macro_name]]
+  }
+  if {[dict exists $macro_taps $macro_name]} {
+    set tap [dict get $macro_taps $macro_name]
+    set_dont_touch [get_cells [$tap getName]]
+    puts "cts: $macro_name gates fed by [$tap getName], a [[$tap getMaster] getName] on [[[$tap findITerm A] getNet] getName]"
+  }
+}
 report_clock_skew -setup
 report_clock_skew -hold
 report_worst_slack -max
@@ -244,5 +394,11 @@ report_vt_mix cts
 repair_shift_hold -placement 10
 detailed_placement
 report_worst_slack -min
+
+# Report the register file gates' offsets once more, after repair and legalizing
+estimate_parasitics -placement
+foreach gate [dict keys $gate_partners] {
+  puts [format "cts: %s offset %.1f ps after repair" [dict get $gate_pins $gate] [gate_offset $gate]]
+}
 
 save_stage 4_1_cts
