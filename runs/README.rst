@@ -211,6 +211,19 @@ this table.
      - 15,694.1
      - 100,083 placed
      - ``lp_layout.rst``, ``signoff_lp1.txt``
+   * - lp2
+     - ``782b821``, register file gates fed from taps up the tree
+     - release 1.2's GDS and views, sign-off --record: PASS, 45.45 mW; every
+       register file clock pin within 14.9 ps of its flip-flops' mean arrival
+       (up to 71.8 ps after it on ``lp1``)
+     - +32.3
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 15,540.4
+     - 
+     - ``lp_tree.rst``, ``signoff_lp2.txt``
 
 Verification runs
 -----------------
@@ -269,7 +282,8 @@ Verification runs
      - bench, design and coverage pass; nine runs on faulty copies fail
      - ``deep_fade.rst``
    * - patched bench of ECO 1 (release 1.1)
-     - ``e425d96``
+     - ``e425d96``, which is not in the landed history; the record landed
+       with ``73dbc9e``
      - design, bench, coverage and mutants pass (28 of 30, 18 of 20); release
        1.0's RTL and five faulty copies of the patched RTL fail
      - ``eco1_bench.rst``
@@ -298,6 +312,19 @@ Verification runs
        1.2, the latest sink a register file's write clock; two copies of
        release 1.2 with a late sink fail
      - ``release.rst``
+   * - register file clock offsets (``make macro-clock-report``) on the
+       routed databases of releases 1.0 and 1.1, of ``lp1`` rebuilt and of
+       ``lp2``
+     - ``782b821``
+     - 19, 19, 2 and 20 of 20 pins within 25 ps of their flip-flops' mean
+       arrival; ``lp2`` -9.9 to +14.9 ps, own skew of ``clk`` 44.1 ps
+     - ``lp_tree.rst``
+   * - six further DRC seeds on release 1.1's rebuilt GDS, and the windows of
+       the ECO's cells (``make eco-drc-windows``)
+     - ``f973f72``
+     - seeds 5 to 9 and 14 pass with no marker judged; all 16 windows of the
+       ECO's cells drawn (13 of 16 by seeds 0 to 4, which fails the check)
+     - ``eco1.rst``
    * - locked RLS and stream unit benches on release 1.2's copy, in the
        four-state simulator (``lp_unit_locked``)
      - ``d8dfeb9``

@@ -24,7 +24,9 @@ Sign-off on the patched sources
 -------------------------------
 
 Sign-off ran ``--only lock,design,bench,coverage,mutants`` with ``-j 4`` on the
-patched copy of commit ``e425d96``, from a clone outside the main work tree::
+patched copy of commit ``e425d96``, from a clone outside the main work tree.
+That commit is not in the landed history, and this record landed with commit
+``73dbc9e``::
 
    N/A   lock         [the clone has no folder of locked limits beside it, so nothing was compared; the tool's words named that folder]
    PASS  design       14 of 14 items passed, 6 s

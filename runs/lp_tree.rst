@@ -111,6 +111,61 @@ its flip-flops' mean, 0.7 ps over the report's bound. They are released
 layouts and were not laid out again for this, so the release target runs the
 report on release 1.2 alone.
 
+Sign-off
+--------
+
+Run ``lp2`` is ``signoff run --record`` at ``-j 6`` on release 1.2's build
+of the new layout, made at 8 threads from a work tree whose flow equals
+commit ``782b821``, with its views copied into ``views/low_power/`` first::
+
+   SIGNOFF PASS naiad_rx_low_power: 30 passed; not applicable: antenna, levels, faults, record
+
+``signoff_lp2.txt`` holds the lines of its log and report, and
+``runs/signoff.csv`` its record. Against run ``lp1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``lp1``
+     - ``lp2``
+   * - Setup slack, ``func`` at SS
+     - +67.9 ps
+     - +32.3 ps
+   * - Hold slack, FF
+     - +9.7 ps
+     - +10.1 ps
+   * - Clock skew, latency (sign-off, SS)
+     - 36.4 ps, 311 ps
+     - 26.4 ps, 311 ps
+   * - Port register skew (SS)
+     - 14.5 ps
+     - 15.6 ps
+   * - Clock slew (TT)
+     - 32.5 ps
+     - 32.5 ps
+   * - Power on the workload (TT)
+     - 45.62 mW
+     - 45.45 mW
+   * - Cell area, wire
+     - 15,694.1 µm², 552,843 µm
+     - 15,540.4 µm², 547,977 µm
+   * - IR drop, VDD and VSS
+     - 1.17% and 1.19%
+     - 1.17% and 1.18%
+
+The setup margin fell by 35.6 ps. The worst path no longer runs through the
+RLS engine's MAC but within the carrier stage's equalizer
+(``i_inverse_imag[1]`` to ``t_inverse_ii[22]``), where both registers hang
+below the carrier's unit gate on different leaves. The launch clock arrives at
+335.8 ps (late) and the capture clock at 284.9 ps (early), with 32.1 ps of
+that given back as reconvergence pessimism. That subtree is built by the tree stage itself and takes no tap,
+so the change moved this path only through the repair and routing that
+followed. The path was not worked on, since ``func`` passes at every corner.
+
+Sign-off's DRC draw passed on the new GDS with 171,758 stock markers in 14
+rules and none judged. The further seeds on it are in ``drc_seeds.rst``.
+
 What was not checked
 --------------------
 

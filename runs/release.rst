@@ -170,8 +170,10 @@ file clocked with the flip-flops around it. Nothing fails. On the own check's es
 path into a register file keeps at least 172 ps of setup slack and 117 ps of
 hold slack, every path out of one at least 534 ps and 200 ps, and sign-off's
 ``slack`` passed. The measure is therefore right and the skew is the tree's.
-Rebalancing the register files, for example with each gate hung a level
-higher in the tree, would lay out release 1.2 again and has not been done.
+The tree was then corrected and release 1.2 laid out again (run ``lp2``,
+``lp_tree.rst``): each register file's gates are fed from a tap two or three
+levels up, every register file clock pin lies within 14.9 ps of its
+flip-flops' mean arrival, and the own check reads 44.1 ps of skew.
 
 The own check had one gap of its own. The timer counts a clock pin as a
 register clock only when data is launched from it, so the register files'

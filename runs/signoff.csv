@@ -36,17 +36,17 @@ naiad_rx_eco1,wire_length_um,559768
 naiad_rx_low_power,bench_kernels,12
 naiad_rx_low_power,bench_rls_update_cycles,140
 naiad_rx_low_power,bench_symbol_cycles,544
-naiad_rx_low_power,cell_area_um2,15694.1
+naiad_rx_low_power,cell_area_um2,15540.4
 naiad_rx_low_power,core_area_um2,33312.4
 naiad_rx_low_power,die_area_um2,34154.5
 naiad_rx_low_power,excepted_endpoints,326
 naiad_rx_low_power,exceptions,11
-naiad_rx_low_power,hold_slack_ns,0.009745
+naiad_rx_low_power,hold_slack_ns,0.010072
 naiad_rx_low_power,max_delays_ns,1.25
 naiad_rx_low_power,period_ns,1.25
-naiad_rx_low_power,power_mw,45.625
+naiad_rx_low_power,power_mw,45.4461
 naiad_rx_low_power,rls_update_cycles_at_16_kernels,248.889
-naiad_rx_low_power,setup_slack_ns,0.067922
+naiad_rx_low_power,setup_slack_ns,0.032288
 naiad_rx_low_power,synth_cells,91429
 naiad_rx_low_power,timed_endpoints,73793
-naiad_rx_low_power,wire_length_um,552843
+naiad_rx_low_power,wire_length_um,547977

@@ -6,10 +6,10 @@ set_units -time ps
 create_clock -name clk -period 10000 [get_ports clk]
 set_propagated_clock [get_clocks clk]
 
-# Budgets count from clk at its 250 port registers, 177.6 to 191.6 ps behind the pin, which the top balances to.
+# Budgets count from clk at its 250 port registers, 178.3 to 193.4 ps behind the pin, which the top balances to.
 # The latency holds with clk propagated, so that the model's arcs carry the block's own tree.
 create_clock -name clk_port_registers -period 10000
-set_clock_latency -source 184.2 [get_clocks clk_port_registers]
+set_clock_latency -source 187.0 [get_clocks clk_port_registers]
 
 # APB clock, shifted by the tester
 create_clock -name pclk -period 10000 [get_ports pclk]
