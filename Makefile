@@ -5,7 +5,11 @@ BUILD ?= $(or $(realpath build),$(CURDIR)/build)/$(DESIGN)
 THREADS ?= 8
 RTL_LIST := $(BUILD)/rtl.f
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
+
+# Functional constraints of the grade, which synthesis and every layout stage read
+FUNC_SDC ?= constraints/func.sdc
+export NAIAD_FUNC_SDC := $(FUNC_SDC)
+SDC_FILES := $(FUNC_SDC) constraints/shift.sdc constraints/interfaces.sdc
 FLOW_LIBRARY := flow/lib.tcl flow/rc.tcl
 STREAM := $(or $(PYTHON_EXE),python3)
 
@@ -76,7 +80,7 @@ $(BUILD)/3_3_place.odb: flow/place.tcl $(BUILD)/3_2_scan_stitch.odb
 place: $(BUILD)/3_3_place.odb
 
 # Clock trees, timing repair at both corners, legal placement
-$(BUILD)/4_1_cts.odb: flow/cts.tcl flow/macro_clock.tcl $(BUILD)/3_3_place.odb
+$(BUILD)/4_1_cts.odb: flow/cts.tcl flow/macro_clock.tcl $(BUILD)/3_3_place.odb $(FUNC_SDC)
 	$(call run_layout,cts)
 cts: $(BUILD)/4_1_cts.odb
 

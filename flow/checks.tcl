@@ -9,7 +9,8 @@ set failures {}
 
 # Read each mode, and keep what the tool says of names that match nothing
 foreach mode {func shift} {
-  with_output_to_variable messages [list read_sdc -mode $mode $project_dir/constraints/$mode.sdc]
+  set sdc_file [expr {$mode eq "func" ? $func_sdc : "$project_dir/constraints/$mode.sdc"}]
+  with_output_to_variable messages [list read_sdc -mode $mode $sdc_file]
   foreach line [split $messages \n] {
     if {[regexp {STA-0(36[0-9]|471)|not found|does nothing} $line]} {
       lappend failures "$mode: $line"

@@ -25,7 +25,7 @@ read_liberty $platform_dir/lib/NLDM/fakeregfile_64x64.lib
 read_db $build_dir/$stage.odb
 set mode [expr {[info exists ::env(NAIAD_MODE)] ? $::env(NAIAD_MODE) : "func"}]
 set ::clock_tree_built 1
-read_sdc $project_dir/constraints/$mode.sdc
+read_sdc [expr {$mode eq "func" ? $func_sdc : "$project_dir/constraints/$mode.sdc"}]
 source $flow_dir/rc.tcl
 
 # Sign-off's parasitics where given, else extracted wires once routed, estimated ones before

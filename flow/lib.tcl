@@ -5,7 +5,13 @@ set project_dir [file dirname $flow_dir]
 set build_dir [file normalize $::env(NAIAD_BUILD)]
 set platform_dir /opt/orfs/flow/platforms/asap7
 set tech_lef $build_dir/platform/asap7_tech_7layer.lef
+
+# Functional constraints of the grade being built, relative to the project unless absolute
 set func_sdc $project_dir/constraints/func.sdc
+if {[info exists ::env(NAIAD_FUNC_SDC)] && $::env(NAIAD_FUNC_SDC) ne ""} {
+  set func_sdc [file normalize [file join $project_dir $::env(NAIAD_FUNC_SDC)]]
+}
+
 set_thread_count $::env(NAIAD_THREADS)
 
 # Tool-specific options of the router

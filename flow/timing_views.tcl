@@ -28,7 +28,7 @@ read_spef $views_dir/naiad_rx.spef
 
 # Take only the clocks and case analysis of the mode's constraints, on the built trees: budgets, margins,
 # derates and board drivers are the top's, and a driver on the clock port would count into every arc
-set source_file constraints/$mode.sdc
+set source_file [expr {$mode eq "func" ? [file join {*}[lrange [file split $func_sdc] end-1 end]] : "constraints/$mode.sdc"}]
 set constraints [record_constraints $project_dir/$source_file]
 foreach record [dict get $constraints records] {
   if {[dict get $record command] in {create_clock set_case_analysis}} {
