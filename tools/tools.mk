@@ -22,7 +22,7 @@ LIBERTY_YAML := $(subst $(space),$(comma)$(space),$(foreach file,$(LIBERTY_FILES
 # Synthesis, with the inner stages that guide the equivalence check
 $(BUILD)/1_synth.v: tools/synth.tcl $(RTL_LIST) $(SDC_FILES) | $(BUILD)/logs
 	@echo "synthesis: $(RTL_LIST) -> $@"
-	@$(SYNTHESIS) tools/synth.tcl $(RTL_LIST) constraints/func.sdc $(BUILD) $(THREADS) > $(BUILD)/logs/1_synth.log 2>&1 \
+	@$(SYNTHESIS) tools/synth.tcl $(RTL_LIST) $(FUNC_SDC) $(BUILD) $(THREADS) > $(BUILD)/logs/1_synth.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/1_synth.log; exit 1)
 	@grep -h "FLOW-040" $(BUILD)/logs/1_synth.log
 
