@@ -101,8 +101,10 @@ foreach inst [$block getInsts] {
 puts [format "own-check-info: placed_utilization %.2f%% of a %.3f x %.3f um core" [expr {100.0 * $placed_area / $core_area}] [microns [$core dx]] [microns [$core dy]]]
 
 # Clock tree: skew and insertion of each clock, once its port drives buffers alone, without derates
-# Skew is held to a tenth of the core period, and insertion to 500 ps so that the modem top can balance its two instances
-set skew_limit_ps [dict create clk 125.0 pclk 125.0]
+# Skew is held to a tenth of the period of clk as constrained (125 ps at 1.25 ns, 111 ps at 1.111 ns), and insertion to
+# 500 ps so that the modem top can balance its two instances. pclk keeps 125 ps in every grade
+set clk_period_ps [expr {round([get_property [get_clocks clk] period])}]
+set skew_limit_ps [dict create clk [expr {floor($clk_period_ps / 10.0)}] pclk 125.0]
 set insertion_limit_ps [dict create clk 500.0 pclk 500.0]
 if {$spef ne ""} {
   read_spef $spef
