@@ -32,7 +32,7 @@ include tools/tools.mk
 include tools/own_checks.mk
 
 .PHONY: eco-drc-windows macro-clock-report lp-picture gate-report lp-power-plan lp-unit lp-source lp-bench lp-verify lp-duty lp-layout lp-views macro-gate-check eco-picture eco-source eco-ci eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
-.PHONY: grade-source grade-bench grade-verify grade-fade-timing grade-unit grade-power-plan
+.PHONY: grade-source grade-bench grade-verify grade-fade-timing grade-unit grade-power-plan path-report
 .DELETE_ON_ERROR:
 
 all: finish
@@ -421,6 +421,13 @@ gate-report:
 	@NAIAD_BUILD=$(BUILD) NAIAD_THREADS=$(THREADS) NAIAD_STAGE=$(GATE_REPORT_STAGE) $(LAYOUT) flow/gate_report.tcl \
 	  > $(BUILD)/logs/gate_report_$(GATE_REPORT_STAGE).log 2>&1 || (tail -20 $(BUILD)/logs/gate_report_$(GATE_REPORT_STAGE).log; exit 1)
 	@grep -h "^gate-report: [0-9]* gates" $(BUILD)/logs/gate_report_$(GATE_REPORT_STAGE).log
+
+# Worst setup and hold by unit, the ready inputs' paths and the port registers' skew, on a stage's database at SS
+PATH_REPORT_STAGE ?= 4_1_cts
+path-report:
+	@NAIAD_BUILD=$(BUILD) NAIAD_THREADS=$(THREADS) NAIAD_STAGE=$(PATH_REPORT_STAGE) $(LAYOUT) flow/path_report.tcl \
+	  > $(BUILD)/logs/path_report_$(PATH_REPORT_STAGE).log 2>&1 || (tail -20 $(BUILD)/logs/path_report_$(PATH_REPORT_STAGE).log; exit 1)
+	@grep -h "^path-report:" $(BUILD)/logs/path_report_$(PATH_REPORT_STAGE).log
 
 # Windows of the cells that ECO 1 added, against the windows that DRC runs drew (DRC_RUNS, their drc folders)
 DRC_RUNS ?= $(ECO_BUILD)/signoff/drc
