@@ -32,7 +32,7 @@ include tools/tools.mk
 include tools/own_checks.mk
 
 .PHONY: eco-drc-windows macro-clock-report lp-picture gate-report lp-power-plan lp-unit lp-source lp-bench lp-verify lp-duty lp-layout lp-views macro-gate-check eco-picture eco-source eco-ci eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
-.PHONY: grade-source grade-bench grade-verify grade-fade-timing grade-unit grade-power-plan path-report
+.PHONY: grade-source grade-bench grade-verify grade-fade-timing grade-unit grade-power-plan grade-layout grade-views path-report
 .DELETE_ON_ERROR:
 
 all: finish
@@ -385,6 +385,13 @@ $(GRADE_SOURCE)/design.json: grade/source.py lp/source.py eco/source.py $(ECO_PA
   design.json $(ECO_TRACKED) $(ECO_SOURCE)/design.json
 	@python3 grade/source.py --out $(GRADE_SOURCE) --release $(ECO_SOURCE) $(ECO_PATCHES) $(LP_ALL_PATCHES) $(GRADE_PATCHES)
 grade-source: $(GRADE_SOURCE)/design.json
+
+# Layout of release 1.3 by release 1.0's stages on the grade's copy, at its own period, and its views
+GRADE_MAKE := $(MAKE) BUILD=$(GRADE_BUILD) RTL_LIST=$(GRADE_SOURCE)/rtl.f FUNC_SDC=constraints/func_900.sdc
+grade-layout: $(GRADE_SOURCE)/design.json
+	$(GRADE_MAKE) finish
+grade-views: grade-layout
+	$(GRADE_MAKE) views
 
 # Sign-off's checks of the grade's patched sources: the bench alone, or with coverage and mutants
 grade-bench: $(GRADE_SOURCE)/design.json
