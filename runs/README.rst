@@ -224,6 +224,18 @@ this table.
      - 15,540.4
      - 
      - ``lp_tree.rst``, ``signoff_lp2.txt``
+   * - grade1
+     - ``328ffa4``, release 1.3 at 1.111 ns
+     - GDS; sign-off --only slack,clocks,electrical: 3 of 3 pass, the rest not
+       run
+     - +45.2
+     - 0
+     - +10.3 (FF)
+     - 85 global-route edges over the adjusted capacity, all with free tracks
+     - 0 (router)
+     - not measured
+     - 94,348 synthesized, 101,214 routed
+     - ``grade_layout.rst``
 
 Verification runs
 -----------------
