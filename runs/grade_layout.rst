@@ -24,7 +24,13 @@ Release        Database                                     sha256
 =============  ===========================================  =====================================================================
 
 Both are the checksums that these databases had before the change, at commit
-``782b821``.
+``782b821``. Release 1.0's GDS is ``c65e014d…`` as before. Their views were
+rebuilt at commit ``67cb49e``, which changed only this record. Release 1.0's
+13 text views equal the committed ones in ``views``. Release 1.2's LEF, pin
+order and feed points equal those in ``views/low_power``, and its ten timing
+models and constraints differ from them, because run ``release1_2`` wrote
+those at commit ``c02f492``, before the register file taps changed the
+tree.
 
 Timing
 ------
