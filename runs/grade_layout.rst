@@ -26,11 +26,9 @@ Release        Database                                     sha256
 Both are the checksums that these databases had before the change, at commit
 ``782b821``. Release 1.0's GDS is ``c65e014d…`` as before. Their views were
 rebuilt at commit ``67cb49e``, which changed only this record. Release 1.0's
-13 text views equal the committed ones in ``views``. Release 1.2's LEF, pin
-order and feed points equal those in ``views/low_power``, and its ten timing
-models and constraints differ from them, because run ``release1_2`` wrote
-those at commit ``c02f492``, before the register file taps changed the
-tree.
+13 text views equal the committed ones in ``views``. Release 1.2's rebuilt
+views equal the ones that its record run ``lp2`` wrote, which were committed
+into ``views/low_power`` after this run.
 
 Timing
 ------
@@ -131,8 +129,9 @@ specification's port register skew is 30 ps, and the path report measures it
 as the spread of late clock arrivals at each interface's registers.
 
 Release 1.2's routed layout reads +21.7 ps here at 1.25 ns, where sign-off
-gave it +67.9 ps (run ``release1_2``), so the layout's own timing is the
-stricter of the two by about 46 ps. Sign-off's figures of the grade are below.
+gave the same database +32.3 ps (run ``lp2``), so the layout's own timing is
+the stricter of the two by about 11 ps. Sign-off's figures of the grade are
+below.
 
 Clocks and gates
 ----------------
@@ -228,8 +227,8 @@ builds. The verdicts::
    SIGNOFF PARTIAL naiad_rx_900 (not signed off): 3 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
 
 Sign-off notes that paths touching the register files are estimates, since
-their timing views are typical only. Its figures beside release 1.2's
-(run ``release1_2``, commit ``c02f492``, before the register file taps):
+their timing views are typical only. Its figures beside those of release
+1.2's same routed database (run ``lp2``):
 
 .. list-table::
    :header-rows: 1
@@ -238,25 +237,25 @@ their timing views are typical only. Its figures beside release 1.2's
      - Release 1.2 at 1.25 ns
      - Grade at 1.111 ns
    * - Setup, ``func`` at SS, TT, FF
-     - +67.9, +263.9, +343.9 ps
+     - +32.3, +266.3, +347.3 ps
      - +45.2, +181.4, +244.7 ps
    * - Hold, ``func`` at SS, TT, FF
-     - +28.8, +16.9, +9.7 ps
+     - +33.1, +17.5, +10.1 ps
      - +26.9, +14.8, +10.3 ps
    * - Setup, ``shift`` at SS
-     - +958.3 ps
+     - +953.0 ps
      - +961.7 ps
    * - Clock skew
-     - 36.4 ps
+     - 26.4 ps
      - 27.3 ps
    * - Port register skew
-     - 14.5 ps
+     - 15.6 ps
      - 16.6 ps
    * - Clock slew (TT)
      - 32.5 ps
      - 32.6 ps
    * - Mean arrival of ``clk`` at SS
-     - 310.9 ps
+     - 311.2 ps
      - 323.5 ps
 
 Not checked
