@@ -543,7 +543,7 @@ abstract macros. Take 39.3 mW per instance, about 56 mA on each rail at
 was analysed at sign-off's 83.8 mW (119.7 mA).
 
 Release 1.2 gates the register files' clocks and the flop banks that seldom
-load, so on the same workload it draws much less (run ``lp1``):
+load, so on the same workload it draws much less (run ``lp2``):
 
 .. list-table::
    :header-rows: 1
@@ -553,28 +553,28 @@ load, so on the same workload it draws much less (run ``lp1``):
      - Release 1.2 (mW)
    * - Logic (combinational cells)
      - 6.82
-     - 6.45
+     - 6.19
    * - Registers (sequential cells)
      - 10.42
-     - 7.71
+     - 7.76
    * - Clock trees and gates
      - 4.09
-     - 3.42
+     - 3.46
    * - Register files, as sign-off counts them
      - 62.47
      - 28.04
    * - Total, as sign-off counts it
      - 83.79
-     - 45.62
+     - 45.45
    * - Total with the register files at the stated figures alone
      - 39.32
-     - 35.58
+     - 35.41
 
-Budget 45.6 mW per instance of release 1.2 as sign-off counts it, about 65 mA
-on each rail at 0.70 V, or 35.6 mW (51 mA) with the register files as the
+Budget 45.5 mW per instance of release 1.2 as sign-off counts it, about 65 mA
+on each rail at 0.70 V, or 35.4 mW (51 mA) with the register files as the
 limits state them. Its register files take 10.04 mW of Liberty power instead
 of 44.47 mW, because each port is clocked only in the cycles in which it is
-enabled. Sign-off's drop for release 1.2 is 1.17% on VDD and 1.19% on VSS,
+enabled. Sign-off's drop for release 1.2 is 1.17% on VDD and 1.18% on VSS,
 at the same feed points. If the modem top runs another workload, scale the
 register file part by each port's duty on it (the specification's section on
 release 1.2's power gives the workload's duties).

@@ -18,37 +18,39 @@ release 1.1's testbench unchanged at 800 MHz.
      - Release 1.2
    * - Power on the workload at TT, as sign-off counts it
      - 83.79 mW
-     - 45.62 mW
+     - 45.45 mW
    * - Register files (Liberty and the per-macro figures)
      - 62.47 mW
      - 28.04 mW
    * - Registers, logic, clock trees
      - 10.42, 6.82, 4.09 mW
-     - 7.71, 6.45, 3.42 mW
+     - 7.76, 6.19, 3.46 mW
    * - Clock gates
      - 6 (five units and the FIFO)
      - 151: the same 6, 20 on the register file ports, 125 on flop banks
    * - Synthesized and placed cells
      - 97,336 and 104,007
-     - 91,429 and 100,083
+     - 91,429 and 98,109
    * - Setup (SS) and hold (FF), ``func``
      - +63.8 and +10.1 ps
-     - +67.9 and +9.7 ps
+     - +32.3 and +10.1 ps
    * - Port register skew, clock slew (TT)
      - 12.8 and 33.6 ps
-     - 14.5 and 32.5 ps
+     - 15.6 and 32.5 ps
    * - Static IR drop (VDD, VSS)
      - 2.11% and 2.15%
-     - 1.17% and 1.19%
+     - 1.17% and 1.18%
 
 Each register file port has a clock gate, enabled by the port's enable, in
 place of its leaf of the clock tree, with the leaf's BUFx12f below the gate
-driving the pin. Flop banks of at least 16 flops that load in under about
+driving the pin. The two gates of a register file are fed from a tap two or
+three levels up the tree, so that the register file is clocked with the
+flip-flops that exchange data with it (within 14.9 ps of their mean arrival). Flop banks of at least 16 flops that load in under about
 half of the cycles have a gate on the clock that they had in release 1.1,
 enabled by their load enable or any synchronous reset or restart acting on
 them. Port registers keep their clock and their enables. The gated banks no
 longer need their hold multiplexers, which takes 5,907 cells out of the
-synthesis. The figures are from the record run ``lp1`` (``runs/``); the
+synthesis. The figures are from the record run ``lp2`` (``runs/``); the
 specification's section on release 1.2's power derives the expected 45.71 mW
 and the goal of 50.2 mW.
 

@@ -96,3 +96,41 @@ Read from the window files that each run writes, the five draws covered about
 201 of the die's 378 windows, and 116 of the 151 clock gates lie in a window
 that was checked. The other 35 gates, and the windows of no draw, were not
 checked by the deck.
+
+Release 1.2, run ``lp2``
+------------------------
+
+Release 1.2 was laid out again with its register file gates fed from taps
+(``lp_tree.rst``), so the same four seeds were run on the new GDS, each in its
+own output folder and at 3 threads, by the command above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Markers judged
+     - Stock markers, not judged
+     - Result
+   * - 0 (the whole sign-off run ``lp2``)
+     - 0
+     - 171,758 in 14 rules
+     - pass
+   * - 1
+     - 0
+     - 173,321 in 14 rules
+     - pass
+   * - 2
+     - 0
+     - 173,889 in 14 rules
+     - pass
+   * - 3
+     - 0
+     - 171,087 in 14 rules
+     - pass
+   * - 4
+     - 0
+     - 173,975 in 16 rules
+     - pass
+
+Each run also found every wire, via, pin and cell of the database in the GDS.
+The windows that these draws covered were not counted on the new GDS.

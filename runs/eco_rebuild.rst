@@ -101,3 +101,14 @@ and an empty build folder rebuilt release 1.1 equal to run ``release1_1``:
 The list's script was seen to fail on bad input: a round report with exit 2
 (``the round ended without an answer``), an exit 0 without a whole proof, and
 a list that no round had proved complete.
+
+On a new machine with an empty build folder, ``make finish views`` and then
+``make eco-layout eco-views`` at 8 threads in the main work tree of commit
+``c0b41fe`` rebuilt release 1.1 equal again, with the same DEF, GDS and
+database checksums as above. The work tree held release 1.2's change to the
+clock tree stage while it ran, so release 1.0's tree was built again under it
+and came out with the same database (``7da00c76…``) and GDS (``c65e014d…``)
+as before. The stage's rounds named the same four points::
+
+   eco-points: EQUIVALENT with 4 points cut: every other of 37125 points is equal
+   eco-points: 2 points differ, 2 registers unpaired, every other point equal
