@@ -18,8 +18,8 @@ sweep is no list.
 Cause
 -----
 
-The checker that is installed now (``eqcheck 0.14.0 source=38f893b5e77d
-checker=44eafcd0906e``) ends its sweep of points after a few seconds of wall
+The equivalence checker that is installed now (its whole version line is in
+``tools/README.rst``) ends its sweep of points after a few seconds of wall
 time and leaves the rest undecided. How many it decides depends on the load of
 the machine, and in a whole ``make signoff`` other jobs run beside it. The
 same job on release 1.1's two syntheses, run here:
