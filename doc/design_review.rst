@@ -303,7 +303,11 @@ Low-power review (release 1.2)
        1.3 (``make grade-bench``, ``make grade-verify``, then the whole
        sign-off). A diff of the re-timing patch against the locked case
        generator that shows only the two figures.
-     - Open. The re-timing patch and the grade's runs are not made yet.
+     - Open. The re-timing patch (``grade/bench_fade.patch``) changes the
+       two figures and their comment alone, and sign-off's design and bench
+       checks pass on the grade's copy at 1.111 ns, 12 of 12 runs
+       (``runs/grade_bench.rst``). ``gatesim``, ``mutants`` and ``power`` of
+       release 1.3 wait for its whole sign-off.
    * - SG-2
      - The locked ``cells = 100000`` is read by sign-off as the planned size
        with a ratio of 1.5, so ``size`` passes up to 150,000 cells, while the
@@ -314,7 +318,9 @@ Low-power review (release 1.2)
      - Every limits file sets ``size_ratio = 1.0``, so ``cells`` is the
        ceiling itself.
      - Sign-off ``size`` of every configuration.
-     - Open for release 1.3, which is not synthesized yet. Releases 1.0, 1.1
+     - Open for release 1.3, whose synthesis at 1.111 ns gives 94,348 cells by
+       the synthesis log (run ``grade1``) and has not been judged by sign-off's
+       ``size`` yet. Releases 1.0, 1.1
        and 1.2 pass ``size`` with the ratio of 1.0 on their synthesized
        netlists: 95,673, 96,921 and 90,985 cells, buffers and ties aside,
        from the netlists of 96,205, 97,336 and 91,429 cells of run
@@ -354,7 +360,13 @@ Low-power review (release 1.2)
        specification states any change at the ports.
      - Sign-off ``slack`` (port budgets) and ``clocks`` (port register skew)
        of release 1.3. Bench ``backpressure`` and ``overflow`` at 1.111 ns.
-     - Open. Release 1.3 is not laid out yet.
+     - Open. On the grade's first layout (run ``grade1``) both ready inputs
+       met without a register stage: by the layout's timing ``snr_ready`` keeps
+       +48.7 ps and ``soft_ready`` +40.6 ps at SS, and sign-off's ``slack``
+       and ``clocks`` pass, port budgets and port register skew (16.6 ps)
+       included. So the RTL and the interface stay as they are. The bench at
+       1.111 ns passes ``backpressure`` and ``overflow``. The whole sign-off
+       of release 1.3 is still to run.
 
 Three minor points need no row. By sign-off's timing the worst paths of
 release 1.2 miss 1.111 ns by about 71 ps, not 140. The expected power does not
