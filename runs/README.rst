@@ -324,6 +324,11 @@ Verification runs
        1.2, the latest sink a register file's write clock; two copies of
        release 1.2 with a late sink fail
      - ``release.rst``
+   * - ``make release`` from a clean clone (``release1_2_taps``)
+     - ``5b0174a``
+     - SIGNOFF PASS for releases 1.0, 1.1 and 1.2 (29, 30 and 30 checks) and
+       every own check; all builds byte for byte as recorded; 110 minutes
+     - ``release.rst``, ``signoff_release1_2_taps.txt``
    * - register file clock offsets (``make macro-clock-report``) on the
        routed databases of releases 1.0 and 1.1, of ``lp1`` rebuilt and of
        ``lp2``

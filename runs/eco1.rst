@@ -203,7 +203,8 @@ and on seeds 0 to 9 and 14 it passed::
    drc-windows: PASS, 16 of 16 windows of added cells drawn
 
 The draws of seeds 0 to 4 were read again from their clips, since the earlier
-runs' folders were gone. Each was started with ``--only drc`` on the same GDS
+runs' folders were gone. Seed 0's clips hold the same 76 windows as the draw
+of the whole sign-off run of release 1.1 in run ``release1_2_taps``. Each was started with ``--only drc`` on the same GDS
 and stopped once its 76 clips were written, so their deck results are still
 those of the table above. Seeds 10 to 13 and 15 to 19 were read the same way
 to find the seeds that draw the three windows. Seed 8 is the first to draw

@@ -1,6 +1,52 @@
 Release runs
 ============
 
+Release 1.2 run with register file taps
+---------------------------------------
+
+Run ``release1_2_taps`` is ``make release`` in a clean clone of commit
+``5b0174a``, with an empty build, on a new machine of 15 cores. It rebuilt
+release 1.0 from the RTL to GDS at 8 threads with its views, then ECO 1 on
+that routed database with its views, then release 1.2 afresh with its
+register file gates fed from taps (``lp_tree.rst``) and its views. It ran
+sign-off with its release bars on each configuration (``-j 8 --release``),
+each followed by every own check on that layout; for release 1.2 these
+include ``macro-gate-check`` and ``macro-clock-report``. The run took 110
+minutes, with nothing else running. The verdicts::
+
+   SIGNOFF PASS naiad_rx: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS naiad_rx_eco1: 30 passed; not applicable: lock, antenna, levels, faults
+   SIGNOFF PASS naiad_rx_low_power: 30 passed; not applicable: lock, antenna, levels, faults
+   release: 1.0 eco1 low_power: sign-off and own checks passed
+
+``lock`` is not applicable in a clone that has no folder of locked limits
+beside it; the lock check passed in the main work tree for run ``lp2`` (2 of
+2 items). ``record`` passed 19 of 19 items for each configuration, and
+``signoff_release1_2_taps.txt`` holds the lines of the three logs. Every build
+is byte for byte the one recorded before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - sha256, equal to
+   * - release 1.0, ``6_final.odb`` and GDS
+     - ``7da00c76…`` and ``c65e014d…``, run ``clk9`` as ``views/MANIFEST.txt``
+       gives
+   * - release 1.1, DEF, GDS and database
+     - ``e2e22a06…``, ``abfd9979…`` and ``985573bb…``, run ``release1_1``
+   * - release 1.2, database, DEF and GDS
+     - ``ea7d2b75…``, ``47d3b52e…`` and ``3aa2f09c…``, record run ``lp2``
+
+The 16 view files and the database checksum in each of the three manifests
+equal the committed ones, and ``views/low_power/MANIFEST.txt`` is now this
+run's. Own checks on release 1.2 read 44.1 ps of ``clk`` skew, 0.24% SLVT
+cells, models within 2 ps or 1% of the block's timing, and every register
+file clock pin within 25 ps of its flip-flops' mean arrival (-9.9 to
++14.9 ps). ECO 1's DRC draw in this run is the same set of 76 windows as the
+clips of seed 0 that ``eco1.rst`` read, so that preview stands for the whole
+run's draw.
+
 Release 1.2 run
 ---------------
 
