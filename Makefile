@@ -32,7 +32,7 @@ include tools/tools.mk
 include tools/own_checks.mk
 
 .PHONY: eco-drc-windows macro-clock-report lp-picture gate-report lp-power-plan lp-unit lp-source lp-bench lp-verify lp-duty lp-layout lp-views macro-gate-check eco-picture eco-source eco-ci eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
-.PHONY: grade-source grade-bench grade-verify grade-fade-timing grade-unit grade-power-plan grade-layout grade-views path-report
+.PHONY: grade-picture grade-equivalence grade-source grade-bench grade-verify grade-fade-timing grade-unit grade-power-plan grade-layout grade-views path-report
 .DELETE_ON_ERROR:
 
 all: finish
@@ -177,7 +177,7 @@ lint:
 model-test:
 	cd model && python3 -m pytest -q --slow tests
 
-ci: lint model-test bench ci-flow eco-ci lp-bench lp-unit lp-unit-locked
+ci: lint model-test bench ci-flow eco-ci lp-bench lp-unit lp-unit-locked grade-bench
 
 # Figures of the placed design, and its picture
 report: $(BUILD)/3_3_place.odb flow/report.tcl
@@ -190,6 +190,10 @@ picture: $(BUILD)/3_3_place.odb flow/picture.tcl
 lp-picture: flow/picture.tcl
 	@NAIAD_BUILD=$(LP_BUILD) NAIAD_PICTURE=6_final NAIAD_PICTURE_GATES=1 QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl \
 	  > $(LP_BUILD)/logs/picture_routed.log 2>&1
+
+grade-picture: flow/picture.tcl
+	@NAIAD_BUILD=$(GRADE_BUILD) NAIAD_PICTURE=6_final NAIAD_PICTURE_GATES=1 QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl \
+	  > $(GRADE_BUILD)/logs/picture_routed.log 2>&1
 
 eco-picture: $(ECO_BUILD)/6_final.gds flow/eco_picture.tcl
 	@NAIAD_BUILD=$(ECO_BUILD) QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/eco_picture.tcl > $(ECO_BUILD)/logs/eco_picture.log 2>&1
@@ -216,22 +220,27 @@ check-sdc-views: $(if $(filter $(VIEWS),$(CHECK_VIEWS)),$(VIEW_TIMING))
 signoff-timing: $(BUILD)/6_final.gds
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --only slack,electrical,clocks --out $(BUILD)/signoff_timing
 
-# Whole sign-off of release 1.0, of ECO 1 (release 1.1) and of release 1.2 from clean builds with their hand-off views,
-# then the project's own checks on each final layout, netlist and views. SIGNOFF_CONFIGS=eco1 or low_power signs off
-# one of them alone (release 1.0 is still built, since the ECO starts from it and release 1.2 keeps its outline)
+# Whole sign-off of release 1.0, of ECO 1 (release 1.1), of release 1.2 and of release 1.3 (the 900 MHz grade) from
+# clean builds with their hand-off views, then the project's own checks on each final layout, netlist and views.
+# SIGNOFF_CONFIGS=eco1, low_power or 900 signs off one of them alone (release 1.0 is still built, since the ECO starts
+# from it and releases 1.2 and 1.3 keep its outline). The grade's own checks add the equivalence of its placed netlist
+# with its patched RTL
 OWN_CHECKS ?= scan-shift reset-x own-checks check-sdc-views lef-view-check liberty-view-check lvs-netlist-check
 OWN_CHECKS_FINAL := SCAN_NETLIST=$(BUILD)/6_final.v OWN_CHECKS_LAYOUT=$(BUILD)/6_final.odb OWN_CHECKS_ROUTED=1
 ECO_OWN_CHECKS_FINAL := SCAN_NETLIST=$(ECO_BUILD)/6_final.v OWN_CHECKS_LAYOUT=$(ECO_BUILD)/6_final.odb OWN_CHECKS_ROUTED=1 \
   RESET_RTL_LIST=$(ECO_SOURCE)/rtl.f OWN_CHECKS_SYNTH=$(BUILD)/1_synth.v
 LP_OWN_CHECKS_FINAL := SCAN_NETLIST=$(LP_BUILD)/6_final.v OWN_CHECKS_LAYOUT=$(LP_BUILD)/6_final.odb OWN_CHECKS_ROUTED=1 \
   RESET_RTL_LIST=$(LP_SOURCE)/rtl.f OWN_CHECKS_SYNTH=$(BUILD)/1_synth.v
+GRADE_OWN_CHECKS_FINAL := SCAN_NETLIST=$(GRADE_BUILD)/6_final.v OWN_CHECKS_LAYOUT=$(GRADE_BUILD)/6_final.odb OWN_CHECKS_ROUTED=1 \
+  RESET_RTL_LIST=$(GRADE_SOURCE)/rtl.f OWN_CHECKS_SYNTH=$(BUILD)/1_synth.v
 SIGNOFF_JOBS ?= 8
-SIGNOFF_CONFIGS ?= 1.0 eco1 low_power
+SIGNOFF_CONFIGS ?= 1.0 eco1 low_power 900
 signoff release:
-	rm -rf $(BUILD) $(ECO_BUILD) $(LP_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(LP_BUILD) $(GRADE_BUILD)
 	$(MAKE) finish views
 	$(if $(filter eco1,$(SIGNOFF_CONFIGS)),$(MAKE) eco-layout eco-views)
 	$(if $(filter low_power,$(SIGNOFF_CONFIGS)),$(MAKE) lp-views)
+	$(if $(filter 900,$(SIGNOFF_CONFIGS)),$(MAKE) grade-views)
 	@status=0; \
 	if [ -n "$(filter 1.0,$(SIGNOFF_CONFIGS))" ]; then \
 	  echo "$@: release 1.0, signoff/$(DESIGN).toml"; \
@@ -252,6 +261,13 @@ signoff release:
 	  $(LP_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(LP_BUILD)/signoff > $(LP_BUILD)/logs/signoff.log 2>&1 || status=1; \
 	  tail -60 $(LP_BUILD)/logs/signoff.log; \
 	  for check in $(OWN_CHECKS) macro-gate-check macro-clock-report; do $(LP_MAKE) $$check $(LP_OWN_CHECKS_FINAL) || status=1; done; \
+	fi; \
+	if [ -n "$(filter 900,$(SIGNOFF_CONFIGS))" ]; then \
+	  echo "$@: release 1.3, signoff/$(DESIGN)_$(GRADE).toml"; \
+	  $(GRADE_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(GRADE_BUILD)/signoff > $(GRADE_BUILD)/logs/signoff.log 2>&1 || status=1; \
+	  tail -60 $(GRADE_BUILD)/logs/signoff.log; \
+	  for check in $(OWN_CHECKS) macro-gate-check macro-clock-report equivalence; do \
+	    $(GRADE_MAKE) $$check $(GRADE_OWN_CHECKS_FINAL) || status=1; done; \
 	fi; \
 	echo "$@: $(SIGNOFF_CONFIGS): sign-off and own checks $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
 	exit $$status
@@ -392,6 +408,10 @@ grade-layout: $(GRADE_SOURCE)/design.json
 	$(GRADE_MAKE) finish
 grade-views: grade-layout
 	$(GRADE_MAKE) views
+
+# The grade's placed netlist against its patched RTL, by the flow's equivalence check
+grade-equivalence: grade-layout
+	$(GRADE_MAKE) equivalence
 
 # Sign-off's checks of the grade's patched sources: the bench alone, or with coverage and mutants
 grade-bench: $(GRADE_SOURCE)/design.json

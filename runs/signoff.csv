@@ -16,6 +16,23 @@ naiad_rx,setup_slack_ns,0.063805
 naiad_rx,synth_cells,96205
 naiad_rx,timed_endpoints,73495
 naiad_rx,wire_length_um,558687
+naiad_rx_900,bench_kernels,12
+naiad_rx_900,bench_rls_update_cycles,140
+naiad_rx_900,bench_symbol_cycles,544
+naiad_rx_900,cell_area_um2,15806.1
+naiad_rx_900,core_area_um2,33312.4
+naiad_rx_900,die_area_um2,34154.5
+naiad_rx_900,excepted_endpoints,326
+naiad_rx_900,exceptions,11
+naiad_rx_900,hold_slack_ns,0.010253
+naiad_rx_900,max_delays_ns,1.111
+naiad_rx_900,period_ns,1.111
+naiad_rx_900,power_mw,48.9627
+naiad_rx_900,rls_update_cycles_at_16_kernels,248.889
+naiad_rx_900,setup_slack_ns,0.045178
+naiad_rx_900,synth_cells,94338
+naiad_rx_900,timed_endpoints,73793
+naiad_rx_900,wire_length_um,542716
 naiad_rx_eco1,bench_kernels,12
 naiad_rx_eco1,bench_rls_update_cycles,140
 naiad_rx_eco1,bench_symbol_cycles,544

@@ -21,10 +21,10 @@ gds = "$grade/6_final.gds"
 name = "func"
 sdc = ["constraints/func_900.sdc"]
 
-# Scan shift mode
+# Scan shift mode, with the grade's crossing bound
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift_900.sdc"]
 
 # Release 1.3's hand-off views as committed, equal to the ones that make writes into its build. The manifest stays
 # out, since it names the commit and the run that made it
