@@ -303,11 +303,14 @@ Low-power review (release 1.2)
        1.3 (``make grade-bench``, ``make grade-verify``, then the whole
        sign-off). A diff of the re-timing patch against the locked case
        generator that shows only the two figures.
-     - Open. The re-timing patch (``grade/bench_fade.patch``) changes the
+     - Closed. The re-timing patch (``grade/bench_fade.patch``) changes the
        two figures and their comment alone, and sign-off's design and bench
        checks pass on the grade's copy at 1.111 ns, 12 of 12 runs
-       (``runs/grade_bench.rst``). ``gatesim``, ``mutants`` and ``power`` of
-       release 1.3 wait for its whole sign-off.
+       (``runs/grade_bench.rst``). The grade's whole sign-off (run
+       ``grade3``) passes ``bench`` (16 of 16), ``gatesim`` (24 of 24),
+       ``mutants`` (the same three survivors as release 1.2) and ``power``
+       with the workload at 1.111 ns: 48.96 mW against the goal of 55.1 mW
+       (``runs/grade_signoff.rst``).
    * - SG-2
      - The locked ``cells = 100000`` is read by sign-off as the planned size
        with a ratio of 1.5, so ``size`` passes up to 150,000 cells, while the
@@ -318,9 +321,9 @@ Low-power review (release 1.2)
      - Every limits file sets ``size_ratio = 1.0``, so ``cells`` is the
        ceiling itself.
      - Sign-off ``size`` of every configuration.
-     - Open for release 1.3, whose synthesis at 1.111 ns gives 94,348 cells by
-       the synthesis log (run ``grade1``) and has not been judged by sign-off's
-       ``size`` yet. Releases 1.0, 1.1
+     - Closed. Release 1.3's synthesis at 1.111 ns passes sign-off's ``size``
+       with the ratio of 1.0: 93,658 cells, buffers and ties aside, of a
+       netlist of 94,338 (run ``grade3``). Releases 1.0, 1.1
        and 1.2 pass ``size`` with the ratio of 1.0 on their synthesized
        netlists: 95,673, 96,921 and 90,985 cells, buffers and ties aside,
        from the netlists of 96,205, 97,336 and 91,429 cells of run
@@ -341,8 +344,10 @@ Low-power review (release 1.2)
      - The RLS unit testbench at 12, 16 and 20 kernels (``make grade-unit``),
        which fails above 272 cycles at 16 and at the built count. Bench
        ``workload`` figure and its locked goal.
-     - Open for release 1.3's RTL, which adds no stage yet. On release 1.2's
-       sources the unit testbench passes at 12, 16 and 20 kernels with
+     - Closed. Release 1.3 adds no stage: its RTL is release 1.2's, file for
+       file, and sign-off's ``goals`` reads the RLS update at 248.9 cycles
+       scaled to 16 kernels and the symbol at 544 cycles (run ``grade3``).
+       On release 1.2's sources the unit testbench passes at 12, 16 and 20 kernels with
        intervals of 156, 219 and 299 cycles, and trial copies with one MAC or
        one reciprocal stage pass with the specification's figures (run
        ``grade_cycles``). A copy built at 20 kernels fails. The locked RLS
@@ -360,13 +365,16 @@ Low-power review (release 1.2)
        specification states any change at the ports.
      - Sign-off ``slack`` (port budgets) and ``clocks`` (port register skew)
        of release 1.3. Bench ``backpressure`` and ``overflow`` at 1.111 ns.
-     - Open. On the grade's first layout (run ``grade1``) both ready inputs
+     - Closed. On the grade's first layout (run ``grade1``) both ready inputs
        met without a register stage: by the layout's timing ``snr_ready`` keeps
        +48.7 ps and ``soft_ready`` +40.6 ps at SS, and sign-off's ``slack``
        and ``clocks`` pass, port budgets and port register skew (16.6 ps)
        included. So the RTL and the interface stay as they are. The bench at
-       1.111 ns passes ``backpressure`` and ``overflow``. The whole sign-off
-       of release 1.3 is still to run.
+       1.111 ns passes ``backpressure`` and ``overflow``. The grade's whole
+       sign-off (run ``grade3``) passes ``slack`` with every port budget and
+       ``clocks`` with 16.6 ps of port register skew; its worst setup paths
+       start at the ready inputs (+45.2 ps at SS from ``soft_ready``, +181.4
+       ps at TT from ``snr_ready``).
 
 Three minor points need no row. By sign-off's timing the worst paths of
 release 1.2 miss 1.111 ns by about 71 ps, not 140. The expected power does not

@@ -25,6 +25,117 @@ added two sinks to one leaf of the tree and routed its net again, so the
 figures below hold for release 1.1 to within that.
 A top that places release 1.1 reads the views of ``views/eco1/``.
 
+Release 1.3, the 900 MHz grade
+------------------------------
+
+Release 1.3 is release 1.2 with ``clk`` at 900 MHz (1.111 ns), laid out
+afresh on the same outline, pins, pin order, power grid and feed points. Its
+views are in ``views/grade_900/`` (run ``grade3``, whose whole sign-off
+passed); its LEF abstract, pin order and feed points describe the same
+footprint, and its timing models and constraints for the top are its own. A
+top that places release 1.3 reads those views, clocks ``clk`` at up to
+900 MHz and keeps ``pclk`` at 100 MHz or slower. Everything in the sections
+below holds for release 1.3 as for release 1.2 except the figures given
+here.
+
+Latency. Every port's latency in cycles is release 1.2's, so in time it is
+1.111/1.25 of release 1.2's. The clock reaches the port registers after the
+latency below, from the constraints for the top of each release (the mean
+over the port registers, as in Latency at the port registers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock at its port registers
+     - Release 1.2: SS, TT, FF (ps)
+     - Release 1.3: SS, TT, FF (ps)
+   * - ``clk`` (250 registers)
+     - 293.7, 225.7, 187.0
+     - 298.9, 225.4, 183.8
+   * - ``pclk`` (79 registers)
+     - 76.3, 58.6, 48.6
+     - 56.6, 44.3, 37.4
+
+Port timing. The budgets outside the block are the same in picoseconds (see
+Port budgets), so each interface keeps less of the shorter cycle. Scan ports
+in functional mode take a fifth of the period, 222 ps at 900 MHz. The block
+bounds every crossing between ``clk`` and ``pclk`` by one ``clk`` period,
+1.111 ns. With the budgets used in full, ``make check-sdc-views`` on each
+release's views leaves this slack at each interface (setup in ``func`` at SS,
+hold at FF, no uncertainty, derate or tree skew of yours):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Release 1.2: setup, hold (ps)
+     - Release 1.3: setup, hold (ps)
+   * - APB
+     - 4,967.2; 22.4
+     - 4,991.7; 21.5
+   * - Samples
+     - 595.9; 65.4
+     - 479.7; 63.1
+   * - Soft bits
+     - 160.9 (``soft_ready``); 63.2
+     - 131.9 (``soft_ready``); 65.8
+   * - SNR reports
+     - 209.1 (``snr_ready``); 62.0
+     - 141.1 (``snr_ready``); 63.5
+   * - Scan
+     - 734.3; 31.2
+     - 660.8; 39.1
+   * - Resets, against their bound of one ``clk`` period
+     - 1,318.8 (``rst_n``)
+     - 1,158.2 (``rst_n``)
+
+Power per instance. Sign-off measured each release on the testbench's
+workload at TT, release 1.3 with ``clk`` at 1.111 ns (runs ``lp2`` and
+``grade3``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.2 (mW)
+     - Release 1.3 (mW)
+   * - Logic (combinational cells)
+     - 6.19
+     - 7.40
+   * - Registers (sequential cells)
+     - 7.76
+     - 8.56
+   * - Clock trees and gates
+     - 3.46
+     - 3.98
+   * - Register files, as sign-off counts them
+     - 28.04
+     - 29.02
+   * - Total, as sign-off counts it
+     - 45.45
+     - 48.96
+   * - Total with the register files at the stated figures alone
+     - 35.41
+     - 37.94
+   * - Leakage, within the total
+     - 1.32
+     - 1.35
+
+Budget 49.0 mW per instance of release 1.3 as sign-off counts it, about
+70 mA on each rail at 0.70 V, or 37.9 mW (54 mA) with the register files as
+the limits state them; two instances draw twice that. Sign-off's static drop
+for release 1.3 is 1.23% on VDD and 1.24% on VSS (8.59 and 8.71 mV) at the
+same feed points, so the IR-drop budget and the share of each instance below
+hold with the release 1.3 currents, about 2% above release 1.2's drop. No
+analysis of two instances on your grid was run.
+
+Scan. Release 1.3's chains are stitched by its own placement: chain 0 holds
+2,524 ``clk`` flops and no inverter before ``scan_out``, chains 1 to 6 hold
+2,525 each and end in an inverter, and chain 7 the 88 ``pclk`` flops with no
+inverter, so every chain passes its data unchanged (``make scan-shift`` on
+run ``grade3``'s build). Take ``scan_chains.txt`` from the release 1.3
+build.
+
 Hand-off views
 --------------
 

@@ -23,7 +23,7 @@ Ports
      - in
      - 1
      - 
-     - core clock, 800 MHz
+     - core clock, 800 MHz (900 MHz in release 1.3, whose ports, transfer rules and budgets in picoseconds are unchanged)
    * - ``rst_n``
      - in
      - 1

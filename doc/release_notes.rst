@@ -1,6 +1,75 @@
 Naiad-RX release notes
 ======================
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 at 900 MHz: the same function, RTL, clock gates,
+register map, ``ID`` (0x4E520101), ports, pins, pin order, outline, power
+grid and feed points, synthesized and laid out afresh with ``clk`` at
+1.111 ns for a converter at 450 MS/s. It is a speed grade beside release 1.2,
+not a replacement: a modem top at 800 MHz can keep release 1.2 and its lower
+power. Every target that the requirements state in time holds in time (the
+corner, OCV, uncertainties, port budgets in picoseconds, ``pclk`` and scan
+shift at 100 MHz), and every target in cycles holds in cycles (544 cycles a
+symbol, the RLS update within 320 cycles at 16 kernels).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 (run ``lp2``)
+     - Release 1.3 (run ``grade3``)
+   * - Clock ``clk``, symbol time
+     - 800 MHz, 680 ns
+     - 900 MHz, 604 ns
+   * - Setup (SS) and hold (FF), ``func``
+     - +32.3 and +10.1 ps
+     - +45.2 and +10.3 ps
+   * - Power on the workload at TT, as sign-off counts it
+     - 45.45 mW (goal 50.2)
+     - 48.96 mW (goal 55.1)
+   * - Register files (Liberty and the per-macro figures)
+     - 28.04 mW
+     - 29.02 mW
+   * - Synthesized and placed cells
+     - 91,429 and 98,109
+     - 94,338 and 101,214
+   * - Vt mix of the logic cells: RVT, LVT, SLVT
+     - 96.1%, 3.6%, 0.24%
+     - 82.1%, 15.8%, 2.10%
+   * - Port register skew, clock skew, clock slew (TT)
+     - 15.6, 26.4 and 32.5 ps
+     - 16.6, 27.3 and 32.6 ps
+   * - Mean ``clk`` arrival at the port registers, SS (constraints for the
+       top)
+     - 293.7 ps
+     - 298.9 ps
+   * - Static IR drop (VDD, VSS)
+     - 1.17% and 1.18%
+     - 1.23% and 1.24%
+
+The layout met 1.111 ns at the first attempt by swapping cells on the failing
+cones to LVT before SLVT, so no register stage was added and the ready inputs
+and interface are unchanged (``runs/grade_layout.rst``). Latency in cycles is
+release 1.2's at every port, so in time every latency is 11% shorter. The
+testbench's ``fade`` case times its ``STATUS`` clear by two stimulus figures
+of the clock ratio, and release 1.3's bench runs a copy re-timed for 1.111 ns
+(``runs/grade_bench.rst``); the eleven other cases run as locked. The views
+are in ``views/grade_900/``.
+
+Open for release 1.3, besides the items of release 1.2 below that still
+stand:
+
+* At 450 MS/s the prefix ahead of the FFT window covers 26.7 ns of LED and
+  channel memory instead of 30.0 ns, and the eight linear taps 15.6 ns
+  instead of 17.5 ns.
+* The worst setup paths start at ``soft_ready`` and ``snr_ready``; a top that
+  needs more than their budgets would need a register stage at the port.
+* Sign-off's shift mode bounds the crossings by 1.111 ns through
+  ``constraints/shift_900.sdc``, while the layout's shift hold repair reads
+  ``constraints/shift.sdc`` with the 1.25 ns bound, which no hold check uses.
+
 Release 1.2
 -----------
 

@@ -236,6 +236,31 @@ this table.
      - not measured
      - 94,348 synthesized, 101,214 routed
      - ``grade_layout.rst``
+   * - grade2
+     - ``f9ba368``, the build of ``grade1`` rebuilt byte for byte
+     - whole sign-off: SIGNOFF FAIL, 29 pass, ``sdc`` fails on the shift
+       mode's 1.25 ns crossing bound
+     - +45.2
+     - 0
+     - +10.3 (FF)
+     - 
+     - 0 judged
+     - 15,806.1
+     - 94,338 synthesized, 101,214 routed
+     - ``grade_signoff.rst``
+   * - grade3
+     - ``f9ba368`` with ``constraints/shift_900.sdc``, committed in
+       ``950fe8e``; same build
+     - whole sign-off with ``--record``: SIGNOFF PASS, 30 checks; every own
+       check passes
+     - +45.2
+     - 0
+     - +10.3 (FF)
+     - 
+     - 0 judged
+     - 15,806.1
+     - 94,338 synthesized, 101,214 routed
+     - ``grade_signoff.rst``, ``signoff_grade3.txt``
 
 Verification runs
 -----------------
@@ -364,3 +389,21 @@ Verification runs
        1,088. The locked RLS unit testbench fails on release 1.2's sources
        (rising-edge race)
      - ``grade_cycles.rst``
+   * - sources of release 1.3 (``make grade-verify``) and equivalence of its
+       placed netlist (``make grade-equivalence``)
+     - ``f9ba368``
+     - lock, design, bench (16 of 16), coverage and mutants pass, the same
+       survivors 18, 97 and 101 as release 1.2; placed netlist EQUIVALENT to
+       the RTL, which is release 1.2's file for file
+     - ``grade_signoff.rst``
+   * - own checks on release 1.3's routed build and views
+     - ``f9ba368``
+     - scan shift, reset, own checks (SLVT 2.10%, skew 43.6 ps of 111),
+       constraints, LEF, timing models, LVS netlist, register file gates and
+       clock offsets: all pass
+     - ``grade_signoff.rst``
+   * - four further DRC seeds on release 1.3's GDS
+     - ``950fe8e``
+     - seeds 1 to 4 pass with no marker judged; with the whole run's draw,
+       232 of 378 windows checked
+     - ``drc_seeds.rst``

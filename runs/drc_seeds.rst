@@ -134,3 +134,47 @@ own output folder and at 3 threads, by the command above:
 
 Each run also found every wire, via, pin and cell of the database in the GDS.
 The windows that these draws covered were not counted on the new GDS.
+
+Release 1.3
+-----------
+
+Release 1.3, the 900 MHz grade, is a layout of its own, so the deck was run
+with four further seeds on its GDS (``8afaf71b…``, the build of runs
+``grade2`` and ``grade3``), each in its own output folder at 3 threads::
+
+   signoff run signoff/naiad_rx_900.toml -D build=<build>/naiad_rx -D eco=<build>/naiad_rx_eco1 \
+     -D lp=<build>/naiad_rx_low_power -D grade=<build>/naiad_rx_900 -j 3 --only drc --seed N --out <folder>/seedN
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Markers judged
+     - Stock markers, not judged
+     - Result
+   * - 0 (the whole sign-off run ``grade3``)
+     - 0
+     - 171,572 in 15 rules
+     - pass
+   * - 1
+     - 0
+     - 172,780 in 13 rules
+     - pass
+   * - 2
+     - 0
+     - 174,623 in 16 rules
+     - pass
+   * - 3
+     - 0
+     - 170,255 in 15 rules
+     - pass
+   * - 4
+     - 0
+     - 172,238 in 17 rules
+     - pass
+
+Each run also found every wire, via, pin and cell of the database in the
+GDS. ``scripts/drc_windows.py``, given release 1.2's and the grade's DEF and
+the five runs' folders, located every drawn window by its clip: the five
+draws covered 232 distinct windows of the die's 378, each holding cells of
+the grade. The other windows were not checked by the deck.
