@@ -74,7 +74,7 @@ the requirements:
      - +45.2, +181.4, +244.7 ps
      - at least 0, with 30 ps uncertainty and 5% OCV
    * - Setup, ``shift`` at SS
-     - +822.8 ps
+     - +822.7 ps
      - at least 0
    * - Hold, every mode and corner
      - +10.3 ps (FF), +14.8 ps (TT), +26.9 ps (SS)

@@ -1,6 +1,82 @@
 Release runs
 ============
 
+Release 1.3 run
+---------------
+
+Run ``release1_3`` is ``make release`` in a clean clone of commit
+``950fe8e``, which carries release 1.3, with an empty build, on 15 cores. It
+rebuilt release 1.0 from the RTL to GDS at 8 threads with its views, ECO 1 on
+that routed database with its views, release 1.2 afresh with its views, and
+release 1.3 afresh at 1.111 ns with its views. It ran sign-off with its
+release bars on each of the four configurations (``-j 8 --release``), each
+followed by every own check on that layout; for releases 1.2 and 1.3 these
+include ``macro-gate-check`` and ``macro-clock-report``, and for release 1.3
+the equivalence of its placed netlist with its RTL. The run took 153 minutes,
+beside a CI run at 4 threads for its first 17 minutes and DRC seeds of the
+grade at 3 threads for its first half hour. The verdicts::
+
+   SIGNOFF PASS naiad_rx: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS naiad_rx_eco1: 30 passed; not applicable: lock, antenna, levels, faults
+   SIGNOFF PASS naiad_rx_low_power: 30 passed; not applicable: lock, antenna, levels, faults
+   SIGNOFF PASS naiad_rx_900: 30 passed; not applicable: lock, antenna, levels, faults
+   release: 1.0 eco1 low_power 900: sign-off and own checks passed
+
+``lock`` is not applicable in a clone that has no folder of locked limits
+beside it; it passed in the main work tree for run ``grade3`` (3 of 3 items).
+``record`` passed 19 of 19 items for each configuration, release 1.3's
+against the record of run ``grade3``. ``signoff_release1_3.txt`` holds the
+lines of the four logs. Every build is byte for byte the one recorded
+before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - sha256, equal to
+   * - release 1.0, ``6_final.odb`` and GDS
+     - ``7da00c76…`` and ``c65e014d…``, run ``clk9``
+   * - release 1.1, DEF, GDS and database
+     - ``e2e22a06…``, ``abfd9979…`` and ``985573bb…``, run ``release1_1``
+   * - release 1.2, database, DEF and GDS
+     - ``ea7d2b75…``, ``47d3b52e…`` and ``3aa2f09c…``, record run ``lp2``
+   * - release 1.3, database, DEF and GDS
+     - ``72ca3cfd…``, ``b36699e0…`` and ``8afaf71b…``, record run ``grade3``
+
+The 13 committed text views of each release equal the ones that this run
+wrote (52 files, compared with ``cmp`` besides sign-off's ``rebuilt``), and
+``views/grade_900/MANIFEST.txt`` is now this run's. So the four further DRC
+draws on the grade's GDS (``drc_seeds.rst``) judged the release layout too;
+the release's own draw is the same 76 windows as run ``grade3``'s (171,572
+stock markers in 15 rules, none judged). Every own check passed on all four
+layouts, and release 1.3's placed netlist was proved ``EQUIVALENT`` to its
+RTL.
+
+Release 1.2 against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables below compare the two releases' sign-off folders of this run:
+slack in both modes at every corner, clocks, IR drop, size, power on the
+workload at TT by group and by register file, and cells, Vt mix and power by
+unit. Release 1.2 runs the workload with ``clk`` at 1.25 ns and release 1.3
+at 1.111 ns. The own checks of this run give the rest: ``clk`` skew on
+placement estimates 44.1 ps (release 1.2, bound 125 ps) and 43.6 ps
+(release 1.3, bound 111 ps), insertion 346 and 371 ps, SLVT share 0.24% and
+2.10%, and every register file clock pin within -9.9 to +14.9 ps and -16.5 to
++13.9 ps of its flip-flops' mean arrival.
+
+.. include:: release1_3_compare.rst
+
+Release 1.3 gains 12.9 ps of setup at SS over release 1.2 although its
+period is 139 ps shorter, because its layout swapped 15.8% of the logic cells
+to LVT and 2.1% to SLVT on the failing cones; at TT and FF, where release
+1.2's margin was large, it keeps less. Hold at FF is 10.3 ps against 10.1 ps.
+Power rises by 3.52 mW (7.7%), less than the clock's 12.5%, since the
+register files' locked figures (18.0 mW) do not scale. By unit it rises by
+6.5% (the sample buffer, mostly its two register files) to 15.6% (the
+Volterra filter), and by 18.2% in the top's clock tree and buffers. The
+register files' own Liberty power rises from 10.04 to 11.02 mW (9.8%).
+
 Release 1.2 run with register file taps
 ---------------------------------------
 
