@@ -28,11 +28,20 @@ GRADE := 900
 GRADE_BUILD ?= $(BUILD)_$(GRADE)
 GRADE_SOURCE := $(GRADE_BUILD)/source
 
+# Release 1.4, release 1.2 on the compact outline with spare cells, in a build of its own
+COMPACT := compact
+COMPACT_BUILD ?= $(BUILD)_$(COMPACT)
+
+# Outline of a layout: release 1.0's, or the compact one, whose spare cells go in between the tree and global route
+OUTLINE ?= release
+export NAIAD_OUTLINE := $(OUTLINE)
+ROUTE_START := $(if $(filter compact,$(OUTLINE)),4_2_spares,4_1_cts)
+
 include tools/tools.mk
 include tools/own_checks.mk
 
 .PHONY: eco-drc-windows macro-clock-report lp-picture gate-report lp-power-plan lp-unit lp-source lp-bench lp-verify lp-duty lp-layout lp-views macro-gate-check eco-picture eco-source eco-ci eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
-.PHONY: grade-picture grade-equivalence grade-source grade-bench grade-verify grade-fade-timing grade-unit grade-power-plan grade-layout grade-views path-report
+.PHONY: compact-power-plan compact-route compact-layout compact-views grade-picture grade-equivalence grade-source grade-bench grade-verify grade-fade-timing grade-unit grade-power-plan grade-layout grade-views path-report
 .DELETE_ON_ERROR:
 
 all: finish
@@ -84,8 +93,12 @@ $(BUILD)/4_1_cts.odb: flow/cts.tcl flow/macro_clock.tcl $(BUILD)/3_3_place.odb $
 	$(call run_layout,cts)
 cts: $(BUILD)/4_1_cts.odb
 
+# Spare cells of the compact outline
+$(BUILD)/4_2_spares.odb: flow/spares.tcl $(BUILD)/4_1_cts.odb
+	$(call run_layout,spares)
+
 # Global route and antenna repair, then detailed route, fill and supply connections
-$(BUILD)/5_1_global_route.odb: flow/global_route.tcl $(BUILD)/4_1_cts.odb
+$(BUILD)/5_1_global_route.odb: flow/global_route.tcl $(BUILD)/$(ROUTE_START).odb
 	$(call run_layout,global_route)
 $(BUILD)/5_2_route.odb: flow/route.tcl $(BUILD)/5_1_global_route.odb
 	$(call run_layout,route)
@@ -133,9 +146,11 @@ $(VIEWS):
 $(VIEWS)/naiad_rx.gds: $(BUILD)/6_final.gds | $(VIEWS)
 	cp $< $@
 
-# Checksums of every view, with the commit and the run that made them
+# Checksums of every view, with the release name, the commit and the run that made them. A released layout that
+# changes takes a new name
+RELEASE_NAME ?= 1.0
 $(VIEWS)/MANIFEST.txt: flow/manifest.py $(VIEW_LAYOUT) $(VIEW_TIMING) $(VIEWS)/naiad_rx.gds
-	@python3 flow/manifest.py $(VIEWS) $(BUILD)/6_final.odb "$(TOOL_NAMES)"
+	@python3 flow/manifest.py $(VIEWS) $(BUILD)/6_final.odb "$(TOOL_NAMES)" $(RELEASE_NAME)
 views: $(VIEWS)/MANIFEST.txt
 
 # Unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies
@@ -220,11 +235,12 @@ check-sdc-views: $(if $(filter $(VIEWS),$(CHECK_VIEWS)),$(VIEW_TIMING))
 signoff-timing: $(BUILD)/6_final.gds
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --only slack,electrical,clocks --out $(BUILD)/signoff_timing
 
-# Whole sign-off of release 1.0, of ECO 1 (release 1.1), of release 1.2 and of release 1.3 (the 900 MHz grade) from
-# clean builds with their hand-off views, then the project's own checks on each final layout, netlist and views.
-# SIGNOFF_CONFIGS=eco1, low_power or 900 signs off one of them alone (release 1.0 is still built, since the ECO starts
-# from it and releases 1.2 and 1.3 keep its outline). The grade's own checks add the equivalence of its placed netlist
-# with its patched RTL
+# Whole sign-off of release 1.0, of ECO 1 (release 1.1), of release 1.2.1, of release 1.3 (the 900 MHz grade) and of
+# release 1.4 (the compact outline) from clean builds with their hand-off views, then the project's own checks on each
+# final layout, netlist and views. SIGNOFF_CONFIGS=eco1, low_power, 900 or compact signs off one of them alone
+# (release 1.0 is still built, since the ECO starts from it and the others take its ports and pin order). The grade's
+# own checks add the equivalence of its placed netlist with its patched RTL, and the compact outline's add the
+# floorplan check on its routed layout
 OWN_CHECKS ?= scan-shift reset-x own-checks check-sdc-views lef-view-check liberty-view-check lvs-netlist-check
 OWN_CHECKS_FINAL := SCAN_NETLIST=$(BUILD)/6_final.v OWN_CHECKS_LAYOUT=$(BUILD)/6_final.odb OWN_CHECKS_ROUTED=1
 ECO_OWN_CHECKS_FINAL := SCAN_NETLIST=$(ECO_BUILD)/6_final.v OWN_CHECKS_LAYOUT=$(ECO_BUILD)/6_final.odb OWN_CHECKS_ROUTED=1 \
@@ -233,14 +249,18 @@ LP_OWN_CHECKS_FINAL := SCAN_NETLIST=$(LP_BUILD)/6_final.v OWN_CHECKS_LAYOUT=$(LP
   RESET_RTL_LIST=$(LP_SOURCE)/rtl.f OWN_CHECKS_SYNTH=$(BUILD)/1_synth.v
 GRADE_OWN_CHECKS_FINAL := SCAN_NETLIST=$(GRADE_BUILD)/6_final.v OWN_CHECKS_LAYOUT=$(GRADE_BUILD)/6_final.odb OWN_CHECKS_ROUTED=1 \
   RESET_RTL_LIST=$(GRADE_SOURCE)/rtl.f OWN_CHECKS_SYNTH=$(BUILD)/1_synth.v
+COMPACT_OWN_CHECKS_FINAL := SCAN_NETLIST=$(COMPACT_BUILD)/6_final.v OWN_CHECKS_LAYOUT=$(COMPACT_BUILD)/6_final.odb \
+  OWN_CHECKS_ROUTED=1 RESET_RTL_LIST=$(LP_SOURCE)/rtl.f OWN_CHECKS_SYNTH=$(COMPACT_BUILD)/1_synth.v \
+  FLOORPLAN_LAYOUT=$(COMPACT_BUILD)/6_final.odb
 SIGNOFF_JOBS ?= 8
-SIGNOFF_CONFIGS ?= 1.0 eco1 low_power 900
+SIGNOFF_CONFIGS ?= 1.0 eco1 low_power 900 compact
 signoff release:
-	rm -rf $(BUILD) $(ECO_BUILD) $(LP_BUILD) $(GRADE_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(LP_BUILD) $(GRADE_BUILD) $(COMPACT_BUILD)
 	$(MAKE) finish views
 	$(if $(filter eco1,$(SIGNOFF_CONFIGS)),$(MAKE) eco-layout eco-views)
 	$(if $(filter low_power,$(SIGNOFF_CONFIGS)),$(MAKE) lp-views)
 	$(if $(filter 900,$(SIGNOFF_CONFIGS)),$(MAKE) grade-views)
+	$(if $(filter compact,$(SIGNOFF_CONFIGS)),$(MAKE) compact-views)
 	@status=0; \
 	if [ -n "$(filter 1.0,$(SIGNOFF_CONFIGS))" ]; then \
 	  echo "$@: release 1.0, signoff/$(DESIGN).toml"; \
@@ -268,6 +288,14 @@ signoff release:
 	  tail -60 $(GRADE_BUILD)/logs/signoff.log; \
 	  for check in $(OWN_CHECKS) macro-gate-check macro-clock-report equivalence; do \
 	    $(GRADE_MAKE) $$check $(GRADE_OWN_CHECKS_FINAL) || status=1; done; \
+	fi; \
+	if [ -n "$(filter compact,$(SIGNOFF_CONFIGS))" ]; then \
+	  echo "$@: release 1.4, signoff/$(DESIGN)_$(COMPACT).toml"; \
+	  $(COMPACT_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(COMPACT_BUILD)/signoff > $(COMPACT_BUILD)/logs/signoff.log 2>&1 \
+	    || status=1; \
+	  tail -60 $(COMPACT_BUILD)/logs/signoff.log; \
+	  for check in $(OWN_CHECKS) check-floorplan macro-gate-check macro-clock-report; do \
+	    $(COMPACT_MAKE) $$check $(COMPACT_OWN_CHECKS_FINAL) || status=1; done; \
 	fi; \
 	echo "$@: $(SIGNOFF_CONFIGS): sign-off and own checks $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
 	exit $$status
@@ -333,7 +361,7 @@ eco-layout: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/naiad_rx.pin_order
 
 # The ECO's views, by the rules of release 1.0's in a make of its own on the ECO's build, which must not remake
 # the ECO's final database from release 1.0's stages
-ECO_MAKE := $(MAKE) BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/6_final.gds -o $(ECO_BUILD)/6_final.def \
+ECO_MAKE := $(MAKE) BUILD=$(ECO_BUILD) RELEASE_NAME=1.1 -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/6_final.gds -o $(ECO_BUILD)/6_final.def \
   -o $(ECO_BUILD)/platform/asap7_tech_7layer.lef -o $(ECO_BUILD)/power_sources.toml -o $(ECO_BUILD)/naiad_rx.pin_order
 eco-views: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/power_sources.toml
 	$(ECO_MAKE) views
@@ -386,7 +414,7 @@ lp-power-plan: lp-duty lp/power_plan.py
 	  $(ASAP7_LIB)/fakeregfile_64x64.lib --run $(LP_PLAN_RUN) --out doc/power_plan.rst
 
 # Layout of release 1.2 by release 1.0's stages, on the patched copy, and its views
-LP_MAKE := $(MAKE) BUILD=$(LP_BUILD) RTL_LIST=$(LP_SOURCE)/rtl.f
+LP_MAKE := $(MAKE) BUILD=$(LP_BUILD) RTL_LIST=$(LP_SOURCE)/rtl.f RELEASE_NAME=1.2.1
 lp-layout: $(LP_SOURCE)/design.json
 	$(LP_MAKE) finish
 lp-views: lp-layout
@@ -403,11 +431,23 @@ $(GRADE_SOURCE)/design.json: grade/source.py lp/source.py eco/source.py $(ECO_PA
 grade-source: $(GRADE_SOURCE)/design.json
 
 # Layout of release 1.3 by release 1.0's stages on the grade's copy, at its own period, and its views
-GRADE_MAKE := $(MAKE) BUILD=$(GRADE_BUILD) RTL_LIST=$(GRADE_SOURCE)/rtl.f FUNC_SDC=constraints/func_900.sdc
+GRADE_MAKE := $(MAKE) BUILD=$(GRADE_BUILD) RTL_LIST=$(GRADE_SOURCE)/rtl.f FUNC_SDC=constraints/func_900.sdc RELEASE_NAME=1.3
 grade-layout: $(GRADE_SOURCE)/design.json
 	$(GRADE_MAKE) finish
 grade-views: grade-layout
 	$(GRADE_MAKE) views
+
+# Layout of release 1.4 by release 1.0's stages on release 1.2's sources, on the compact outline, and its views.
+# compact-route stops at global route, where a new outline is judged
+COMPACT_MAKE := $(MAKE) BUILD=$(COMPACT_BUILD) RTL_LIST=$(LP_SOURCE)/rtl.f OUTLINE=compact RELEASE_NAME=1.4
+COMPACT_SIGNOFF := signoff run signoff/$(DESIGN)_$(COMPACT).toml -D build=$(BUILD) -D eco=$(ECO_BUILD) -D lp=$(LP_BUILD) \
+  -D compact=$(COMPACT_BUILD)
+compact-route: $(LP_SOURCE)/design.json
+	$(COMPACT_MAKE) $(COMPACT_BUILD)/5_1_global_route.odb
+compact-layout: $(LP_SOURCE)/design.json
+	$(COMPACT_MAKE) finish
+compact-views: compact-layout
+	$(COMPACT_MAKE) views
 
 # The grade's placed netlist against its patched RTL, by the flow's equivalence check
 grade-equivalence: grade-layout
@@ -441,6 +481,21 @@ grade-power-plan: grade/power_plan.py
 	  --report $(GRADE_PLAN_SIGNOFF)/report.json --limits signoff/$(DESIGN)_$(GRADE).limits.toml --liberty-dir $(ASAP7_LIB) \
 	  --run $(GRADE_PLAN_RUN) --lvt $(GRADE_PLAN_LVT) --slvt $(GRADE_PLAN_SLVT) --added-flops $(GRADE_PLAN_FLOPS) \
 	  --added-cells $(GRADE_PLAN_CELLS) --out doc/grade_power_plan.rst
+
+# Expected power of release 1.4, from release 1.2's sign-off power and wire (COMPACT_PLAN_SIGNOFF, run
+# COMPACT_PLAN_RUN), with the wire scaled by COMPACT_PLAN_WIRE: the dies' linear size ratio before layout, the
+# measured wire length (--wire-length-um LENGTH --wire-run RUN) after
+COMPACT_PLAN_SIGNOFF ?= $(LP_BUILD)/signoff
+COMPACT_PLAN_RUN ?= lp2
+COMPACT_PLAN_SPARES ?= 60
+COMPACT_PLAN_WIRE ?= --wire-ratio 0.868
+compact-power-plan: compact/power_plan.py
+	python3 compact/power_plan.py --instances $(COMPACT_PLAN_SIGNOFF)/power/instances.tsv \
+	  --report $(COMPACT_PLAN_SIGNOFF)/report.json --parasitics $(COMPACT_PLAN_SIGNOFF)/parasitics/TT.spef \
+	  --activity $(COMPACT_PLAN_SIGNOFF)/activity/activity.tcl --record runs/signoff_$(COMPACT_PLAN_RUN).txt \
+	  --limits signoff/$(DESIGN)_$(COMPACT).limits.toml --ceiling-config signoff/$(DESIGN)_$(LP).toml \
+	  --liberty-dir $(ASAP7_LIB) --run $(COMPACT_PLAN_RUN) --spare-groups $(COMPACT_PLAN_SPARES) $(COMPACT_PLAN_WIRE) \
+	  --out doc/compact_power_plan.rst
 
 # Each clock gate of a stage: its clock arrival, its enable's slack against it and the tree below it
 GATE_REPORT_STAGE ?= 4_1_cts

@@ -20,8 +20,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 report_units floorplan
 
-# Size a 2:1 die whose core holds them at 50% utilization, in whole row pairs
-set utilization 0.50
+# Size a 2:1 die whose core holds them at 50% utilization (65% on the compact outline), in whole row pairs
+set utilization [dict get {release 0.50 compact 0.65} $outline]
 set margin 1.08
 set row_height 0.27
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
@@ -29,7 +29,7 @@ set height [expr {(6 * $margin + sqrt(36 * $margin * $margin - 8 * (4 * $margin 
 set height [expr {ceil($height / (2 * $row_height)) * 2 * $row_height}]
 
 # Hold the outline once the RTL is frozen: set the die height in microns here
-set frozen_height 130.68
+set frozen_height [dict get {release 130.68 compact 113.40} $outline]
 if {$frozen_height ne ""} {
   set height $frozen_height
 }

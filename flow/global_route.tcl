@@ -2,11 +2,16 @@
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] lib.tcl]
-load_stage 4_1_cts {slow fast}
+load_stage $route_start {slow fast}
 free_scan_enable
 
 # Keep a quarter of each layer's tracks for the detailed router's detours and pin access
 set_global_routing_layer_adjustment M2-M7 0.25
+
+# Keep less in reserve on M6 and M7 of the compact outline, which carry no pins and a sixth of their tracks
+if {$outline eq "compact"} {
+  set_global_routing_layer_adjustment M6-M7 0.10
+}
 global_route -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
 
 # Time on the routes, and repair what they lost at both corners

@@ -14,6 +14,19 @@ if {[info exists ::env(NAIAD_FUNC_SDC)] && $::env(NAIAD_FUNC_SDC) ne ""} {
 
 set_thread_count $::env(NAIAD_THREADS)
 
+# Outline of the build: release 1.0's, which releases 1.0 to 1.3 keep, or the compact one of release 1.4
+set outline release
+if {[info exists ::env(NAIAD_OUTLINE)] && $::env(NAIAD_OUTLINE) ne ""} {
+  set outline $::env(NAIAD_OUTLINE)
+}
+if {$outline ni {release compact}} {
+  error "no outline $outline"
+}
+
+# Spare cells of the compact outline go in after the tree, and global route starts from them
+set route_start [dict get {release 4_1_cts compact 4_2_spares} $outline]
+set spare_prefix spare_
+
 # Tool-specific options of the router
 source $project_dir/tools/detailed_route_options.tcl
 

@@ -9,6 +9,7 @@ import sys
 views = sys.argv[1]
 database = sys.argv[2]
 tool_names = sys.argv[3].split()
+release = sys.argv[4]
 project = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # Generator of each view, by name
@@ -64,10 +65,11 @@ now = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%dT%H:%M:%SZ"
 with open(os.path.join(views, "MANIFEST.txt"), "w") as manifest:
     manifest.write("# Naiad-RX hand-off views\n")
     manifest.write("# generated-by: flow/manifest.py (make views)\n")
+    manifest.write(f"release {release}\n")
     manifest.write(f"commit {commit} ({state})\n")
     manifest.write(f"run make views, {now}, build folder {os.path.dirname(os.path.abspath(views))}\n")
     manifest.write(f"database 6_final.odb sha256 {sha256(database)}\n")
     manifest.write("\n# file sha256 generator\n")
     for name in names:
         manifest.write(f"{name} {sha256(os.path.join(views, name))} {generators[name]}\n")
-print(f"manifest: {len(names)} views, commit {commit[:12]} ({state})")
+print(f"manifest: release {release}, {len(names)} views, commit {commit[:12]} ({state})")

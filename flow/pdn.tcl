@@ -15,9 +15,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # Centre each M6 strap on a rail of its own net: a strap over a rail of the other net would cut that rail off from M7.
-# A strap every third rail pair spreads the feed current along the rows, on a layer that signals hardly use
+# A strap every third rail pair spreads the feed current along the rows, on a layer that signals hardly use. The
+# compact outline takes one every fifth, since M6 alone carries the routes that cross the register files
 set rail_pitch 0.54
-add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch [expr {3 * $rail_pitch}] -offset [expr {4 * $rail_pitch}]
+set strap_pairs [dict get {release 3 compact 5} $outline]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch [expr {$strap_pairs * $rail_pitch}] -offset [expr {4 * $rail_pitch}]
 
 # Wide M7 straps every 2 um, alternating, take the feed points
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 4.0 -offset 2.0
