@@ -41,7 +41,7 @@ include tools/tools.mk
 include tools/own_checks.mk
 
 .PHONY: eco-drc-windows macro-clock-report lp-picture gate-report lp-power-plan lp-unit lp-source lp-bench lp-verify lp-duty lp-layout lp-views macro-gate-check eco-picture eco-source eco-ci eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
-.PHONY: compact-power-plan compact-route compact-layout compact-views grade-picture grade-equivalence grade-source grade-bench grade-verify grade-fade-timing grade-unit grade-power-plan grade-layout grade-views path-report
+.PHONY: compact-picture compact-power-plan compact-route compact-layout compact-views grade-picture grade-equivalence grade-source grade-bench grade-verify grade-fade-timing grade-unit grade-power-plan grade-layout grade-views path-report
 .DELETE_ON_ERROR:
 
 all: finish
@@ -172,7 +172,8 @@ $(BUILD)/early.pass: $(BUILD)/3_3_place.odb signoff/naiad_rx.toml signoff/naiad_
 early: $(BUILD)/early.pass
 
 # Floorplan and scan targets of the placed design
-$(BUILD)/floorplan.pass: scripts/check_floorplan.tcl $(BUILD)/3_3_place.odb signoff/naiad_rx.toml
+$(BUILD)/floorplan.pass: scripts/check_floorplan.tcl $(or $(FLOORPLAN_LAYOUT),$(BUILD)/3_3_place.odb) \
+  $(if $(filter compact,$(OUTLINE)),signoff/naiad_rx_compact.toml,signoff/naiad_rx.toml)
 	@NAIAD_BUILD=$(BUILD) NAIAD_THREADS=$(THREADS) $(LAYOUT) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1 \
 	  || (grep "check_floorplan:" $(BUILD)/logs/check_floorplan.log; exit 1)
 	@grep -h "check_floorplan:" $(BUILD)/logs/check_floorplan.log
@@ -209,6 +210,10 @@ lp-picture: flow/picture.tcl
 grade-picture: flow/picture.tcl
 	@NAIAD_BUILD=$(GRADE_BUILD) NAIAD_PICTURE=6_final NAIAD_PICTURE_GATES=1 QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl \
 	  > $(GRADE_BUILD)/logs/picture_routed.log 2>&1
+
+compact-picture: flow/picture.tcl
+	@NAIAD_BUILD=$(COMPACT_BUILD) NAIAD_PICTURE=6_final NAIAD_PICTURE_GATES=1 QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl \
+	  > $(COMPACT_BUILD)/logs/picture_routed.log 2>&1
 
 eco-picture: $(ECO_BUILD)/6_final.gds flow/eco_picture.tcl
 	@NAIAD_BUILD=$(ECO_BUILD) QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/eco_picture.tcl > $(ECO_BUILD)/logs/eco_picture.log 2>&1

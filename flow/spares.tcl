@@ -39,7 +39,7 @@ for {set row 0} {$row < $rows} {incr row} {
     set x [expr {$area_lx + ($column + 0.5) * $pitch_x}]
     set y [expr {$area_ly + ($row + 0.5) * $pitch_y}]
     set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_master] ${group}_tie]
-    set tie_net [odb::dbNet_create $block ${group}_tie]
+    set tie_net [odb::dbNet_create $block ${group}_low]
     [$tie findITerm L] connect $tie_net
     set members [list $tie]
     foreach {kind master_name} $group_cells {

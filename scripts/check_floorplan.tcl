@@ -1,15 +1,26 @@
 # Naiad-RX floorplan and scan check
 
-set project_dir [file dirname [file dirname [file normalize [info script]]]]
-set build_dir [file normalize $::env(NAIAD_BUILD)]
-set platform_dir /opt/orfs/flow/platforms/asap7
+# Take the outline and the spare cell prefix from the flow
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow lib.tcl]
 read_lef $build_dir/platform/asap7_tech_7layer.lef
 foreach vt {R L SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform_dir/lef/fakeregfile_128x64.lef
 read_lef $platform_dir/lef/fakeregfile_64x64.lef
-read_db $build_dir/3_3_place.odb
+
+# Read the placed design, or another stage of it that FLOORPLAN_LAYOUT names
+set layout $build_dir/3_3_place.odb
+if {[info exists ::env(FLOORPLAN_LAYOUT)] && $::env(FLOORPLAN_LAYOUT) ne ""} {
+  set layout [file normalize $::env(FLOORPLAN_LAYOUT)]
+}
+if {![file isfile $layout]} {
+  puts "check_floorplan: FAIL layout $layout exists"
+  puts "check_floorplan: 1 failures"
+  exit 1
+}
+puts "check_floorplan: reading $layout on the $outline outline"
+read_db $layout
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -34,26 +45,43 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 judge [expr {abs([$die dx] - 2 * [$die dy]) <= 2}] [format "die %.3f x %.3f um is 2:1 with the long side south" [um [$die dx]] [um [$die dy]]]
 
-# Starting utilization: synthesized cells and macros over the core, 50% before rounding the rows up
+# Hold the compact die to the nanometre
+if {$outline eq "compact"} {
+  judge [expr {[$die dx] == round(226.80 * $dbu) && [$die dy] == round(113.40 * $dbu)}] \
+    [format "die %.3f x %.3f um is exactly the compact outline's 226.800 x 113.400 um" [um [$die dx]] [um [$die dy]]]
+}
+
+# Starting utilization: synthesized cells and macros over the core, 50% before rounding the rows up (65% on the compact
+# outline, which the rows round to exactly 64.89%)
 set cell_area 0.0
 set macro_area 0.0
-set netlist [open $build_dir/1_synth.v]
-while {[gets $netlist line] >= 0} {
-  if {[regexp {^\s+([A-Za-z0-9_]+)\s+\S+\s+\($} $line -> master_name]} {
-    set master [$db findMaster $master_name]
-    if {$master ne "NULL"} {
-      set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-      if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-      } else {
-        set cell_area [expr {$cell_area + $area}]
+set synth_netlist $build_dir/1_synth.v
+if {![file isfile $synth_netlist]} {
+  judge 0 "starting utilization: no synthesized netlist $synth_netlist"
+} else {
+  set netlist [open $synth_netlist]
+  while {[gets $netlist line] >= 0} {
+    if {[regexp {^\s+([A-Za-z0-9_]+)\s+\S+\s+\($} $line -> master_name]} {
+      set master [$db findMaster $master_name]
+      if {$master ne "NULL"} {
+        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[$master isBlock]} {
+          set macro_area [expr {$macro_area + $area}]
+        } else {
+          set cell_area [expr {$cell_area + $area}]
+        }
       }
     }
   }
+  close $netlist
+  set utilization [expr {100 * ($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
+  set text [format "starting utilization %.2f%% (cells %.1f um2, macros %.1f um2)" $utilization $cell_area $macro_area]
+  if {$outline eq "compact"} {
+    judge [expr {[format %.2f $utilization] eq "64.89"}] "$text is the compact outline's 64.89%"
+  } else {
+    judge [expr {$utilization > 49.0 && $utilization <= 50.0}] $text
+  }
 }
-close $netlist
-set utilization [expr {100 * ($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
-judge [expr {$utilization > 49.0 && $utilization <= 50.0}] [format "starting utilization %.2f%% (cells %.1f um2, macros %.1f um2)" $utilization $cell_area $macro_area]
 
 # Macros: one row along the north edge in data-flow order, each pair facing its pin channel, the west one mirrored
 set expected {
@@ -178,9 +206,28 @@ foreach net [$block getNets] {
 }
 judge [expr {$high == 0}] "no supply shape above M7 ($high found)"
 
-# Feed points in the sign-off configuration: those that the grid stage laid, each on an M7 strap of its own net
-set config [read [open $project_dir/signoff/naiad_rx.toml]]
-set laid [read [open $build_dir/power_sources.toml]]
+# Feed points in the sign-off configuration of the outline: those that the grid stage laid, each on an M7 strap of its own net
+set config_file [dict get {release signoff/naiad_rx.toml compact signoff/naiad_rx_compact.toml} $outline]
+if {[info exists ::env(NAIAD_SIGNOFF_CONFIG)] && $::env(NAIAD_SIGNOFF_CONFIG) ne ""} {
+  set config_file $::env(NAIAD_SIGNOFF_CONFIG)
+}
+set config_file [file join $project_dir $config_file]
+set config ""
+set laid ""
+foreach {label file_name} [list "sign-off configuration" $config_file "feed points of the grid" $build_dir/power_sources.toml] {
+  if {![file isfile $file_name]} {
+    judge 0 "$label $file_name exists"
+    continue
+  }
+  set channel [open $file_name]
+  if {$file_name eq $config_file} {
+    set config [read $channel]
+    puts "check_floorplan: feed points from $config_file"
+  } else {
+    set laid [read $channel]
+  }
+  close $channel
+}
 foreach net_name {VDD VSS} {
   set laid_points {}
   set config_points {}
@@ -222,7 +269,7 @@ set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[regexp {_ASAP7_75t_(R|L|SL)$} $master_name -> vt] && ![string match TAPCELL* $master_name]} {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $master_name -> vt] && ![regexp {^(TAPCELL|FILLER|DECAP)} $master_name]} {
     incr cells
     if {$vt eq "SL"} {
       incr slvt
@@ -287,12 +334,21 @@ proc next_link {net} {
   return $found
 }
 
+# Count the scan flops, leaving out the spare ones by name
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr scan_flops
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
+puts "check_floorplan: skipped $spare_flops spare scan flops named ${spare_prefix}* in the scan flop, chain and scan_en counts,\
+ since spare flops are in no chain and their SE is tied low until a metal-only fix uses them"
+set spare_chained 0
 set chained 0
 for {set chain 0} {$chain < 8} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -313,7 +369,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
       set ending $target
       break
     }
-    incr length
+    if {[string match ${spare_prefix}* [$target getName]]} {
+      incr spare_chained
+    } else {
+      incr length
+    }
     incr inversions
     lappend clocks [clock_port [$target findITerm CLK]]
     set last $target
@@ -330,6 +390,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   judge [expr {$inversions % 2 == 0}] "chain $chain passes its data unchanged ($inversions inversions)"
   judge [expr {![string match {*.stage1*} [$last getName]]}] "chain $chain does not end on a synchronizer's first stage"
 }
+judge [expr {$spare_chained == 0}] "no spare flop in the chains ($spare_chained met)"
 judge [expr {$chained == $scan_flops}] "the chains hold all $scan_flops scan flops ($chained chained)"
 
 # Scan enable: every SE pin behind a buffer tree, not on the port's own net
@@ -345,7 +406,9 @@ while {[llength $queue]} {
     }
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SE" && [string match SDFH* [[$inst getMaster] getName]]} {
-      incr reached
+      if {![string match ${spare_prefix}* [$inst getName]]} {
+        incr reached
+      }
     } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
       lappend queue [[$inst findITerm Y] getNet]
     }

@@ -20,7 +20,8 @@ proc finish {} {
 set layout $::env(OWN_CHECKS_LAYOUT)
 set routed [expr {[info exists ::env(OWN_CHECKS_ROUTED)] && $::env(OWN_CHECKS_ROUTED) eq "1"}]
 set spef [expr {[info exists ::env(OWN_CHECKS_SPEF)] ? $::env(OWN_CHECKS_SPEF) : ""}]
-# The outline was frozen from release 1.0's synthesis, so an ECO's build names that netlist for the outline's target
+# The outline was frozen from release 1.0's synthesis, so an ECO's build names that netlist for the outline's target.
+# The compact outline was frozen from release 1.2's synthesis, which its own build holds
 set synth_netlist $::env(NAIAD_BUILD)/1_synth.v
 if {[info exists ::env(OWN_CHECKS_SYNTH)] && $::env(OWN_CHECKS_SYNTH) ne ""} {
   set synth_netlist $::env(OWN_CHECKS_SYNTH)
@@ -49,7 +50,9 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 puts "own-check-info: reading $layout"
 
-# Count logic cells by threshold voltage, leaving out taps, fillers and decaps
+puts "own-check-info: outline $outline"
+
+# Count logic cells by threshold voltage, leaving out taps, fillers and decaps. Spare cells count, as every placed cell does
 set cells 0
 set slvt_cells 0
 foreach inst [$block getInsts] {
@@ -65,7 +68,14 @@ foreach inst [$block getInsts] {
 set slvt_share [expr {$cells ? 100.0 * $slvt_cells / $cells : 100.0}]
 judge slvt_share [format "%.2f%%(%d/%d)" $slvt_share $slvt_cells $cells] "<=28%" [expr {$cells > 0 && $slvt_share <= 28.0}]
 
-# Starting utilization of synthesized cells and macros over the core, which the rows round to just under 50%
+# Hold the die to its outline to the nanometre
+set die [$block getDieArea]
+set outline_size [dict get {release {261.36 130.68} compact {226.80 113.40}} $outline]
+judge die_size [format "%.3fx%.3fum" [microns [$die dx]] [microns [$die dy]]] [format "%.3fx%.3fum" {*}$outline_size] \
+  [expr {[$die dx] == [dbu [lindex $outline_size 0]] && [$die dy] == [dbu [lindex $outline_size 1]]}]
+
+# Starting utilization of synthesized cells and macros over the core, which the rows round to just under 50%, or to exactly
+# 64.89% on the compact outline
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set synth_area 0.0
@@ -84,7 +94,11 @@ if {[file isfile $synth_netlist]} {
   }
   close $netlist
   set utilization [expr {100.0 * $synth_area / $core_area}]
-  judge starting_utilization [format "%.2f%%" $utilization] "49-50%" [expr {$utilization > 49.0 && $utilization <= 50.0 && $unknown_masters == 0}]
+  if {$outline eq "compact"} {
+    judge starting_utilization [format "%.2f%%" $utilization] "64.89%" [expr {[format %.2f $utilization] eq "64.89" && $unknown_masters == 0}]
+  } else {
+    judge starting_utilization [format "%.2f%%" $utilization] "49-50%" [expr {$utilization > 49.0 && $utilization <= 50.0 && $unknown_masters == 0}]
+  }
   if {$unknown_masters} {
     puts "own-check-info: $unknown_masters instances of the synthesized netlist have no master in the libraries"
   }
@@ -200,7 +214,6 @@ set west_ports [list clk rst_n pclk presetn apb_psel apb_penable apb_pwrite {*}[
   {*}[bits apb_prdata 32] apb_pready apb_pslverr scan_en test_mode {*}[bits scan_in 8] {*}[bits scan_out 8]]
 
 # Signal pins as placed: edge, layer and centre
-set die [$block getDieArea]
 set placed [dict create]
 foreach bterm [$block getBTerms] {
   set bpin [lindex [$bterm getBPins] 0]
@@ -290,5 +303,320 @@ if {$south_names ne $south_order} {
 # West edge: APB, scan, clocks and resets, and no pin elsewhere
 judge west_pins "[llength $west_names]_west,[llength $other_edges]_elsewhere" "[llength $west_ports]_west,0_elsewhere" \
   [expr {[lsort $west_names] eq [lsort $west_ports] && [llength $other_edges] == 0}]
+
+# Order the west edge south to north
+set west_pins {}
+dict for {name pin} $placed {
+  lassign $pin edge layer x y
+  if {$edge eq "west"} {
+    lappend west_pins [list $name $y]
+  }
+}
+set west_order [lmap pin [lsort -real -index 1 $west_pins] {lindex $pin 0}]
+set in_order 0
+foreach expected $west_ports actual $west_order {
+  if {$expected ne $actual} {
+    break
+  }
+  incr in_order
+}
+judge west_pin_order "$in_order/[llength $west_order]_in_order" "[llength $west_ports]/[llength $west_ports]_in_order" \
+  [expr {$west_order eq $west_ports && [llength [lsort -unique -index 1 $west_pins]] == [llength $west_pins]}]
+if {$west_order ne $west_ports} {
+  puts "own-check-info: the west edge departs from the interface order at position $in_order ([lindex $west_order $in_order] for [lindex $west_ports $in_order])"
+}
+
+# Check pin layers
+set on_layer 0
+set off_layer {}
+foreach {names layer} [list $south_order M5 $west_ports M4] {
+  foreach name $names {
+    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] eq $layer} {
+      incr on_layer
+    } elseif {[dict exists $placed $name]} {
+      lappend off_layer "${name}([lindex [dict get $placed $name] 1])"
+    } else {
+      lappend off_layer "${name}(no_pin)"
+    }
+  }
+}
+set pin_count [expr {[llength $south_order] + [llength $west_ports]}]
+judge pin_layers "$on_layer/${pin_count}_on_M5_south_M4_west" "$pin_count/${pin_count}_on_M5_south_M4_west" [expr {[llength $off_layer] == 0}]
+if {[llength $off_layer]} {
+  puts "own-check-info: pins off their edge's layer: [lrange $off_layer 0 9]"
+}
+
+# Find the spare cells
+set spare_cells {}
+foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    lappend spare_cells $inst
+  }
+}
+if {$outline ne "compact"} {
+  puts "own-check-info: the $outline outline has no spare cells"
+  judge spare_cells "[llength $spare_cells]_named_${spare_prefix}*" "0_named_${spare_prefix}*" [expr {[llength $spare_cells] == 0}]
+  finish
+}
+puts "own-check-info: [llength $spare_cells] spare cells named ${spare_prefix}* are counted in slvt_share and placed_utilization,\
+ as the utilization and the Vt mix count them; no other judgment skips them (0 skipped)"
+
+# Parse a spare cell's name
+proc spare_name {name} {
+  if {![regexp "^(${::spare_prefix}r(\\d+)c(\\d+))_(\[a-z0-9\]+)\$" $name -> group row column kind]} {
+    return {}
+  }
+  scan $row %d row
+  scan $column %d column
+  return [list $group $row $column $kind]
+}
+
+# Find a group's tie net
+proc tie_net {group} {
+  set tie [[ord::get_db_block] findInst ${group}_tie]
+  if {$tie eq "NULL" || [$tie findITerm L] eq "NULL"} {
+    return NULL
+  }
+  return [[$tie findITerm L] getNet]
+}
+
+# Sort spare cells into groups
+set group_masters {
+  tie TIELOx1_ASAP7_75t_R
+  inv0 INVx2_ASAP7_75t_R
+  inv1 INVx2_ASAP7_75t_R
+  nand NAND2x1_ASAP7_75t_R
+  nor NOR2x1_ASAP7_75t_R
+  ao AO21x1_ASAP7_75t_R
+  buf BUFx2_ASAP7_75t_R
+  flop SDFHx1_ASAP7_75t_R
+}
+set spare_columns 12
+set spare_rows 5
+set groups [dict create]
+set stray {}
+foreach inst $spare_cells {
+  lassign [spare_name [$inst getName]] group row column kind
+  if {$group ne "" && [dict exists $group_masters $kind]} {
+    dict set groups $group $kind $inst
+  } else {
+    lappend stray [$inst getName]
+  }
+}
+
+# Count complete groups
+set complete 0
+set incomplete {}
+for {set row 0} {$row < $spare_rows} {incr row} {
+  for {set column 0} {$column < $spare_columns} {incr column} {
+    set group [format "%sr%dc%02d" $spare_prefix $row $column]
+    set members [expr {[dict exists $groups $group] ? [dict get $groups $group] : {}}]
+    set wrong {}
+    dict for {kind master_name} $group_masters {
+      if {![dict exists $members $kind]} {
+        lappend wrong "${kind}_missing"
+      } elseif {[[[dict get $members $kind] getMaster] getName] ne $master_name} {
+        lappend wrong "${kind}_is_[[[dict get $members $kind] getMaster] getName]"
+      }
+    }
+    if {[llength $wrong]} {
+      lappend incomplete "${group}([join $wrong ,])"
+    } else {
+      incr complete
+    }
+    dict unset groups $group
+  }
+}
+foreach group [dict keys $groups] {
+  lappend stray {*}[lmap inst [dict values [dict get $groups $group]] {$inst getName}]
+}
+judge spare_groups "${complete}_complete,[llength $incomplete]_incomplete,[llength $stray]_stray_cells" \
+  "[expr {$spare_rows * $spare_columns}]_complete,0_incomplete,0_stray_cells" \
+  [expr {$complete == $spare_rows * $spare_columns && [llength $incomplete] == 0 && [llength $stray] == 0}]
+if {[llength $incomplete]} {
+  puts "own-check-info: spare groups not as built: [lrange $incomplete 0 9]"
+}
+if {[llength $stray]} {
+  puts "own-check-info: spare cells outside the grid's groups: [lrange $stray 0 9]"
+}
+
+# Measure each cell from its grid point. A group goes in as one line starting 2 um west of its point, whose farthest
+# centre lies 1.9 um away, and the legalizer moves cells up to about 3 um more; 5 um stays far inside the 18.7 x 15.1 um grid
+set spare_reach 5.0
+set area_x [microns [$core xMin]]
+set area_y [microns [$core yMin]]
+set pitch_x [expr {([microns [$core xMax]] - $area_x) / $spare_columns}]
+set pitch_y [expr {([macro_row_bottom] - 2.0 - $area_y) / $spare_rows}]
+set farthest 0.0
+set farthest_name ""
+set beyond {}
+foreach inst $spare_cells {
+  lassign [spare_name [$inst getName]] group row column kind
+  if {$group eq "" || $row >= $spare_rows || $column >= $spare_columns} {
+    continue
+  }
+  set box [$inst getBBox]
+  set distance [expr {abs([microns [expr {([$box xMin] + [$box xMax]) / 2.0}]] - ($area_x + ($column + 0.5) * $pitch_x)) + \
+    abs([microns [expr {([$box yMin] + [$box yMax]) / 2.0}]] - ($area_y + ($row + 0.5) * $pitch_y))}]
+  if {$distance > $farthest} {
+    set farthest $distance
+    set farthest_name [$inst getName]
+  }
+  if {$distance > $spare_reach} {
+    lappend beyond [format "%s(%.2fum)" [$inst getName] $distance]
+  }
+}
+judge spare_placement [format "farthest_%.2fum,%d_beyond" $farthest [llength $beyond]] [format "<=%.2fum" $spare_reach] \
+  [expr {[llength $spare_cells] > 0 && [llength $beyond] == 0}]
+puts [format "own-check-info: spare grid %.2f x %.2f um from (%.2f, %.2f) um, farthest cell %s at %.2f um" \
+  $pitch_x $pitch_y $area_x $area_y $farthest_name $farthest]
+if {[llength $beyond]} {
+  puts "own-check-info: spare cells beyond ${spare_reach} um of their grid point: [lrange $beyond 0 9]"
+}
+
+# List a cell's signal pins
+proc signal_pins {inst direction} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq $direction && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Find other drivers of tie nets
+set foreign_drivers {}
+foreach inst $spare_cells {
+  lassign [spare_name [$inst getName]] group row column kind
+  if {$kind ne "tie"} {
+    continue
+  }
+  set tie_output [$inst findITerm L]
+  set tie_net [tie_net $group]
+  if {$tie_net eq "NULL"} {
+    lappend foreign_drivers "${group}_tie(open)"
+  } else {
+    foreach iterm [$tie_net getITerms] {
+      if {[$iterm getIoType] in {OUTPUT INOUT} && [[$iterm getMTerm] getSigType] ni {POWER GROUND} && $iterm ne $tie_output} {
+        lappend foreign_drivers "[$tie_net getName]([[$iterm getInst] getName]/[[$iterm getMTerm] getName])"
+      }
+    }
+    foreach bterm [$tie_net getBTerms] {
+      lappend foreign_drivers "[$tie_net getName]([$bterm getName])"
+    }
+  }
+}
+# Check inputs are on their tie
+set tied 0
+set untied {}
+set inputs 0
+foreach inst $spare_cells {
+  set group [lindex [spare_name [$inst getName]] 0]
+  set tie_net [expr {$group eq "" ? "NULL" : [tie_net $group]}]
+  foreach iterm [signal_pins $inst INPUT] {
+    incr inputs
+    if {$tie_net ne "NULL" && [$iterm getNet] eq $tie_net} {
+      incr tied
+    } else {
+      set net [$iterm getNet]
+      lappend untied "[$inst getName]/[[$iterm getMTerm] getName]([expr {$net eq "NULL" ? "open" : [$net getName]}])"
+    }
+  }
+}
+judge spare_inputs_tied "$tied/${inputs}_tied,[llength $foreign_drivers]_other_drivers" "$inputs/${inputs}_tied,0_other_drivers" \
+  [expr {$inputs > 0 && [llength $untied] == 0 && [llength $foreign_drivers] == 0}]
+if {[llength $untied]} {
+  puts "own-check-info: spare inputs off their tie: [lrange $untied 0 9]"
+}
+if {[llength $foreign_drivers]} {
+  puts "own-check-info: tie nets with other drivers: [lrange $foreign_drivers 0 9]"
+}
+
+# Check outputs are open
+set outputs 0
+set open_outputs 0
+set loaded {}
+foreach inst $spare_cells {
+  foreach iterm [signal_pins $inst OUTPUT] {
+    if {[[$inst getMaster] getName] eq [dict get $group_masters tie]} {
+      continue
+    }
+    incr outputs
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+      incr open_outputs
+    } else {
+      lappend loaded "[$inst getName]/[[$iterm getMTerm] getName]([$net getName])"
+    }
+  }
+}
+judge spare_outputs_open "$open_outputs/${outputs}_open" "$outputs/${outputs}_open" [expr {$outputs > 0 && $open_outputs == $outputs}]
+if {[llength $loaded]} {
+  puts "own-check-info: spare outputs on a net with other pins: [lrange $loaded 0 9]"
+}
+
+# Read spare names in the chain file
+set chain_file $::env(NAIAD_BUILD)/scan_chains.txt
+set chain_names [dict create]
+set chain_file_state read
+if {[file isfile $chain_file]} {
+  set chains 0
+  set file [open $chain_file]
+  while {[gets $file line] >= 0} {
+    if {[string match "chain *" $line]} {
+      incr chains
+    } elseif {[string match ${spare_prefix}* [string trim $line]]} {
+      dict set chain_names [string trim $line] 1
+    }
+  }
+  close $file
+  puts "own-check-info: $chains chains in $chain_file"
+  if {$chains == 0} {
+    set chain_file_state unparsed
+  }
+} else {
+  set chain_file_state absent
+  puts "own-check-info: no chain list $chain_file, so the spare flops are judged by their connections alone"
+}
+
+# Check each spare flop
+set listed {}
+set flops 0
+set unchained 0
+set chained_flops {}
+foreach inst $spare_cells {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr flops
+  set group [lindex [spare_name [$inst getName]] 0]
+  set tie_net [expr {$group eq "" ? "NULL" : [tie_net $group]}]
+  set faults {}
+  foreach pin {SI SE CLK D} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || $tie_net eq "NULL" || [$iterm getNet] ne $tie_net} {
+      lappend faults ${pin}_off_tie
+    }
+  }
+  set output [$inst findITerm QN]
+  if {$output eq "NULL" || ([$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] + [llength [[$output getNet] getBTerms]] > 1)} {
+    lappend faults QN_loaded
+  }
+  if {[dict exists $chain_names [$inst getName]]} {
+    lappend faults in_chain_list
+    lappend listed [$inst getName]
+  }
+  if {[llength $faults]} {
+    lappend chained_flops "[$inst getName]([join $faults ,])"
+  } else {
+    incr unchained
+  }
+}
+judge spare_flops_unchained "$unchained/${flops}_unchained,[llength $listed]_listed[expr {$chain_file_state eq "unparsed" ? ",chain_list_unparsed" : ""}]" \
+  "$flops/${flops}_unchained,0_listed" [expr {$flops > 0 && $unchained == $flops && [llength $listed] == 0 && $chain_file_state ne "unparsed"}]
+if {[llength $chained_flops]} {
+  puts "own-check-info: spare flops with a scan connection: [lrange $chained_flops 0 9]"
+}
 
 finish
