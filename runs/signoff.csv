@@ -33,6 +33,23 @@ naiad_rx_900,setup_slack_ns,0.045178
 naiad_rx_900,synth_cells,94338
 naiad_rx_900,timed_endpoints,73793
 naiad_rx_900,wire_length_um,542716
+naiad_rx_compact,bench_kernels,12
+naiad_rx_compact,bench_rls_update_cycles,140
+naiad_rx_compact,bench_symbol_cycles,544
+naiad_rx_compact,cell_area_um2,15641.1
+naiad_rx_compact,core_area_um2,24989
+naiad_rx_compact,die_area_um2,25719.1
+naiad_rx_compact,excepted_endpoints,326
+naiad_rx_compact,exceptions,11
+naiad_rx_compact,hold_slack_ns,0.009543
+naiad_rx_compact,max_delays_ns,1.25
+naiad_rx_compact,period_ns,1.25
+naiad_rx_compact,power_mw,45.616
+naiad_rx_compact,rls_update_cycles_at_16_kernels,248.889
+naiad_rx_compact,setup_slack_ns,0.058477
+naiad_rx_compact,synth_cells,91429
+naiad_rx_compact,timed_endpoints,73793
+naiad_rx_compact,wire_length_um,476071
 naiad_rx_eco1,bench_kernels,12
 naiad_rx_eco1,bench_rls_update_cycles,140
 naiad_rx_eco1,bench_symbol_cycles,544
