@@ -41,7 +41,7 @@ include tools/tools.mk
 include tools/own_checks.mk
 
 .PHONY: eco-drc-windows macro-clock-report lp-picture gate-report lp-power-plan lp-unit lp-source lp-bench lp-verify lp-duty lp-layout lp-views macro-gate-check eco-picture eco-source eco-ci eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
-.PHONY: compact-picture compact-power-plan compact-route compact-layout compact-views grade-picture grade-equivalence grade-source grade-bench grade-verify grade-fade-timing grade-unit grade-power-plan grade-layout grade-views path-report
+.PHONY: compact-ci compact-picture compact-power-plan compact-route compact-layout compact-views grade-picture grade-equivalence grade-source grade-bench grade-verify grade-fade-timing grade-unit grade-power-plan grade-layout grade-views path-report
 .DELETE_ON_ERROR:
 
 all: finish
@@ -193,7 +193,7 @@ lint:
 model-test:
 	cd model && python3 -m pytest -q --slow tests
 
-ci: lint model-test bench ci-flow eco-ci lp-bench lp-unit lp-unit-locked grade-bench
+ci: lint model-test bench ci-flow eco-ci lp-bench lp-unit lp-unit-locked grade-bench compact-ci
 
 # Figures of the placed design, and its picture
 report: $(BUILD)/3_3_place.odb flow/report.tcl
@@ -453,6 +453,10 @@ compact-layout: $(LP_SOURCE)/design.json
 	$(COMPACT_MAKE) finish
 compact-views: compact-layout
 	$(COMPACT_MAKE) views
+
+# The compact outline through placement and its floorplan check, for CI
+compact-ci: $(LP_SOURCE)/design.json
+	$(COMPACT_MAKE) $(COMPACT_BUILD)/floorplan.pass
 
 # The grade's placed netlist against its patched RTL, by the flow's equivalence check
 grade-equivalence: grade-layout
