@@ -382,3 +382,107 @@ scale the per-macro figures with the clock. The specification gives the
 prefix's and the filter's span at 450 MS/s. Both grades keep the same ``ID``,
 because the function and register map are unchanged and the locked testbench
 reads it.
+
+Compact outline review (release 1.4)
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 7 25 20 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - CO-1
+     - The pin order file records each pin's coordinates, and the grid script
+       centres the feed points on the core. On the compact die the SNR group
+       moves to about x 184 to 215 µm and the west pins fit only below the
+       macro row at a 0.72 µm pitch, so release 1.0's file puts pins beyond
+       the east edge and inside the macro row, and release 1.0's feed points
+       (28 and 32) fall off the die.
+     - major
+     - The compact build writes its own pin order and feed point files into
+       ``views/compact/`` under ``[[rebuilt]]``, sign-off's ``[frozen]``
+       keeps only the ports and the pin order (edges and order) of release
+       1.0, and the configuration takes its feed points from the compact
+       build. The integration notes give the compact coordinates and the
+       13.2 µm gap that two instances leave at a 240 µm pitch.
+     - Sign-off ``frozen``, ``rebuilt`` and ``ir`` of release 1.4. The own
+       pin checks (edge, layer, order, pin order file) and the floorplan
+       check's feed points.
+     - Closed. Run ``compact3``'s sign-off passes ``frozen`` (ports and pin
+       order), ``rebuilt`` (13 views, pin order and feed point files
+       included) and ``ir`` with the 21 feed points of each rail. The own
+       checks pass 219 of 219 pins in the pin order file, south and west
+       order and layers, and the floorplan check matches the configuration's
+       feed points to the grid's.
+   * - CO-2
+     - Spare flops placed after global placement stop the scan stitcher, or,
+       placed after stitching, fail the floorplan check's chain and
+       ``scan_en`` counts by about 60 flops. A dont_touch spare flop stops
+       the tree builder.
+     - major
+     - The spare groups go in after the tree and before global route, are
+       set dont_touch only then, and carry one name prefix that the scan,
+       floorplan and layout checks skip by name, with a written reason and a
+       printed count.
+     - ``make scan-shift`` and the floorplan check on the compact layout.
+       Sign-off ``structure``, ``equiv`` and ``clocks``.
+     - Closed. On run ``compact3`` the scan shift passes through all eight
+       chains of the routed netlist, the floorplan check skips 60 spare
+       flops by name and finds none in a chain, and the own checks find 840
+       of 840 spare inputs tied, 420 of 420 outputs open and 60 of 60 flops
+       out of the chains. Sign-off passes ``structure``, ``equiv`` and
+       ``clocks``. The first routed layout (run ``compact2``) named each tie
+       net as its tie cell, which sign-off's netlist reader refused, so the
+       nets now end in ``_low``.
+   * - CO-3
+     - The rows left after macros, keep-outs and taps give a row density of
+       0.72 at global placement and about 75% after routing, and the
+       placement script's density of 0.60 lies below the uniform density, so
+       the placer leaves no local whitespace. Padding the densest cones by a
+       site each side would add about 9 points.
+     - major
+     - The specification states the row density, the compact placement
+       density lies above 0.72 with a stated margin, padding has a budget
+       judged on the congestion map, the levers keep release 1.3's order,
+       and the first layout goes only to global route.
+     - The first global route and the trials at global route, recorded in
+       ``runs/compact_layout.rst``.
+     - Closed, with one departure. The measured row density is 0.714 at
+       global placement and 0.748 after global route, and the placement
+       density is 0.80. Run ``compact1`` went only to global route, and
+       twelve trials each judged one fix there. Attempt 2 (run ``compact2``)
+       left 10 gcell edges one track over the capacity that the layer
+       adjustment leaves, each with free tracks, where release 1.2.1's run
+       ``lp2`` left 132. The detailed route then ended with no violation.
+       Detailed routing started with that residue, not with none; the run
+       record states it.
+   * - CO-4
+     - A smaller die would let one row pair less pass a lock with no
+       minimum, and the rounding holds 113.40 µm only up to 16,242.8 µm² of
+       synthesis.
+     - minor
+     - The height is frozen at 113.40 µm in the floorplan script, the locked
+       goal holds 25,719 to 25,720 µm², and the own check holds 226.80 x
+       113.40 µm and 64.89%.
+     - Sign-off ``goals``. The own die size and utilization checks.
+     - Closed. Sign-off passes ``goals`` with the die area of run
+       ``compact3``, and the own checks pass ``die_size`` (226.800 x
+       113.400 µm) and ``starting_utilization`` (64.89%). A die grown by one
+       row pair and release 1.0's synthesis in place of release 1.2's each
+       failed them (``runs/own_check_faults.rst``).
+   * - CO-5
+     - On a 20 µm grid a fix can lie 20 µm of routed wire from the nearest
+       group, and no group can stand in the macro row or its channels.
+     - minor
+     - The plan states the reach as about 20 µm of routed wire in the rows,
+       and further in the channels.
+     - The specification's spare cell table. A later metal-only ECO.
+     - Closed for the statement. The specification gives a reach of 16.9 µm
+       (Manhattan, to a group's centre) in the rows below the macro row and
+       more in the channels and gaps. No metal-only ECO has used the spares
+       yet.

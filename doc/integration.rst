@@ -25,21 +25,33 @@ added two sinks to one leaf of the tree and routed its net again, so the
 figures below hold for release 1.1 to within that.
 A top that places release 1.1 reads the views of ``views/eco1/``.
 
+Release 1.2 is release 1.1's function with gated register file and bank
+clocks, laid out afresh on the same footprint (commit ``c02f492``, run
+``lp1``). Release 1.2.1 is release 1.2 laid out again with each register
+file's gates fed from a tap up the clock tree (run ``lp2``), and
+``views/low_power/`` now holds its views. Its LEF abstract, pin order and
+feed points are equal to release 1.2's. Its timing models differ, and its
+constraints for the top put the ``clk`` latency at the port registers at
+293.7, 225.7 and 187.0 ps at SS, TT and FF, where release 1.2's gave 291.1,
+223.0 and 184.2 ps. A top that placed release 1.2 takes release 1.2.1's
+timing models and constraints for the top. The figures below for release
+1.2.1 are from run ``lp2``.
+
 Release 1.3, the 900 MHz grade
 ------------------------------
 
-Release 1.3 is release 1.2 with ``clk`` at 900 MHz (1.111 ns), laid out
+Release 1.3 is release 1.2.1 with ``clk`` at 900 MHz (1.111 ns), laid out
 afresh on the same outline, pins, pin order, power grid and feed points. Its
 views are in ``views/grade_900/`` (run ``grade3``, whose whole sign-off
 passed); its LEF abstract, pin order and feed points describe the same
 footprint, and its timing models and constraints for the top are its own. A
 top that places release 1.3 reads those views, clocks ``clk`` at up to
 900 MHz and keeps ``pclk`` at 100 MHz or slower. Everything in the sections
-below holds for release 1.3 as for release 1.2 except the figures given
+below holds for release 1.3 as for release 1.2.1 except the figures given
 here.
 
-Latency. Every port's latency in cycles is release 1.2's, so in time it is
-1.111/1.25 of release 1.2's. The clock reaches the port registers after the
+Latency. Every port's latency in cycles is release 1.2.1's, so in time it is
+1.111/1.25 of release 1.2.1's. The clock reaches the port registers after the
 latency below, from the constraints for the top of each release (the mean
 over the port registers, as in Latency at the port registers):
 
@@ -47,7 +59,7 @@ over the port registers, as in Latency at the port registers):
    :header-rows: 1
 
    * - Clock at its port registers
-     - Release 1.2: SS, TT, FF (ps)
+     - Release 1.2.1: SS, TT, FF (ps)
      - Release 1.3: SS, TT, FF (ps)
    * - ``clk`` (250 registers)
      - 293.7, 225.7, 187.0
@@ -68,7 +80,7 @@ hold at FF, no uncertainty, derate or tree skew of yours):
    :header-rows: 1
 
    * - Interface
-     - Release 1.2: setup, hold (ps)
+     - Release 1.2.1: setup, hold (ps)
      - Release 1.3: setup, hold (ps)
    * - APB
      - 4,967.2; 22.4
@@ -97,7 +109,7 @@ workload at TT, release 1.3 with ``clk`` at 1.111 ns (runs ``lp2`` and
    :header-rows: 1
 
    * - Part
-     - Release 1.2 (mW)
+     - Release 1.2.1 (mW)
      - Release 1.3 (mW)
    * - Logic (combinational cells)
      - 6.19
@@ -126,7 +138,7 @@ Budget 49.0 mW per instance of release 1.3 as sign-off counts it, about
 the limits state them; two instances draw twice that. Sign-off's static drop
 for release 1.3 is 1.23% on VDD and 1.24% on VSS (8.59 and 8.71 mV) at the
 same feed points, so the IR-drop budget and the share of each instance below
-hold with the release 1.3 currents, about 2% above release 1.2's drop. No
+hold with the release 1.3 currents, about 2% above release 1.2.1's drop. No
 analysis of two instances on your grid was run.
 
 Scan. Release 1.3's chains are stitched by its own placement: chain 0 holds
@@ -135,6 +147,153 @@ Scan. Release 1.3's chains are stitched by its own placement: chain 0 holds
 inverter, so every chain passes its data unchanged (``make scan-shift`` on
 run ``grade3``'s build). Take ``scan_chains.txt`` from the release 1.3
 build.
+
+Release 1.4, the compact outline
+--------------------------------
+
+Release 1.4 is release 1.2.1's RTL, register map, clock gates, clock tree
+structure and ports at 800 MHz on a smaller outline, for a modem SoC that
+carries two instances and is cost-reduced. It also carries 60 spare groups for
+later metal-only fixes (see the specification, section Compact outline). Its
+views are in ``views/compact/`` (run ``compact3``, whose whole sign-off
+passed). Software sees no difference from release 1.2.1. Everything in the
+sections below holds for release 1.4 as for release 1.2.1 except the figures
+given here.
+
+Footprint. The die is 226.80 x 113.40 µm (25,719.1 µm²), 24.7% less than
+the 261.36 x 130.68 µm of the other releases, with the core 1.08 µm inside it.
+The abstract is ``CLASS BLOCK`` and obstructs every layer to the die edge.
+
+Pins. The pins keep release 1.0's edges, layers and order, so the pin order
+file lists the same pins in the same order, but their coordinates change.
+Read them from ``views/compact/naiad_rx.pin_order``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.2.1
+     - Release 1.4
+   * - Samples, 49 pins on M5, south
+     - x 29.244 to 75.324 µm
+     - x 22.332 to 68.412 µm
+   * - Soft bits, 33 pins on M5, south
+     - x 146.700 to 177.420 µm
+     - x 125.244 to 155.964 µm
+   * - SNR reports, 34 pins on M5, south
+     - x 214.140 to 245.820 µm
+     - x 183.756 to 215.436 µm
+   * - Clocks, resets, APB and scan, 103 pins on M4, west
+     - y 3.468 to 91.596 µm, 0.864 µm pitch
+     - y 2.172 to 75.612 µm, 0.720 µm pitch
+
+Feed points. The grid keeps 40 µm arrays of feed points on its M7 straps, 21
+for each rail, in rows at y 16.7, 56.7 and 96.7 µm: VDD at x 5.08 µm and every
+40 µm to 205.08 µm, and at 225.08 µm; VSS at x 3.08 µm, and at 23.08 µm and
+every 40 µm to 223.08 µm. ``views/compact/naiad_rx_feed_points.txt`` lists
+them.
+
+Latency. Every port's latency in cycles is release 1.2.1's. The clock reaches
+the port registers after the latency below (the mean over the port registers,
+from the constraints for the top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock at its port registers
+     - Release 1.2.1: SS, TT, FF (ps)
+     - Release 1.4: SS, TT, FF (ps)
+   * - ``clk`` (250 registers)
+     - 293.7, 225.7, 187.0
+     - 268.7, 203.3, 166.3
+   * - ``pclk`` (79 registers)
+     - 76.3, 58.6, 48.6
+     - 74.8, 57.5, 47.7
+
+Port timing. With the budgets of Port budgets used in full, ``make
+check-sdc-views`` on release 1.4's views leaves this slack (setup in ``func``
+at SS, hold at FF, no uncertainty, derate or tree skew of yours):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Release 1.2.1: setup, hold (ps)
+     - Release 1.4: setup, hold (ps)
+   * - APB
+     - 4,967.2; 22.4
+     - 4,971.2; 21.9
+   * - Samples
+     - 595.9; 65.4
+     - 552.0; 73.5
+   * - Soft bits
+     - 160.9 (``soft_ready``); 63.2
+     - 200.2 (``soft_ready``); 65.5
+   * - SNR reports
+     - 209.1 (``snr_ready``); 62.0
+     - 188.2 (``snr_ready``); 64.0
+   * - Scan
+     - 734.3; 31.2
+     - 787.0; 31.9
+   * - Resets, against their bound of one ``clk`` period
+     - 1,318.8 (``rst_n``)
+     - 1,312.4 (``rst_n``)
+
+Power per instance. Sign-off measured release 1.4 on the testbench's workload
+at TT (run ``compact3``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.2.1 (mW)
+     - Release 1.4 (mW)
+   * - Logic (combinational cells)
+     - 6.19
+     - 6.19
+   * - Registers (sequential cells)
+     - 7.76
+     - 7.71
+   * - Clock trees and gates
+     - 3.46
+     - 3.71
+   * - Register files, as sign-off counts them
+     - 28.04
+     - 28.02
+   * - Total, as sign-off counts it
+     - 45.45
+     - 45.62
+   * - Total with the register files at the stated figures alone
+     - 35.41
+     - 35.60
+   * - Leakage, within the total
+     - 1.32
+     - 1.33
+
+Sign-off's static drop for release 1.4 is 1.69% on VDD and 1.72% on VSS (11.8
+and 12.1 mV) at its 21 feed points per rail, each point carrying more current
+than on the larger die. Hold your share of the drop to each feed point as in
+IR share of each instance, scaled to these currents.
+
+Two instances. Place the two instances side by side in one row at an x pitch
+of 240 µm, which leaves 13.2 µm between the outlines. 240 µm is a whole number
+of 40 µm feed point pitches and of the 4 µm M7 strap pitch, so the second
+instance's arrays carry on the first one's, apart from the edge columns (VDD
+at x 225.08 µm and VSS at x 3.08 µm of each instance), which lie 20 µm off the
+40 µm array. Serve them by bumps or straps of your own, since sign-off's drop
+counts them as fed. The second instance's 103 west pins face the gap, since
+the first one's east edge has no pin. Turned onto M5 at 0.048 µm they take at
+least 5 µm, and a 2 µm placement halo on each side takes 4 µm, which leaves
+about 4.2 µm for your straps and your clock and reset buffers, against 9.6 µm
+at the other releases' 280 µm pitch. No analysis of two instances on your
+grid was run.
+
+Scan. Release 1.4's chains are stitched by its own placement: chain 0 holds
+2,524 ``clk`` flops and no inverter before ``scan_out``, chains 1 to 6 hold
+2,525 each and end in an inverter, and chain 7 the 88 ``pclk`` flops with no
+inverter, so every chain passes its data unchanged (``make scan-shift`` on run
+``compact3``'s build). The 60 spare flops are in no chain. Take
+``scan_chains.txt`` from the release 1.4 build.
 
 Hand-off views
 --------------
@@ -653,15 +812,16 @@ abstract macros. Take 39.3 mW per instance, about 56 mA on each rail at
 0.70 V, with the register files as the limits state them. The IR drop below
 was analysed at sign-off's 83.8 mW (119.7 mA).
 
-Release 1.2 gates the register files' clocks and the flop banks that seldom
-load, so on the same workload it draws much less (run ``lp2``):
+Release 1.2.1, like release 1.2, gates the register files' clocks and the
+flop banks that seldom load, so on the same workload it draws much less (run
+``lp2``):
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Release 1.1 (mW)
-     - Release 1.2 (mW)
+     - Release 1.2.1 (mW)
    * - Logic (combinational cells)
      - 6.82
      - 6.19
@@ -681,11 +841,11 @@ load, so on the same workload it draws much less (run ``lp2``):
      - 39.32
      - 35.41
 
-Budget 45.5 mW per instance of release 1.2 as sign-off counts it, about 65 mA
+Budget 45.5 mW per instance of release 1.2.1 as sign-off counts it, about 65 mA
 on each rail at 0.70 V, or 35.4 mW (51 mA) with the register files as the
 limits state them. Its register files take 10.04 mW of Liberty power instead
 of 44.47 mW, because each port is clocked only in the cycles in which it is
-enabled. Sign-off's drop for release 1.2 is 1.17% on VDD and 1.18% on VSS,
+enabled. Sign-off's drop for release 1.2.1 is 1.17% on VDD and 1.18% on VSS,
 at the same feed points. If the modem top runs another workload, scale the
 register file part by each port's duty on it (the specification's section on
 release 1.2's power gives the workload's duties).
@@ -807,6 +967,9 @@ which was checked.
 
 Spacing
 ~~~~~~~
+
+This section is for the outline of releases 1.0 to 1.3. Release 1.4's pitch
+and gap are in Release 1.4, the compact outline, above.
 
 Place the two instances side by side in one row, the second east of the first,
 at an x pitch of 280 µm, which leaves a gap of 18.64 µm. The pitch follows

@@ -1,24 +1,403 @@
 Naiad-RX release notes
 ======================
 
-Release 1.3
+``naiad_rx`` is the receive baseband of a blue-LED optical modem, handed to
+the modem top as one flat hard block on ASAP7's seven-layer stack. Releases
+1.0 to 1.3 keep release 1.0's ports, pins, pin order, outline, power grid and
+feed points, so you can place any of them in the same place. Release 1.4 keeps
+the ports and the pin order on a compact outline, with its own pin
+coordinates and feed points. Software sees no difference between releases
+1.1, 1.2, 1.2.1, 1.3 and 1.4: the register map and ``ID`` (0x4E520101) are
+the same.
+
+The RTL of release 1.0 is frozen, and with it the outline of 261.36 x 130.68
+µm (34,154.5 µm²), which 50% starting utilization gives on release 1.0's
+synthesis (see the specification, section Sizes and margins). Releases 1.1 to
+1.3 are patches in ``eco/``, ``lp/`` and ``grade/`` that the build applies to
+a copy of release 1.0's sources, so one checkout rebuilds every release that
+a modem top takes now.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - What it is
+     - Commit and runs
+     - Configuration
+     - Views
+   * - 1.0
+     - the frozen RTL, routed
+     - commit ``02dd53e``, record run ``clk9``, release run ``release1``
+     - ``signoff/naiad_rx.toml``
+     - ``views/``
+   * - 1.1
+     - functional ECO 1 on release 1.0's routed database (``STATUS`` bit 4
+       ``RLS_LIMITED``, ``ID`` 1.1)
+     - commit ``1e8e5e2``, record run ``eco1``, release run ``release1_1``
+     - ``signoff/naiad_rx_eco1.toml``
+     - ``views/eco1/``
+   * - 1.2
+     - release 1.1's function with gated register file and bank clocks, laid
+       out afresh
+     - commit ``c02f492``, record run ``lp1``, release run ``release1_2``
+     - ``signoff/naiad_rx_low_power.toml``
+     - ``views/low_power/`` as committed at ``c02f492``
+   * - 1.2.1
+     - release 1.2 laid out again, with each register file's gates fed from a
+       tap up the clock tree
+     - record run ``lp2`` (flow of commit ``782b821``, views committed with
+       ``e66304c``), release runs ``release1_2_taps`` and ``release1_3``
+     - ``signoff/naiad_rx_low_power.toml``
+     - ``views/low_power/``
+   * - 1.3
+     - release 1.2.1 at 900 MHz (1.111 ns), laid out afresh, with ``fade``
+       re-timed in the grade's bench
+     - commit ``950fe8e``, record run ``grade3``, release run ``release1_3``
+     - ``signoff/naiad_rx_900.toml``
+     - ``views/grade_900/``
+   * - 1.4
+     - release 1.2.1's RTL on a compact outline of 226.80 x 113.40 µm, with
+       60 spare groups
+     - commit ``3a1ff2c``, record run ``compact3``
+     - ``signoff/naiad_rx_compact.toml``
+     - ``views/compact/``
+
+A modem top takes release 1.2.1 at 800 MHz or release 1.3 at 900 MHz, the
+grade that its converter needs, or release 1.4 where two instances must fit a
+smaller die. Release 1.2.1 replaces release 1.2, and
+release 1.1 replaces release 1.0.
+
+Release names
+-------------
+
+A released layout that changes gets a new release name, so that a modem top
+can tell from the name which views it holds. When the function, RTL and
+footprint stay and only the layout changes, the name takes a third number, as
+release 1.2.1 does for release 1.2's second layout. A release that changes the
+RTL, the clock or the footprint takes the next second number. The views
+of a release stay in the history at the commit that the table above gives,
+even where a later release's views have replaced them in the folder.
+
+Targets and measured results
+----------------------------
+
+Each column holds the figures of one release's record run, whose whole
+sign-off passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - The specification's limit
+     - Judged by
+     - Release 1.2.1, 800 MHz (run ``lp2``)
+     - Release 1.3, 900 MHz (run ``grade3``)
+     - Release 1.4, 800 MHz, compact (run ``compact3``)
+   * - Core clock, setup
+     - 1.25 ns (1.111 ns for release 1.3) at SS, 0.63 V, 100 C, 5% OCV, 30
+       ps uncertainty
+     - sign-off ``slack``
+     - +32.3 ps worst slack in ``func``, +953.0 ps in ``shift``
+     - +45.2 ps in ``func``, +822.7 ps in ``shift``
+     - +58.5 ps in ``func``, +964.1 ps in ``shift``
+   * - Hold
+     - met at FF, TT and SS, 8 ps uncertainty
+     - sign-off ``slack``
+     - +10.1 ps worst slack (FF, both modes)
+     - +10.3 ps (FF, both modes)
+     - +9.5 ps (FF, both modes)
+   * - Port budgets and skew
+     - budgets in ps from the mean clock arrival; port register skew at most
+       30 ps (sign-off's bar is 62.5 ps)
+     - sign-off ``slack``, ``clocks``
+     - every port within budget; port register skew 15.6 ps
+     - every port within budget; port register skew 16.6 ps
+     - every port within budget; port register skew 23.5 ps
+   * - Clock tree
+     - slew at most 60 ps; own bounds: skew a tenth of the period of ``clk``,
+       insertion 500 ps
+     - sign-off ``clocks``; own check; ``make macro-clock-report``
+     - sign-off: slew 32.5 ps (TT), clock skew 26.4 ps, latency 311 ps (SS);
+       own check: skew 44.1 ps, insertion 346 ps (bound 125 ps); register
+       file clock pins -9.9 to +14.9 ps from their flip-flops
+     - sign-off: slew 32.6 ps, clock skew 27.3 ps, latency 324 ps; own check:
+       skew 43.6 ps, insertion 371 ps (bound 111 ps); register file clock
+       pins -16.5 to +13.9 ps
+     - sign-off: slew 31.4 ps, clock skew 35.3 ps, latency 281 ps; own check:
+       skew 52.4 ps, insertion 326.7 ps (bound 125 ps); register file clock
+       pins -21.2 to +18.3 ps
+   * - Clock gates
+     - each register file port behind its own gate, with its BUFx12f leaf
+       below the gate; enables timed against the gates' clocks
+     - own check ``make macro-gate-check``; sign-off ``slack``
+     - 20 register file gates, 18 fed from nine taps; 125 bank gates; every
+       gating check met
+     - the same structure; every gating check met
+     - 20 register file gates, all fed from ten taps; every gating check met
+   * - Throughput
+     - one 272-sample symbol per 544 cycles
+     - bench ``workload``
+     - 544 cycles per symbol (680 ns)
+     - 544 cycles per symbol (604 ns)
+     - 544 cycles per symbol (680 ns)
+   * - RLS update
+     - 320 cycles or fewer at 16 kernels
+     - bench ``workload``, sign-off ``goals``
+     - 140 cycles at 12 kernels, 249 scaled to 16
+     - the same
+     - the same as release 1.2.1
+   * - Kernels
+     - 12 to 20
+     - bench ``workload``
+     - 12
+     - 12
+     - 12
+   * - Outline
+     - 2:1 at 50% starting utilization, fixed at RTL freeze
+     - own check; sign-off ``placement``, ``goals``, ``frozen``
+     - 261.36 x 130.68 µm, 49.86% on release 1.0's synthesis; 54.9% after
+       routing
+     - the same outline; 55.7% after routing
+     - 226.80 x 113.40 µm at 65%, 64.89% on release 1.2's synthesis; 73.5%
+       after routing
+   * - Size
+     - about 50,000 placed cells (estimate), at most 100,000 synthesized
+     - sign-off ``size``
+     - 91,429 synthesized, 98,109 placed, 15,540.4 µm² of cells
+     - 94,338 synthesized (93,658 judged, buffers and ties aside), 101,214
+       placed, 15,806.1 µm²
+     - 91,429 synthesized, 98,943 placed (480 spare cells), 15,641.1 µm²
+   * - SLVT share
+     - at most 28% of cells
+     - own check
+     - 0.24% (231 of 98,109 cells)
+     - 2.10% (2,123 of 101,214), with 15.8% LVT
+     - 0.90% (892 of 98,943), with 7.7% LVT
+   * - Pins
+     - south edge in bit order on M5; clocks, resets, APB and scan west on M4
+     - own checks; sign-off ``frozen``
+     - release 1.0's 116 south pins in order and 103 west; pin order file
+       matches
+     - the same
+     - release 1.0's pins, edges, layers and order at the compact outline's
+       coordinates; pin order file matches
+   * - Layers
+     - no shape on V7, M8, V8, M9
+     - own check; sign-off ``routing``
+     - none in the GDS; no net above M7
+     - the same
+     - the same
+   * - Static IR drop
+     - at most 3% per rail, feed points on M7
+     - sign-off ``ir``
+     - 1.17% (VDD) and 1.18% (VSS), an estimate
+     - 1.23% and 1.24%
+     - 1.69% and 1.72%
+   * - Power
+     - at most 65 mW on the workload at TT, or the derived estimate plus 10%
+       where lower
+     - sign-off ``power``, ``goals``
+     - 45.45 mW against the goal of 50.2 mW, of which 28.04 mW in the
+       register files (an estimate)
+     - 48.96 mW against the goal of 55.1 mW (expected 50.12), of which
+       29.02 mW in the register files
+     - 45.62 mW against the goal of 49.7 mW (expected 45.17), of which
+       28.02 mW in the register files
+   * - DRC and LVS
+     - no class of error beyond a stock block's
+     - sign-off ``drc``, ``lvs``; own check ``lvs-netlist-check``
+     - 0 violations in sign-off's draw of windows and in four further draws;
+       LVS passes; the LVS netlist matches the routed design
+     - 0 violations in sign-off's draw and in four further draws (232 of
+       378 windows in all); LVS passes; the LVS netlist matches
+     - 0 violations in sign-off's draw (56 of 276 windows) and in four further
+       draws; LVS passes; the LVS netlist matches
+   * - Function
+     - the testbench of the function's release; the netlist equal to the
+       patched RTL, and the patched RTL to the earlier release's
+     - sign-off ``bench``, ``equiv``, ``rtl``; ``make lp-rtl-equivalence``,
+       ``make grade-equivalence``
+     - bench 16 of 16; ``equiv`` and ``rtl`` pass; synthesis equal to
+       release 1.1's RTL with each bank gate read as an enable
+     - bench 16 of 16 with ``fade`` re-timed; ``equiv``, ``rtl`` and the
+       placed netlist's equivalence pass; RTL identical to release 1.2's
+     - bench 16 of 16; ``equiv`` and ``rtl`` pass; RTL identical to release
+       1.2.1's
+   * - Coverage and mutants
+     - 90% of lines and branches
+     - sign-off ``coverage``, ``mutants``
+     - lines 97.1%, branches 95.0%; mutants 96.7% (all) and 90% (control)
+     - the same, the same three survivors
+     - the same, the same three survivors
+   * - Scan
+     - eight chains, ``pclk`` flops on their own chain
+     - own check ``make scan-shift``
+     - all eight chains shift in simulation of the routed netlist
+     - the same
+     - the same; 60 spare flops in no chain
+   * - Reset
+     - no control output unknown after reset; the first transfer on the
+       fifth edge after each reset pin rises
+     - own check ``make reset-x``; bench ``core_reset``, ``apb_reset``
+     - known in the four-state simulation of the patched RTL and the routed
+       netlist; the bench checks the edge at the ports
+     - the same
+     - the same
+   * - Views
+     - LEF, timing models and constraints for the modem top, equal to the
+       release build's
+     - sign-off ``rebuilt``; own checks ``lef-view-check``,
+       ``liberty-view-check``, ``check-sdc-views``
+
+     - 13 text views in ``views/low_power/`` rebuilt equal; models within
+       0.73 ps of the block's own timing
+     - 13 text views in ``views/grade_900/`` rebuilt equal; every model
+       figure within 2 ps or 1% of the block's
+     - 13 text views in ``views/compact/`` rebuilt equal; every model figure
+       within 0.6 ps of the block's
+
+Sign-off of the current releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``compact3`` is a whole sign-off of release 1.4 in both modes at every
+corner, which wrote its record in ``runs/signoff.csv``: **SIGNOFF PASS** (30
+checks passed), and every own check of the project passed on its layout and
+views, the floorplan check and the spare groups included. The deck also ran
+on four further draws of windows of its GDS with no marker judged
+(``runs/compact_signoff.rst``).
+
+Run ``grade3`` is a whole sign-off of release 1.3 in both modes (``func``
+and ``shift``) at every corner, which wrote its record in
+``runs/signoff.csv``: **SIGNOFF PASS** (30 checks passed), and every own
+check of the project passed on its layout and views. Run ``lp2`` is release
+1.2.1's (30 checks passed). The figures above are from those two runs.
+
+``make release`` in a clean clone of commit ``950fe8e``, which carries
+release 1.3 (run ``release1_3``, 153 minutes), rebuilt releases 1.0, 1.1,
+1.2.1 and 1.3, wrote their views, ran the whole sign-off with its release bars
+on each configuration in both modes at every corner, and then every own check
+of the project on each layout. The verdicts were **SIGNOFF PASS** for release
+1.0 (29 checks passed), release 1.1 (30), release 1.2.1 (30) and release 1.3
+(30), none open, and every own check passed on all four layouts. Each build
+equalled its recorded one byte for byte (release 1.2.1's that of run ``lp2``,
+release 1.3's that of run ``grade3``), every committed view equalled the
+rebuilt one, and ``record`` passed 19 of 19 items for each configuration.
+``runs/release.rst`` compares releases 1.2.1 and 1.3 in that run by mode,
+corner, unit, Vt, power group and register file, and calls release 1.2.1 by
+its configuration's earlier name, release 1.2. Commits ``93d41a1`` and
+``fab1153``, which follow ``950fe8e``, change documents, run records and
+release 1.3's manifest only.
+
+Release 1.4
 -----------
 
-Release 1.3 is release 1.2 at 900 MHz: the same function, RTL, clock gates,
-register map, ``ID`` (0x4E520101), ports, pins, pin order, outline, power
-grid and feed points, synthesized and laid out afresh with ``clk`` at
-1.111 ns for a converter at 450 MS/s. It is a speed grade beside release 1.2,
-not a replacement: a modem top at 800 MHz can keep release 1.2 and its lower
-power. Every target that the requirements state in time holds in time (the
-corner, OCV, uncertainties, port budgets in picoseconds, ``pclk`` and scan
-shift at 100 MHz), and every target in cycles holds in cycles (544 cycles a
-symbol, the RLS update within 320 cycles at 16 kernels).
+.. image:: images/naiad_rx_compact.png
+   :width: 480
+   :alt: Routed block of release 1.4 on the compact outline: the ten register
+         files along the north edge, the units coloured, the clock gates marked
+
+The picture shows the routed design of release 1.4 on the compact outline,
+with the cells coloured by unit and the 151 clock gates marked.
+
+Release 1.4 is release 1.2.1 for a cost-reduced modem SoC that carries two
+instances: the same function, RTL, register map, ``ID``, clock gates, clock
+tree structure, ports and pin order at 800 MHz, laid out on a die of 226.80 x
+113.40 µm (25,719.1 µm², 24.7% less) that 65% starting utilization gives on
+release 1.2's synthesis. Being a new set of base layers, it carries 60 spare
+groups of eight cells for later metal-only fixes, named ``spare_*`` and
+placed on a 12 by 5 grid below the macro row. Every other target stands as
+the specification states it.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.2 (run ``lp2``)
+     - Release 1.2.1 (run ``lp2``)
+     - Release 1.4 (run ``compact3``)
+   * - Die
+     - 261.36 x 130.68 µm
+     - 226.80 x 113.40 µm
+   * - Setup (SS) and hold (FF), ``func``
+     - +32.3 and +10.1 ps
+     - +58.5 and +9.5 ps
+   * - Power on the workload at TT, as sign-off counts it
+     - 45.45 mW (goal 50.2)
+     - 45.62 mW (goal 49.7)
+   * - Placed cells, Vt mix (RVT, LVT, SLVT)
+     - 98,109; 96.1%, 3.6%, 0.24%
+     - 98,943 with 480 spare cells; 91.4%, 7.7%, 0.90%
+   * - Row density after routing
+     - 0.533
+     - 0.750
+   * - Wire length
+     - 547,977 µm
+     - 476,071 µm
+   * - Port register skew, clock skew, clock slew (TT)
+     - 15.6, 26.4 and 32.5 ps
+     - 23.5, 35.3 and 31.4 ps
+   * - Mean ``clk`` arrival at the port registers, SS (constraints for the
+       top)
+     - 293.7 ps
+     - 268.7 ps
+   * - Static IR drop (VDD, VSS)
+     - 1.17% and 1.18%
+     - 1.69% and 1.72%
+
+For the modem top the footprint, the pin coordinates and the feed points
+change (21 for each rail), and the timing models and constraints for the top
+are release 1.4's own. The integration notes, section Release 1.4, the
+compact outline, give the coordinates, the latency, the slack at each
+interface and the 13.2 µm gap that two instances leave at a 240 µm pitch. The
+outline, rows, spare cells and expected power are derived in the
+specification, section Compact outline (release 1.4), and the layout's runs
+are in ``runs/compact_layout.rst``. The design review's findings CO-1 to CO-5
+and the tests that cover them are in the design review, section Compact
+outline review (release 1.4).
+
+Open for release 1.4, besides the items of releases 1.2 and 1.2.1 below that
+still stand:
+
+* Detailed routing started from a global route that left 10 gcell edges one
+  track over the capacity that global route keeps for the router, each with
+  free tracks, where the plan asks for none. The detailed route ended with no
+  violation, and the whole sign-off passed (``runs/compact_layout.rst``).
+* No metal-only fix has used the spare cells yet, so their reach (16.9 µm in
+  the rows, more in the macro row's channels and gaps) is stated, not tried.
+* At a 240 µm pitch the easternmost VDD feed points (x 225.08 µm) and the
+  westernmost VSS ones (x 3.08 µm) lie 20 µm off the 40 µm array that the
+  other points share, and sign-off's drop counts them as fed. No analysis of
+  two instances on the top's grid was run.
+* The M6 straps stand every fifth rail pair instead of every third, which
+  gave M6 tracks back for the routes that cross the register files. The drop
+  stays at 1.69% and 1.72% against the 3% limit.
+
+Release 1.3
+-----------
+
+.. image:: images/naiad_rx_900.png
+   :width: 480
+   :alt: Routed block of release 1.3: the ten register files along the north
+         edge, the units coloured, the clock gates marked
+
+The picture shows the routed design of release 1.3, the 900 MHz grade, with
+the cells coloured by unit and the 151 clock gates marked.
+
+Release 1.3 is release 1.2.1 at 900 MHz: the same function, RTL, clock gates,
+clock tree structure, register map, ``ID`` (0x4E520101), ports, pins, pin
+order, outline, power grid and feed points, synthesized and laid out afresh
+with ``clk`` at 1.111 ns for a converter at 450 MS/s. It is a speed grade
+beside release 1.2.1, not a replacement: a modem top at 800 MHz can keep
+release 1.2.1 and its lower power. Every target that the specification states
+in time holds in time (the corner, OCV, uncertainties, port budgets in
+picoseconds, ``pclk`` and scan shift at 100 MHz), and every target in cycles
+holds in cycles (544 cycles a symbol, the RLS update within 320 cycles at 16
+kernels).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2.1 (run ``lp2``)
      - Release 1.3 (run ``grade3``)
    * - Clock ``clk``, symbol time
      - 800 MHz, 680 ns
@@ -52,23 +431,127 @@ symbol, the RLS update within 320 cycles at 16 kernels).
 The layout met 1.111 ns at the first attempt by swapping cells on the failing
 cones to LVT before SLVT, so no register stage was added and the ready inputs
 and interface are unchanged (``runs/grade_layout.rst``). Latency in cycles is
-release 1.2's at every port, so in time every latency is 11% shorter. The
+release 1.2.1's at every port, so in time every latency is 11% shorter. The
 testbench's ``fade`` case times its ``STATUS`` clear by two stimulus figures
 of the clock ratio, and release 1.3's bench runs a copy re-timed for 1.111 ns
-(``runs/grade_bench.rst``); the eleven other cases run as locked. The views
+(``runs/grade_bench.rst``). The eleven other cases run as locked. The views
 are in ``views/grade_900/``.
 
-Open for release 1.3, besides the items of release 1.2 below that still
-stand:
+The grade's plan (what stays in cycles and what in time, each port's share of
+the shorter cycle, the prefix's and the filter's span at 450 MS/s, the cycle
+cost of any added stage and the expected power) is in the specification,
+section 900 MHz grade (release 1.3). Its layout met 1.111 ns without an RTL
+stage, so the ready inputs stay as they are and the interface is unchanged.
+The design review's findings SG-1 to SG-4 and the tests that cover them are
+in the design review, section 900 MHz grade review (release 1.3).
+
+Open for release 1.3, besides the items of releases 1.2 and 1.2.1 below that
+still stand:
 
 * At 450 MS/s the prefix ahead of the FFT window covers 26.7 ns of LED and
   channel memory instead of 30.0 ns, and the eight linear taps 15.6 ns
   instead of 17.5 ns.
-* The worst setup paths start at ``soft_ready`` and ``snr_ready``; a top that
+* The worst setup paths start at ``soft_ready`` and ``snr_ready``. A top that
   needs more than their budgets would need a register stage at the port.
 * Sign-off's shift mode bounds the crossings by 1.111 ns through
   ``constraints/shift_900.sdc``, while the layout's shift hold repair reads
   ``constraints/shift.sdc`` with the 1.25 ns bound, which no hold check uses.
+
+Release 1.2.1
+-------------
+
+.. image:: images/naiad_rx_low_power.png
+   :width: 480
+   :alt: Routed block of release 1.2.1: the ten register files along the
+         north edge, the units coloured, the clock gates marked
+
+Release 1.2.1 is release 1.2 laid out again. Its RTL, clock gates, register
+map, ``ID`` (0x4E520101), ports, pins, pin order, outline, power grid and feed
+points are release 1.2's, and it passes the same testbench. The layout was
+made again with one change to the flow's clock tree stage: the two gates of
+each register file are fed from a tap, a copy of a tree buffer two or three
+levels up chosen on the timer, so that the register file is clocked with the
+flip-flops that exchange data with it. Release 1.2 as first released clocked nine of the
+ten register files 36 to 72 ps late. Release 1.2.1 holds every register file
+clock pin within -9.9 to +14.9 ps of its flip-flops' mean arrival
+(``runs/lp_tree.rst``).
+
+The layout is record run ``lp2``, built with the flow of commit ``782b821``,
+and its views were committed with ``e66304c``. Release runs
+``release1_2_taps`` (commit ``5b0174a``) and ``release1_3`` (commit
+``950fe8e``) rebuilt it byte for byte and passed sign-off with the release
+bars (``runs/release.rst``, where the layout still goes by the name release
+1.2).
+
+What changes for the modem top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``views/low_power/`` now holds release 1.2.1's views. Compared with the views
+of release 1.2 at commit ``c02f492``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.2.1 against release 1.2
+   * - LEF abstract (``naiad_rx.lef``)
+     - equal
+   * - Pin order (``naiad_rx.pin_order``) and feed points
+       (``naiad_rx_feed_points.txt``)
+     - equal
+   * - Timing models, the five ``.lib`` files
+     - differ, since the layout is new
+   * - Constraints for the top, the five ``.sdc`` files
+     - differ in the ``clk`` latency at the port registers only: 293.7,
+       225.7 and 187.0 ps at SS, TT and FF, where release 1.2 gave 291.1,
+       223.0 and 184.2 ps. The ``pclk`` latency is unchanged.
+   * - GDS, netlists and SPEF (build products named in the manifest)
+     - differ, since the layout is new
+
+A top that placed release 1.2 keeps its footprint, pins, bump landing and
+software, and takes release 1.2.1's timing models and constraints for the
+top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 (run ``lp1``)
+     - Release 1.2.1 (run ``lp2``)
+   * - Setup (SS) and hold (FF), ``func``
+     - +67.9 and +9.7 ps
+     - +32.3 and +10.1 ps
+   * - Power on the workload at TT, as sign-off counts it
+     - 45.62 mW
+     - 45.45 mW
+   * - Register files (Liberty and the per-macro figures)
+     - 28.04 mW
+     - 28.04 mW
+   * - Registers, logic, clock trees
+     - 7.71, 6.45, 3.42 mW
+     - 7.76, 6.19, 3.46 mW
+   * - Synthesized and placed cells
+     - 91,429 and 100,083
+     - 91,429 and 98,109
+   * - Port register skew, clock skew (SS), clock slew (TT)
+     - 14.5, 36.4 and 32.5 ps
+     - 15.6, 26.4 and 32.5 ps
+   * - Own check's ``clk`` skew
+     - 87.8 ps
+     - 44.1 ps
+   * - Register file clock pins against their flip-flops' mean arrival
+     - -0.4 to +71.8 ps
+     - -9.9 to +14.9 ps
+   * - Static IR drop (VDD, VSS)
+     - 1.17% and 1.19%
+     - 1.17% and 1.18%
+
+The figures of release 1.2 are from its record run ``lp1``, which the release
+run ``release1_2`` equalled, with the own check's skew from run ``own_skew``
+and the register file offsets from ``make macro-clock-report`` on ``lp1``
+rebuilt (``runs/lp_tree.rst``). Release 1.2.1 keeps less setup slack. Its
+worst path lies in the carrier's equalizer, between two leaves of the
+carrier's gated subtree that the tap change did not touch.
 
 Release 1.2
 -----------
@@ -77,7 +560,7 @@ Release 1.2 is release 1.1's function with less power at the same clock. Its
 register map, ``ID`` (0x4E520101), ports, pins, pin order, outline, power
 grid and feed points are those of release 1.1, so software sees no difference
 and the modem top can place either release in the same place. It passes
-release 1.1's testbench unchanged at 800 MHz.
+release 1.1's testbench unchanged at 800 MHz. Release 1.2.1 has replaced it.
 
 .. list-table::
    :header-rows: 1
@@ -87,49 +570,55 @@ release 1.1's testbench unchanged at 800 MHz.
      - Release 1.2
    * - Power on the workload at TT, as sign-off counts it
      - 83.79 mW
-     - 45.45 mW
+     - 45.62 mW
    * - Register files (Liberty and the per-macro figures)
      - 62.47 mW
      - 28.04 mW
    * - Registers, logic, clock trees
      - 10.42, 6.82, 4.09 mW
-     - 7.76, 6.19, 3.46 mW
+     - 7.71, 6.45, 3.42 mW
    * - Clock gates
      - 6 (five units and the FIFO)
      - 151: the same 6, 20 on the register file ports, 125 on flop banks
    * - Synthesized and placed cells
      - 97,336 and 104,007
-     - 91,429 and 98,109
+     - 91,429 and 100,083
    * - Setup (SS) and hold (FF), ``func``
      - +63.8 and +10.1 ps
-     - +32.3 and +10.1 ps
+     - +67.9 and +9.7 ps
    * - Port register skew, clock slew (TT)
      - 12.8 and 33.6 ps
-     - 15.6 and 32.5 ps
+     - 14.5 and 32.5 ps
    * - Static IR drop (VDD, VSS)
      - 2.11% and 2.15%
-     - 1.17% and 1.18%
+     - 1.17% and 1.19%
 
 Each register file port has a clock gate, enabled by the port's enable, in
 place of its leaf of the clock tree, with the leaf's BUFx12f below the gate
-driving the pin. The two gates of a register file are fed from a tap two or
-three levels up the tree, so that the register file is clocked with the
-flip-flops that exchange data with it (within 14.9 ps of their mean arrival). Flop banks of at least 16 flops that load in under about
+driving the pin. Flop banks of at least 16 flops that load in under about
 half of the cycles have a gate on the clock that they had in release 1.1,
 enabled by their load enable or any synchronous reset or restart acting on
 them. Port registers keep their clock and their enables. The gated banks no
 longer need their hold multiplexers, which takes 5,907 cells out of the
-synthesis. The figures are from the record run ``lp2`` (``runs/``); the
+synthesis. The figures are from the record run ``lp1`` (``runs/``). The
 specification's section on release 1.2's power derives the expected 45.71 mW
 and the goal of 50.2 mW.
 
-Release 1.2 was laid out afresh, so its placement, tree and routing are its
-own, and its views are in ``views/low_power/``. The LEF abstract, pin order
-and feed points equal release 1.1's. The timing models differ, since the
-layout is new.
+The power plan and its goal are derived in the specification (section Power
+of release 1.2), from release 1.1's instance power in sign-off run
+``release1_1`` and the duty of each register file port and bank on the
+workload. The design review's findings LP-1 to LP-3 and the tests that cover
+them are in the design review, section Low-power review (release 1.2), and
+the first layouts in ``runs/lp_layout.rst``.
 
-Open for release 1.2, besides the items of releases 1.1 and 1.0 below that
-still stand:
+Release 1.2 was laid out afresh, so its placement, tree and routing are its
+own. Its views were committed in ``views/low_power/``, where release 1.2.1's
+have since replaced them, and they stay in the history at commit ``c02f492``.
+The LEF abstract, pin order and feed points equal release 1.1's. The timing
+models differ, since the layout is new.
+
+Open for releases 1.2 and 1.2.1, besides the items of releases 1.1 and 1.0
+below that still stand:
 
 * The SNR report words are port registers of the SNR interface, so they stay
   on ``clk`` (0.12 mW). Their interval counts, which load after the carrier
@@ -140,8 +629,8 @@ still stand:
 * Release 1.2's RTL is proved equal to release 1.1's through its synthesized
   netlist, with the checker reading each bank gate as an enable. The register
   file gates are outside that proof, since the checker compares the register
-  files at their pins; ``lp/unit/macro`` and the layout's gate check stand in.
-* Three mutants survive the top-level bench (18, 97 and 101); the APB unit
+  files at their pins. ``lp/unit/macro`` and the layout's gate check stand in.
+* Three mutants survive the top-level bench (18, 97 and 101). The APB unit
   bench catches 18, and 97 and 101 change only a unit port that nothing reads
   at the time (``runs/lp_mutants.rst``).
 * The model writer never follows a path from one output of a cell to another,
@@ -150,6 +639,13 @@ still stand:
 
 Release 1.1
 -----------
+
+.. image:: images/naiad_rx_eco1.png
+   :width: 480
+   :alt: Routed block of release 1.1, with the ECO's cells and nets
+         highlighted at the west edge
+
+The picture shows what ECO 1 added to release 1.0's routed design.
 
 Release 1.1 is commit ``1e8e5e2``: release 1.0 with functional ECO 1, made on
 release 1.0's routed database. Software reads two changes:
@@ -205,6 +701,11 @@ stand:
 Release 1.0
 -----------
 
+.. image:: images/naiad_rx_routed.png
+   :width: 480
+   :alt: Routed block of release 1.0: the ten register files along the north
+         edge, the units coloured, APB at the west edge
+
 Release 1.0 is the routed ``naiad_rx`` block of commit ``02dd53e``, with the
 views that the modem top places it from. It was rebuilt from a clean clone of
 that commit by ``make release``, which ran the flow from the RTL to GDS, wrote
@@ -257,8 +758,8 @@ cleanly with every model.
 What is open
 ~~~~~~~~~~~~
 
-The README's list of open items holds every miss, note and estimate with its
-reason. In short:
+The section Open items and sign-off notes below holds every miss, note and
+estimate with its reason. In short:
 
 * The block is about twice the requirement's estimate of 50,000 placed cells
   (103,909 placed, 96,205 synthesized), at the lowest accepted KERNELS of 12.
@@ -270,3 +771,145 @@ reason. In short:
   through them, power and IR drop rest on their LEF and typical Liberty view.
 * Whether the top's router reaches every pin under the LEF's obstructions was
   not tried.
+
+Open items and sign-off notes
+-----------------------------
+
+This section holds every limit of the sign-off, open item and listed miss of
+the current releases, with its reason. The lists under each release above
+summarize the ones that concern it.
+
+Limits of the sign-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off passed with these notes of its own, which stand as limits of the
+result:
+
+* The register files are the kit's abstract macros: black boxes in DRC and
+  LVS, typical-only timing views (paths through them are estimates), and a
+  power of the locked 2.0 or 1.5 mW per macro added to their Liberty power.
+  Power and IR drop are therefore estimates.
+* The DRC deck runs on 76 of the die's 378 windows for each draw. The further
+  draws on each release are in ``runs/drc_seeds.rst`` and ``runs/eco1.rst``.
+  On release 1.1 they reach all 16 windows that hold the ECO's cells (``make
+  eco-drc-windows``).
+* ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias to the cells'
+  pins and extracted no device. The project's own check compares the LVS
+  netlist with the routed design's connections.
+* One set of RC rules serves the slow and the fast corner. Activity for power
+  comes from a simulation without cell delays, so glitch power is left out.
+* The RTL-to-netlist comparison is not a full proof: 2,015 of 54,875 compare
+  points (2,009 for release 1.3) rest on 20,000 random cycles. ``equiv``
+  proves the routed netlist equal to the synthesis at every register, output
+  and macro input.
+* Crossings were searched in ``func`` only. ``shift`` only shifts the chains.
+* The equivalence and RTL checks compare with ``scan_en`` low, and leave the
+  scan outputs out.
+* Release 1.2's RTL is proved equal to release 1.1's only through release
+  1.2's synthesis, from reset and with ``golden_x: dont_care``, and the
+  reference carries the register file gates, since the checker compares the
+  register files at their pins and cannot read a gate on a clock pin as an
+  enable. ``lp/unit/macro`` and ``make macro-gate-check`` stand in for the
+  register file gates. Release 1.2.1 has the same RTL.
+* The release bars judge the same checks as a plain sign-off for every
+  configuration. The project lists no pending row, no extra bench and no
+  planted fault, which are what a release treats differently
+  (``runs/release.rst``).
+
+Open items
+~~~~~~~~~~
+
+* The size is about twice the requirement's estimate of 50,000 placed cells.
+  The carrier stage (about 37,000 cells in release 1.2, with the 128-beat
+  soft-bit FIFO and about 25 multipliers for one bin per cycle) and the RLS
+  engine (about 26,000, four 32 x 32 MAC units) are the largest units.
+  KERNELS is at the lowest accepted count, and nothing was cut to reach a
+  size.
+* Three mutants survive release 1.2's top-level bench (18, 97 and 101). The
+  APB unit bench catches 18. Mutants 97 and 101 fail only release 1.2's
+  side-by-side unit benches, at a unit port in cycles where nothing reads it,
+  and no test at the chip's ports can show them (``runs/lp_mutants.rst``).
+  Releases 1.2.1 and 1.3 have the same RTL and the same survivors. Release
+  1.1's four survivors are in ``runs/mutants.rst``.
+* The SNR report words load after the carrier pass with the carrier gate
+  closed, as the design review's LP-1 describes, but they are port registers
+  of the SNR interface, so they stay on ``clk`` ungated (about 0.12 mW), and
+  only the report's interval counts got gates fed from ``clk``.
+* The locked RLS and stream unit benches fail under Verilator on release
+  1.2's RTL, so ``make ci`` runs them on release 1.2's copy in the four-state
+  simulator, where they pass (``make lp-unit-locked``). They drive their
+  inputs with nonblocking assignments right after a rising edge of ``clk``,
+  and Verilator lets a register take such a value at that same edge. A clock
+  gate's latch passes its enable only while ``clk`` is low, so a bank whose
+  gate enable comes from such an input ticks one edge after the registers on
+  ``clk`` have acted on it, and then takes the data of the next cycle. In the
+  RLS bench the FIFO's write pointer moves at the edge that raises
+  ``update_valid``, the entry loads one edge later into the slot after the one
+  the pointer named, and every weight set leaves with the previous symbol's
+  window count (apply window 2 low) and wrong weights. In the stream bench
+  each pending weight word of the filter takes the next word's value, and the
+  ingress bench's reads of the sample buffer return the wrong word. Release
+  1.1 passes both benches under Verilator in the cases tried, and release
+  1.2's own unit benches drive on the falling edge
+  (``runs/lp_unit_locked.rst``).
+* The model writer never follows a path from one output of a cell to another,
+  so ``make views`` times such tables again on the block. One table of each
+  of release 1.2's models needed it (``runs/views.rst``).
+* No top-level case makes P lose definiteness, so only the RLS unit bench sets
+  ``STATUS.RLS_REINIT``. The ``fade`` case's deep part runs at λ = 0.99, since
+  at the reset λ the diagonal limit comes about 400,000 cycles into the fade.
+* ``STATUS.RLS_LIMITED`` follows the other sticky bits. The core reset clears
+  it, and an APB reset alone leaves it, because ``STATUS`` lies in the core's
+  domain and a reset of one domain alone leaves the other running. The change
+  was asked for as 0 after either reset. The interface specification states
+  and the ``fade`` case tests what the block does.
+* The bench sees a clear and a limited update in one cycle only because the
+  ``fade`` stimulus times its write to that cycle, which was found by probing
+  the RTL in a scratch copy. The ports do not show the update's cycle. The
+  APB unit bench tests the rule directly.
+* Release 1.1's ECO copies whole cones and reuses no old gate inside them,
+  and its scan chains 2 and 3 invert between ``scan_in`` and ``scan_out``.
+  Release 1.2, laid out afresh, has neither.
+* No check tried a router's reach to the pins under the LEF's obstructions,
+  or a flat timing or IR analysis of a top with two instances (see the
+  integration notes).
+* The clock pin slew report of the flow reads the clock gate's Liberty from
+  the copy that sign-off writes, with its enable arcs unconditioned. The
+  project has no generator of its own for that copy.
+* Releases 1.0 and 1.1 clock ``u_carrier.u_ram1``'s read clock 25.7 ps
+  after its flip-flops' mean arrival, 0.7 ps over the 25 ps that ``make
+  macro-clock-report`` allows. They are released layouts and were not laid
+  out again, so the release target runs that report on releases 1.2.1 and 1.3
+  alone.
+* Release 1.2.1 keeps +32.3 ps of setup slack where release 1.2 (run ``lp1``)
+  kept +67.9 ps. Its worst path lies in the carrier's equalizer, between two
+  leaves of the carrier's gated subtree that the tap change did not touch
+  (``runs/lp_tree.rst``).
+* The locked ``fade`` case times its ``STATUS`` clear by two stimulus figures
+  found at the 1.25 ns ratio of ``clk`` to ``pclk``, so it is bound to that
+  ratio. Releases 1.0 to 1.2.1 run it as locked. At 1.111 ns it fails, and
+  the 900 MHz grade runs a re-timed copy (``runs/grade_bench.rst``).
+* Release 1.3's sign-off reads its shift mode from
+  ``constraints/shift_900.sdc``, which bounds the crossings between ``clk``
+  and ``pclk`` by 1.111 ns, while the layout's shift session, which repairs
+  hold alone, reads ``constraints/shift.sdc`` with release 1.2's 1.25 ns
+  bound. No crossing has a hold check, so the hold repair is the same under
+  either. The first whole sign-off (run ``grade2``) failed ``sdc`` on that
+  bound before the grade's file was written (``runs/grade_signoff.rst``).
+* At 450 MS/s the prefix ahead of the FFT window covers 26.7 ns of LED and
+  channel memory instead of 30.0 ns, and the eight linear taps 15.6 ns
+  instead of 17.5 ns. A link whose memory lies between those figures needs
+  release 1.2.1 (specification, section 900 MHz grade (release 1.3)).
+* Release 1.3's margin is set by the ready inputs. Its worst setup paths run
+  from ``soft_ready`` (+45.2 ps at SS) and ``snr_ready`` (+181.4 ps at TT)
+  into wide enables. A modem top that uses less of their budgets gains it
+  directly, and one that needs more would need a register stage at the port.
+* Release 1.3's expected power scales release 1.2's Liberty power with the
+  clock and leaves the locked per-macro figures unscaled, since they are
+  stated as figures and not as energy per cycle.
+* Sign-off adds the locked 2.0 and 1.5 mW per register file on top of their
+  own Liberty power, so the register files count 28.0 of release 1.2's
+  45.6 mW (run ``lp1``) and 28.04 of release 1.2.1's 45.45 mW (run ``lp2``).
+  If the limit was meant as each macro's total, the power and IR figures are
+  pessimistic (35.6 mW for release 1.2 and 35.41 mW for release 1.2.1 with the
+  stated figures alone).

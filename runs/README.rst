@@ -6,6 +6,13 @@ corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty unless
 the row says otherwise. Each run that decided something has a record beside
 this table.
 
+Release 1.2.1 is release 1.2 laid out again in run ``lp2``, with the register
+file gates fed from taps up the clock tree. The records written before the
+layout had its own name, among them ``lp_tree.rst``, ``grade_layout.rst`` and
+``release.rst``, call it release 1.2, and so do the sign-off logs, which name
+its configuration ``naiad_rx_low_power``. The tables below use the new name
+where they mean that layout.
+
 .. list-table::
    :header-rows: 1
 
@@ -213,7 +220,7 @@ this table.
      - ``lp_layout.rst``, ``signoff_lp1.txt``
    * - lp2
      - ``782b821``, register file gates fed from taps up the tree
-     - release 1.2's GDS and views, sign-off --record: PASS, 45.45 mW; every
+     - release 1.2.1's GDS and views, sign-off --record: PASS, 45.45 mW; every
        register file clock pin within 14.9 ps of its flip-flops' mean arrival
        (up to 71.8 ps after it on ``lp1``)
      - +32.3
@@ -261,6 +268,66 @@ this table.
      - 15,806.1
      - 94,338 synthesized, 101,214 routed
      - ``grade_signoff.rst``, ``signoff_grade3.txt``
+   * - compact1
+     - ``fab1153`` with the compact outline, committed in ``259b032`` as
+       changed by the trials; ``naiad_rx_compact``
+     - global route on the compact outline (release 1.4), placement density
+       0.80
+     - +27.4
+     - 0
+     - +8.9
+     - 125 edges
+     - 
+     - 
+     - 91,429 synthesized
+     - ``compact_layout.rst``
+   * - compact trials a to l
+     - the same flow with one fix each, in build folders of their own
+     - global route, each judged on overflow and setup
+     - -391.6 to +112.2
+     - 
+     - 
+     - 8 to 2,260 edges
+     - 
+     - 
+     - 
+     - ``compact_layout.rst``
+   * - compact2
+     - ``259b032``; ``naiad_rx_compact``
+     - routed with the three kept fixes; sign-off stopped at its netlist
+       reader on a tie net named as its tie cell
+     - +45.8 (layout's timing)
+     - 0
+     - +8.8 (layout's timing)
+     - 10 edges
+     - 0 (router)
+     - 
+     - 
+     - ``compact_layout.rst``
+   * - compact3
+     - ``259b032`` with the tie nets renamed, committed in ``3076ff8``; same
+       build
+     - whole sign-off with ``--record``: SIGNOFF PASS, 30 checks; every own
+       check passes
+     - +58.5
+     - 0
+     - +9.5 (FF)
+     - 10 edges
+     - 0 judged
+     - 15,641.1
+     - 91,429 synthesized, 98,943 routed
+     - ``compact_layout.rst``, ``compact_signoff.rst``, ``signoff_compact3.txt``
+   * - compact DRC seeds 1 to 4
+     - ``3a1ff2c``; run ``compact3``'s GDS
+     - ``--only drc`` with four further draws of windows
+     - 
+     - 
+     - 
+     - 
+     - 0 judged
+     - 
+     - 
+     - ``compact_signoff.rst``
 
 Verification runs
 -----------------
@@ -304,6 +371,15 @@ Verification runs
        and unit benches
      - ``e7bc256``, then ``8f70f6f``
      - pass in 12 and 11.5 minutes
+     - 
+   * - ``.ci/run`` from a clean clone, empty home
+     - ``e66304c``
+     - pass in 13.3 minutes, beside DRC runs and a layout
+     - 
+   * - ``.ci/run`` from a clean clone, empty home, with release 1.3's bench,
+       ``THREADS=4``
+     - ``93d41a1``
+     - pass in 16.7 minutes, beside a release run on 8 cores
      - 
    * - reference model's long noisy run
      - ``910c5fb``
@@ -351,14 +427,14 @@ Verification runs
      - ``release.rst``
    * - ``make release`` from a clean clone (``release1_3``)
      - ``950fe8e``
-     - SIGNOFF PASS for releases 1.0, 1.1, 1.2 and 1.3 (29, 30, 30 and 30
+     - SIGNOFF PASS for releases 1.0, 1.1, 1.2.1 and 1.3 (29, 30, 30 and 30
        checks) and every own check; all builds byte for byte as recorded; 153
        minutes
      - ``release.rst``, ``release1_3_compare.rst``, ``signoff_release1_3.txt``
    * - ``make release`` from a clean clone (``release1_2_taps``)
      - ``5b0174a``
-     - SIGNOFF PASS for releases 1.0, 1.1 and 1.2 (29, 30 and 30 checks) and
-       every own check; all builds byte for byte as recorded; 110 minutes
+     - SIGNOFF PASS for releases 1.0, 1.1 and 1.2.1 (29, 30 and 30 checks)
+       and every own check; all builds byte for byte as recorded; 110 minutes
      - ``release.rst``, ``signoff_release1_2_taps.txt``
    * - register file clock offsets (``make macro-clock-report``) on the
        routed databases of releases 1.0 and 1.1, of ``lp1`` rebuilt and of

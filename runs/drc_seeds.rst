@@ -178,3 +178,11 @@ GDS. ``scripts/drc_windows.py``, given release 1.2's and the grade's DEF and
 the five runs' folders, located every drawn window by its clip: the five
 draws covered 232 distinct windows of the die's 378, each holding cells of
 the grade. The other windows were not checked by the deck.
+
+Release 1.4
+-----------
+
+Release 1.4, the compact outline, is a layout of its own on a die of 276
+windows, so the deck was run with four further seeds on its GDS (run
+``compact3``, ``3be5fa99…``), each drawing 56 windows. All five draws passed
+with no marker judged; ``compact_signoff.rst`` gives the table.

@@ -1,0 +1,199 @@
+Building and checking Naiad-RX
+==============================
+
+``naiad_rx`` is built, checked and signed off from one checkout with make and
+the installed tools that the README names. Release 1.0's RTL is frozen, and
+every later release is a set of patches that the build applies to a copy of
+release 1.0's sources, so one checkout rebuilds every release. The release
+notes give what each release is, with its configuration and views.
+
+Repository layout
+-----------------
+
+======================  =====================================================
+``rtl/``                the RTL of release 1.0, one module per file;
+                        ``rtl/lib/`` holds the wrappers of register files,
+                        clock gates and synchronizers
+``model/``              the bit-accurate reference model and the generator of
+                        the test cases and of ``rtl/naiad_tables.sv``
+``tb/``                 the top-level testbench, unit benches and own checks
+``tests/cases/``        generated test cases (stimulus and expected outputs)
+``constraints/``        SDC by mode and interface
+``flow/``               the layout scripts, one per stage
+``tools/``              tool-specific commands, versions and log excerpts
+``eco/``                the patches of functional ECO 1 (release 1.1) to the
+                        RTL, model, testbench and cases, and the script that
+                        applies them to a copy
+``lp/``                 the RTL patches of release 1.2, applied after ECO 1's;
+                        the bank lists, the duty probe, the power plan and
+                        release 1.2's unit benches
+``grade/``              the patches of release 1.3 (the re-timed ``fade``
+                        case), applied after release 1.2's; its power plan,
+                        fade timing probe and RLS unit bench runner
+``compact/``            the power plan of release 1.4
+``views/``              the hand-off text views of release 1.0, of release
+                        1.1 in ``views/eco1/``, of release 1.2.1 in
+                        ``views/low_power/``, of release 1.3 in
+                        ``views/grade_900/`` and of release 1.4 in
+                        ``views/compact/``
+``signoff/``            the sign-off configurations of the releases, and the
+                        locked limits
+``doc/``                specification, interface, integration notes, release
+                        notes, design review and this guide
+``runs/``               the run table and records
+======================  =====================================================
+
+Releases 1.2 and 1.2.1 share the patches in ``lp/``, since release 1.2.1 is
+release 1.2's RTL laid out again.
+
+Tests
+-----
+
+The test command is::
+
+   make ci
+
+It runs the RTL lint, the reference model's self-checks, sign-off's checks of
+the sources (lock, design, bench with its twelve runs, coverage and mutants),
+then synthesis, floorplan, power grid, pins, scan, placement, the layout
+checks, the equivalence check of the placed netlist against the RTL, sign-off's
+early run on the placed design, and the floorplan and scan check. Then
+``make eco-ci`` applies the ECO's patches to a copy and runs the patched
+model's self-checks and sign-off's design and bench checks of the patched
+sources. Next, ``make lp-bench lp-unit lp-unit-locked`` applies release 1.2's
+patches to a copy, runs sign-off's design and bench checks on it (release
+1.1's bench, unchanged), release 1.2's unit benches (``lp/unit/``), and the
+locked RLS and stream unit benches in the four-state simulator. Last,
+``make grade-bench`` applies release 1.3's patches after release 1.2's and
+runs sign-off's design and bench checks on that copy at 1.111 ns, and ``make
+compact-ci`` lays release 1.2's copy out on the compact outline up to
+placement and runs the floorplan check on it (exact die and utilization,
+pins, the compact feed points, scan chains).
+
+``.ci/run`` installs what it needs and calls ``make ci``. These runs passed,
+each from a clean clone with an empty home folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - What ran
+     - Time
+   * - ``e7bc256`` and ``8f70f6f``
+     - ``make ci`` on 15 cores, before the locked unit benches were added
+     - 12 and 11.5 minutes
+   * - ``d8dfeb9`` (run ``lp_unit_locked``)
+     - the locked unit benches alone, on two threads
+     - 16 seconds more
+   * - ``e66304c``
+     - ``.ci/run``, beside DRC runs and a layout
+     - 13.3 minutes
+   * - ``93d41a1``
+     - ``.ci/run`` with ``make grade-bench`` and ``THREADS=4``, beside a
+       release run on 8 cores
+     - 16.7 minutes
+
+Sign-off and release
+--------------------
+
+``make release`` is the release check, and ``make signoff`` the same run
+without the release bars. Each removes the builds, rebuilds release 1.0 from
+the RTL to GDS (``make finish``, about 7 minutes) and writes its views
+(``make views``), then ECO 1 on its routed database (``make eco-layout
+eco-views``, about 5 minutes, in ``build/naiad_rx_eco1/``), release 1.2.1
+afresh (``make lp-views``, about 7 minutes, in ``build/naiad_rx_low_power/``)
+release 1.3 afresh at 1.111 ns (``make grade-views``, about 7 minutes, in
+``build/naiad_rx_900/``) and release 1.4 afresh on the compact outline
+(``make compact-views``, about 5 minutes, in ``build/naiad_rx_compact/``). It
+runs the whole sign-off of each configuration
+(about 30 to 45 minutes each with 8 jobs and up to 36 GB), each followed by
+the project's own checks on its routed design. ``SIGNOFF_CONFIGS=eco1``,
+``low_power``, ``900`` or ``compact`` signs off one release alone.
+
+A release is signed off only when the ``signoff`` command gives SIGNOFF PASS.
+A release run applies sign-off's release bars, under which no item may stand
+open, and compares its figures with ``runs/signoff.csv``. ``make signoff
+RECORD=1`` renews that record.
+
+The own checks are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it checks
+     - Releases
+   * - ``make scan-shift``
+     - every chain shifted in simulation of the routed netlist
+     - all
+   * - ``make reset-x``
+     - four-state reset check of the RTL and the netlist
+     - all
+   * - ``make own-checks``
+     - utilization, SLVT share, clock skew and insertion, pins and the pin
+       order file, and no shape above M7 in the GDS
+     - all
+   * - ``make check-sdc-views``
+     - the constraints for the top read with each timing model
+     - all
+   * - ``make lef-view-check``
+     - the LEF abstract against the routed DEF
+     - all
+   * - ``make liberty-view-check``
+     - each timing model against the routed block's own timing at its corner
+       and mode
+     - all
+   * - ``make lvs-netlist-check``
+     - the LVS netlist against the routed DEF and the GDS
+     - all
+   * - ``make macro-gate-check``
+     - each register file clock pin driven by its BUFx12f below its own gate
+     - 1.2.1 and 1.3
+   * - ``make macro-clock-report``
+     - each register file clock pin within 25 ps of the mean clock arrival of
+       the flip-flops that exchange data with it
+     - 1.2.1 and 1.3
+   * - ``make grade-equivalence``
+     - release 1.3's placed netlist against its RTL
+     - 1.3
+
+ECO 1's list of points comes from rounds of whole proofs that decide every
+point, since the equivalence checker's first sweep leaves points undecided
+under load (``runs/eco_rebuild.rst``).
+
+Other targets
+-------------
+
+``make place`` builds the placed design into ``build/naiad_rx/``, ``make
+views`` the hand-off views of the routed block, and ``make picture`` and
+``make picture-routed`` draw it. ``make eco-bench`` runs sign-off's checks of
+the ECO's patched sources (lock, design, bench, coverage and mutants), and
+``make eco-picture`` draws the ECO's cells and nets.
+
+For releases 1.2 and 1.2.1, ``make lp-verify`` runs sign-off's checks of the
+patched sources, ``make lp-duty`` and ``make lp-power-plan`` measure the
+duties and write the power plan, and ``make lp-rtl-equivalence`` proves the
+synthesis equal to release 1.1's RTL with the gates read as enables. ``make
+gate-report`` reports each clock gate after the tree,
+``lp/unit/mutants/run.sh`` rebuilds the mutant survivors, and ``make
+lp-picture`` draws the routed design.
+
+For release 1.3, ``make grade-layout`` and ``make grade-views`` lay it out at
+1.111 ns in ``build/naiad_rx_900/``, with synthesis and every stage reading
+the constraints that ``FUNC_SDC`` names. ``make path-report`` gives a stage's
+worst paths by unit, the ready inputs' paths and the port registers' skew.
+``make grade-verify`` runs sign-off's checks of the grade's sources, ``make
+grade-unit`` the RLS unit testbench at 12, 16 and 20 kernels, and ``make
+grade-picture`` draws the routed grade. ``scripts/compare_releases.py``
+writes before-and-after tables of two sign-off output folders.
+
+For release 1.4, the layout scripts take the compact outline from
+``OUTLINE=compact``, which ``make compact-route`` (up to global route),
+``make compact-layout`` and ``make compact-views`` pass, on release 1.2's
+sources in ``build/naiad_rx_compact/``. The spare groups go in at their own
+stage (``flow/spares.tcl``, ``4_2_spares``) between the tree and global route.
+``make compact-ci`` builds the compact outline up to placement and runs the
+floorplan check on it, ``make compact-power-plan`` writes the expected power
+from release 1.2.1's sign-off, and ``make compact-picture`` draws the routed
+layout. ``scripts/plant_layout_faults.tcl`` plants a named fault in a copy of
+a layout outside the repository, to see an own check fail.
