@@ -92,6 +92,10 @@ each from a clean clone with an empty home folder:
      - ``.ci/run`` with ``make grade-bench`` and ``THREADS=4``, beside a
        release run on 8 cores
      - 16.7 minutes
+   * - ``af43ed6``
+     - ``.ci/run`` with ``make compact-ci`` and ``THREADS=4``, beside a
+       release run on 8 cores
+     - 18.9 minutes
 
 Sign-off and release
 --------------------

@@ -167,6 +167,34 @@ with that change alone; its global route, detailed route and ECO gave the same
 figures as run ``compact2`` (10 edges, 0 violations, +45.8 ps and +8.8 ps), and
 its whole sign-off passed (``compact_signoff.rst``).
 
+Releases 1.0 to 1.3 unchanged
+-----------------------------
+
+The outline setting changed the floorplan, grid, placement and global route
+scripts, which every release runs. At commit ``259b032``, ``make finish
+eco-layout lp-layout grade-layout`` with 8 threads in an empty build folder
+rebuilt the other four releases (23 minutes), and each equalled its record
+byte for byte:
+
+=================  ==================  ====================================================================
+Release            File                sha256, equal to the record
+=================  ==================  ====================================================================
+1.0 (``clk9``)     ``6_final.odb``     ``7da00c76b3a247c3a56cf78028c2c184b48748e21d5a5e98f378b8be4eaf2f75``
+1.0                GDS                 ``c65e014df8f275e99afa75f894fa3fbe80630a202d5f1a4a375549ae0a4bd6c2``
+1.1                DEF                 ``e2e22a06fdda4d6b944e2bfada4932b602fe588e60ed88944023ba56cfa62a3f``
+1.1                GDS                 ``abfd9979e75e390cea85386efcb0e3f59da36982df19512883ddd53d58f59683``
+1.1                ``6_final.odb``     ``985573bbbd1b8df751eff2ab6b4b5a9a7a6c50dab9e3e1e15655b41c48a61aa6``
+1.2.1 (``lp2``)    ``6_final.odb``     ``ea7d2b758a069f9c5d97b361a254cbcd01991359ecd13c42076e9f8b91bf9d37``
+1.2.1              DEF                 ``47d3b52e9e8856db00741b623572b3314b373a5c5e23080baa2bd9495501e772``
+1.2.1              GDS                 ``3aa2f09c5a88eae5a33fe98c2d7d5f43a9c08d4806457a6d078398abdc3c4971``
+1.3 (``grade3``)   ``6_final.odb``     ``72ca3cfd6d7284e288c54c3f072aff5d975d825484f3871f625f1760fdb54cb9``
+1.3                DEF                 ``b36699e0a4df27ba7f0735b7cb17271aae7f0c3f7297e0d320a893adc1462094``
+1.3                GDS                 ``8afaf71b446de1b0c73681f3a0ab5b171b30b955c3eec4130a20e94a331a214a``
+=================  ==================  ====================================================================
+
+Release 1.4's own layout of run ``compact3`` has ``6_final.odb``
+``47a153a1…``, DEF ``f46b3fd0…`` and GDS ``3be5fa99…``.
+
 Before and after
 ----------------
 
