@@ -18,6 +18,10 @@ for input in "$netlist" "$chains"; do
   fi
 done
 
+# Report the spare flops, which no chain holds until a metal-only fix uses them
+spares=$(grep -cE '^\s*SDFH\S+\s+\\?spare_\S*flop\b' "$netlist" || true)
+echo "scan_shift: ${spares} spare flops named spare_* left out by name, since they are in no chain and their SE is tied low"
+
 # Write the cell models for every threshold voltage
 python3 scripts/sim_cells.py "$kit_models" "$work/cells.v" --own sim/cells/*.v || exit 1
 
