@@ -6,7 +6,9 @@ This document gives everything that can be seen at the ports of
 happens when requests meet on one register, memory or frame boundary. The
 function behind the ports is defined in the specification
 (``doc/specification.rst``). It describes release 1.1, and the specification's
-section Releases lists what release 1.0 lacks.
+section Releases lists what release 1.0 lacks. Releases 1.2, 1.2.1, 1.3 and 1.4
+have the ports, transfer rules and register map of release 1.1, and read the
+same ``ID``.
 
 Ports
 -----
