@@ -460,7 +460,11 @@ Compact outline review (release 1.4)
        adjustment leaves, each with free tracks, where release 1.2.1's run
        ``lp2`` left 132. The detailed route then ended with no violation.
        Detailed routing started with that residue, not with none; the run
-       record states it.
+       record states it. A third attempt (run ``compact_a3``, a soft
+       placement blockage over the pocket between the transform's bank
+       pairs) left 18 edges at global route and was not taken, so none of
+       the three attempts reached zero, and the outline stands on attempt
+       2's routed and signed-off figures.
    * - CO-4
      - A smaller die would let one row pair less pass a lock with no
        minimum, and the rounding holds 113.40 µm only up to 16,242.8 µm² of

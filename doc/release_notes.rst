@@ -359,7 +359,10 @@ still stand:
 
 * Detailed routing started from a global route that left 10 gcell edges one
   track over the capacity that global route keeps for the router, each with
-  free tracks, where the plan asks for none. The detailed route ended with no
+  free tracks, where the plan asks for none. A third attempt, a soft placement blockage
+  over the pocket between the transform's bank pairs (run ``compact_a3``),
+  left 18 at global route and was not taken, so none of the plan's three
+  attempts reached zero. The detailed route of attempt 2 ended with no
   violation, and the whole sign-off passed (``runs/compact_layout.rst``).
 * No metal-only fix has used the spare cells yet, so their reach (16.9 µm in
   the rows, more in the macro row's channels and gaps) is stated, not tried.

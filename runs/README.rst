@@ -317,6 +317,18 @@ where they mean that layout.
      - 15,641.1
      - 91,429 synthesized, 98,943 routed
      - ``compact_layout.rst``, ``compact_signoff.rst``, ``signoff_compact3.txt``
+   * - compact_a3
+     - ``16aa99b`` with a soft placement blockage over the pocket between
+       the transform's bank pairs, not committed; a build folder of its own
+     - global route, attempt 3 of the plan; not taken
+     - +37.6
+     - 0
+     - +10.1
+     - 18 edges
+     - 
+     - 
+     - 91,429 synthesized
+     - ``compact_layout.rst``
    * - compact DRC seeds 1 to 4
      - ``3a1ff2c``; run ``compact3``'s GDS
      - ``--only drc`` with four further draws of windows

@@ -167,6 +167,64 @@ with that change alone; its global route, detailed route and ECO gave the same
 figures as run ``compact2`` (10 edges, 0 violations, +45.8 ps and +8.8 ps), and
 its whole sign-off passed (``compact_signoff.rst``).
 
+Attempt 3
+---------
+
+The plan allows three well-founded attempts at a global route with no
+overflow before the outline's figures decide it. Run ``compact_a3`` was the
+third, made after run ``compact3``'s sign-off, on the flow of commit
+``16aa99b`` with one change for the cause that attempt 2's map showed: six of
+its ten edges lay in the pocket between the transform's two bank pairs, where
+both banks turn their pin-free sides and the routes of the cells placed there
+leave by the pocket's mouth alone on M2 to M4. Before global placement, a
+soft placement blockage (``create_blockage -soft``) covered that pocket
+between the banks' 2 µm halos, from their lower edge to the core's top::
+
+   global_place: soft blockage over the transform's pocket, 129.76 84.29 146.02 112.32 um
+
+The placer kept the pocket clear: after global route it held 325 cells, taps
+and 10.3 µm² of repair cells. Judged at global route, at 8 threads, in a
+build folder of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Attempt 2 (``compact2``)
+     - Attempt 3 (``compact_a3``)
+   * - First global route, edges over the adjusted capacity
+     - 13
+     - 30 (21 on M2, 6 on M3, 3 on M6)
+   * - End of the stage
+     - 10
+     - 18
+   * - Setup and hold at global route
+     - +36.3 ps, +9.7 ps
+     - +37.6 ps, +10.1 ps
+   * - Global route wire
+     - 675,556 µm
+     - 671,399 µm
+   * - Tightest area (the router's estimate)
+     - (124.3, 100.3) (126.5, 102.6) µm, 117%
+     - (124.3, 101.5) (126.5, 103.7) µm, 115%
+
+The pocket's edges were gone, but the transform's cells that it had held went
+below it, and six of the 18 edges now stood in a column at x 136 µm, y 41 to
+78 µm; the rest lay alone over the die. Each of the 18 is one track over on a
+gcell of 0.57 µm, whose edge keeps 3 to 15 tracks after the adjustment, with
+free tracks left (GRT-9010), and the tightest area stays over the body of
+the transform's bank at x 124 µm, which only M5 to M7 cross. The change was
+not taken, and the flow stays as committed.
+
+So three different attempts, each for a cause on the map, left 125, 10 and
+18 edges at the end of the global route stage. None reached zero. The best,
+attempt 2, is release 1.4's layout: its detailed route ended with no
+violation in its first pass, and its whole sign-off passed (run
+``compact3``). Those figures are the ones that decide the outline. What
+limits them is local: single-track excesses on small gcells at the densest
+cones and beside the register files, which move with the placement, while
+attempt 3's first global route used 30.0% of the die's routing resources.
+
 Releases 1.0 to 1.3 unchanged
 -----------------------------
 
@@ -261,6 +319,6 @@ What was not done
 -----------------
 
 No global route of release 1.4 reached zero overflow against the adjusted
-capacity; the record above states the residue that detailed routing started
-from. Cell padding was judged only on the transform's cells (trial e). The
+capacity in three attempts; the record above states the residue that detailed
+routing started from, and attempt 3 was judged at global route only. Cell padding was judged only on the transform's cells (trial e). The
 later trials were each run once, from one placement draw.
