@@ -55,6 +55,28 @@ $(EQUIVALENCE_DIR)/pass: $(BUILD)/3_3_place.odb $(BUILD)/1_synth.v tools/eqcheck
 	@grep -h "Verdict" $(BUILD)/logs/eqcheck.log
 	@touch $@
 
+# The same check on the netlist of release 1.4's metal-only spare cell trial (flow/spare_eco.tcl)
+SPARE_ECO_EQUIVALENCE_DIR = $(BUILD)/spare_eco/eqcheck
+$(SPARE_ECO_EQUIVALENCE_DIR)/pass: $(BUILD)/spare_eco/pass $(BUILD)/1_synth.v tools/eqcheck_netlist.tcl tools/eqcheck_job.yaml
+	@echo "equivalence: RTL against the spare cell trial's routed netlist"
+	@rm -rf $(SPARE_ECO_EQUIVALENCE_DIR) && mkdir -p $(SPARE_ECO_EQUIVALENCE_DIR)/in
+	@$(SYNTHESIS) ref --top naiad_rx $(addprefix --lib ,$(LIBERTY_FILES)) --remove-port scan_out \
+	  --findings $(SPARE_ECO_EQUIVALENCE_DIR)/in/ref.findings -o $(SPARE_ECO_EQUIVALENCE_DIR)/in/ref.v $(RTL_COPY) \
+	  > $(BUILD)/logs/spare_eco_eqcheck_ref.log 2>&1 || (tail -20 $(BUILD)/logs/spare_eco_eqcheck_ref.log; exit 1)
+	@NAIAD_BUILD=$(BUILD) NAIAD_EQ_DB=$(BUILD)/spare_eco/spare_eco.odb NAIAD_EQ_DIR=$(SPARE_ECO_EQUIVALENCE_DIR) \
+	  $(LAYOUT) tools/eqcheck_netlist.tcl > $(BUILD)/logs/spare_eco_eqcheck_netlist.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/spare_eco_eqcheck_netlist.log; exit 1)
+	@cp -r $(BUILD)/stages $(SPARE_ECO_EQUIVALENCE_DIR)/in/stages
+	@sed -e "s|@LIBERTY_FILES@|$(LIBERTY_YAML)|" -e "s|@THREADS@|$(THREADS)|" tools/eqcheck_job.yaml > $(SPARE_ECO_EQUIVALENCE_DIR)/job.yaml
+	@if grep -qE '^(x|undriven|full_case|parallel_case) ' $(SPARE_ECO_EQUIVALENCE_DIR)/in/ref.findings; then \
+	  echo "equivalence: the RTL leaves values open, so the job takes golden_x: dont_care"; \
+	  sed -i 's|^golden_x: free|golden_x: dont_care|' $(SPARE_ECO_EQUIVALENCE_DIR)/job.yaml; fi
+	@cd $(SPARE_ECO_EQUIVALENCE_DIR) && $(EQUIVALENCE) --config job.yaml > $(BUILD)/logs/spare_eco_eqcheck.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/spare_eco_eqcheck.log; exit 1)
+	@grep -h "Verdict" $(BUILD)/logs/spare_eco_eqcheck.log
+	@touch $@
+spare-eco-equivalence: $(SPARE_ECO_EQUIVALENCE_DIR)/pass
+
 # Synthesis of the ECO's patched sources, by release 1.0's script
 $(ECO_BUILD)/1_synth.v: tools/synth.tcl $(ECO_SOURCE)/design.json $(SDC_FILES)
 	@mkdir -p $(ECO_BUILD)/logs
