@@ -41,7 +41,7 @@ include tools/tools.mk
 include tools/own_checks.mk
 
 .PHONY: eco-drc-windows macro-clock-report lp-picture gate-report lp-power-plan lp-unit lp-source lp-bench lp-verify lp-duty lp-layout lp-views macro-gate-check eco-picture eco-source eco-ci eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
-.PHONY: compact-ci compact-picture compact-power-plan compact-route compact-layout compact-views grade-picture grade-equivalence grade-source grade-bench grade-verify grade-fade-timing grade-unit grade-power-plan grade-layout grade-views path-report
+.PHONY: compact-ci compact-spare-eco spare-eco-equivalence compact-picture compact-power-plan compact-route compact-layout compact-views grade-picture grade-equivalence grade-source grade-bench grade-verify grade-fade-timing grade-unit grade-power-plan grade-layout grade-views path-report
 .DELETE_ON_ERROR:
 
 all: finish
@@ -453,6 +453,19 @@ compact-layout: $(LP_SOURCE)/design.json
 	$(COMPACT_MAKE) finish
 compact-views: compact-layout
 	$(COMPACT_MAKE) views
+
+# A metal-only ECO trial on release 1.4's routed database with a spare buffer, written beside it into spare_eco/,
+# and the check that only signal nets changed
+compact-spare-eco: $(LP_SOURCE)/design.json
+	$(COMPACT_MAKE) $(COMPACT_BUILD)/spare_eco/pass spare-eco-equivalence
+$(BUILD)/spare_eco/pass: flow/spare_eco.tcl scripts/check_metal_only.py $(FLOW_LIBRARY) $(BUILD)/6_final.odb
+	@echo "layout: flow/spare_eco.tcl"
+	@mkdir -p $(BUILD)/spare_eco
+	@NAIAD_BUILD=$(BUILD) NAIAD_THREADS=$(THREADS) $(LAYOUT) flow/spare_eco.tcl > $(BUILD)/logs/spare_eco.log 2>&1 \
+	  || (tail -30 $(BUILD)/logs/spare_eco.log; exit 1)
+	@grep -h "^spare-eco:" $(BUILD)/logs/spare_eco.log
+	@python3 scripts/check_metal_only.py $(BUILD)/spare_eco/base.def $(BUILD)/spare_eco/spare_eco.def
+	@touch $@
 
 # The compact outline through placement and its floorplan check, for CI
 compact-ci: $(LP_SOURCE)/design.json

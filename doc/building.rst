@@ -200,4 +200,9 @@ stage (``flow/spares.tcl``, ``4_2_spares``) between the tree and global route.
 floorplan check on it, ``make compact-power-plan`` writes the expected power
 from release 1.2.1's sign-off, and ``make compact-picture`` draws the routed
 layout. ``scripts/plant_layout_faults.tcl`` plants a named fault in a copy of
-a layout outside the repository, to see an own check fail.
+a layout outside the repository, to see an own check fail. ``make
+compact-spare-eco`` runs a metal-only trial with a spare buffer on the routed
+layout, into ``build/naiad_rx_compact/spare_eco/``: ``flow/spare_eco.tcl``,
+then ``scripts/check_metal_only.py``, which fails unless the change lies in
+the signal nets alone, then the equivalence of the trial's netlist with the
+RTL. It is not part of a release.

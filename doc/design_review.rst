@@ -485,8 +485,11 @@ Compact outline review (release 1.4)
      - minor
      - The plan states the reach as about 20 µm of routed wire in the rows,
        and further in the channels.
-     - The specification's spare cell table. A later metal-only ECO.
+     - The specification's spare cell table. The metal-only trial ``make
+       compact-spare-eco``.
      - Closed for the statement. The specification gives a reach of 16.9 µm
        (Manhattan, to a group's centre) in the rows below the macro row and
-       more in the channels and gaps. No metal-only ECO has used the spares
-       yet.
+       more in the channels and gaps. The trial (run ``spare_eco1``) found a
+       spare buffer 13.6 µm from its end by query and rerouted only the
+       fix's nets, with no cell changed; no fix has yet used a spare in the
+       channels or gaps.

@@ -364,8 +364,13 @@ still stand:
   left 18 at global route and was not taken, so none of the plan's three
   attempts reached zero. The detailed route of attempt 2 ended with no
   violation, and the whole sign-off passed (``runs/compact_layout.rst``).
-* No metal-only fix has used the spare cells yet, so their reach (16.9 µm in
-  the rows, more in the macro row's channels and gaps) is stated, not tried.
+* The spare cells were tried once, in a metal-only trial beside the release
+  (run ``spare_eco1``, ``runs/spare_eco.rst``): a spare buffer 13.6 µm from
+  a hold-critical end took the end's net, no cell changed, only the fix's
+  three nets were routed again with no violation, and the trial's netlist is
+  equivalent to the RTL. No fix has used a group's gates or flop, nor a spare
+  in the macro row's channels and gaps, where the reach is longer than the
+  rows' 16.9 µm, and no sign-off ran on the trial's layout.
 * At a 240 µm pitch the easternmost VDD feed points (x 225.08 µm) and the
   westernmost VSS ones (x 3.08 µm) lie 20 µm off the 40 µm array that the
   other points share, and sign-off's drop counts them as fed. No analysis of

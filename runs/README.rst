@@ -329,6 +329,19 @@ where they mean that layout.
      - 
      - 91,429 synthesized
      - ``compact_layout.rst``
+   * - spare_eco1
+     - ``636765a`` with ``flow/spare_eco.tcl``; release 1.4's routed
+       database, rebuilt byte for byte
+     - metal-only trial: a spare buffer before one hold end, 0 cells changed,
+       3 nets routed, metal-only check PASS, netlist EQUIVALENT to the RTL
+     - +45.8 (flow's extraction)
+     - 0
+     - +10.1 (FF)
+     - 
+     - 0 (router)
+     - 
+     - 
+     - ``spare_eco.rst``
    * - compact DRC seeds 1 to 4
      - ``3a1ff2c``; run ``compact3``'s GDS
      - ``--only drc`` with four further draws of windows
