@@ -96,6 +96,10 @@ each from a clean clone with an empty home folder:
      - ``.ci/run`` with ``make compact-ci`` and ``THREADS=4``, beside a
        release run on 8 cores
      - 18.9 minutes
+   * - ``16aa99b`` and ``0333dda``
+     - ``.ci/run`` with ``THREADS=4`` on a replaced machine, beside a release
+       run on 8 cores and, for the first, two layouts at 8 threads
+     - 25.6 and 28.5 minutes
 
 Sign-off and release
 --------------------

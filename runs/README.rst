@@ -330,8 +330,8 @@ where they mean that layout.
      - 91,429 synthesized
      - ``compact_layout.rst``
    * - spare_eco1
-     - ``636765a`` with ``flow/spare_eco.tcl``; release 1.4's routed
-       database, rebuilt byte for byte
+     - the scripts of ``a441cd8`` and ``0333dda``; release 1.4's routed
+       database, rebuilt byte for byte at ``636765a``
      - metal-only trial: a spare buffer before one hold end, 0 cells changed,
        3 nets routed, metal-only check PASS, netlist EQUIVALENT to the RTL
      - +45.8 (flow's extraction)
