@@ -46,19 +46,21 @@ a modem top takes now.
      - release 1.2 laid out again, with each register file's gates fed from a
        tap up the clock tree
      - record run ``lp2`` (flow of commit ``782b821``, views committed with
-       ``e66304c``), release runs ``release1_2_taps`` and ``release1_3``
+       ``e66304c``), release runs ``release1_2_taps``, ``release1_3`` and ``release1_4``
      - ``signoff/naiad_rx_low_power.toml``
      - ``views/low_power/``
    * - 1.3
      - release 1.2.1 at 900 MHz (1.111 ns), laid out afresh, with ``fade``
        re-timed in the grade's bench
-     - commit ``950fe8e``, record run ``grade3``, release run ``release1_3``
+     - commit ``950fe8e``, record run ``grade3``, release runs ``release1_3``
+       and ``release1_4``
      - ``signoff/naiad_rx_900.toml``
      - ``views/grade_900/``
    * - 1.4
      - release 1.2.1's RTL on a compact outline of 226.80 x 113.40 µm, with
        60 spare groups
-     - commit ``3a1ff2c``, record run ``compact3``
+     - commit ``3a1ff2c``, record run ``compact3``, release run
+       ``release1_4``
      - ``signoff/naiad_rx_compact.toml``
      - ``views/compact/``
 
@@ -272,7 +274,18 @@ and ``shift``) at every corner, which wrote its record in
 check of the project passed on its layout and views. Run ``lp2`` is release
 1.2.1's (30 checks passed). The figures above are from those two runs.
 
-``make release`` in a clean clone of commit ``950fe8e``, which carries
+``make release`` in a clean clone of commit ``16aa99b``, which carries
+release 1.4 (run ``release1_4``, 345 minutes), rebuilt all five releases,
+wrote their views, ran the whole sign-off with its release bars on each
+configuration and every own check on each layout. The verdicts were
+**SIGNOFF PASS** for release 1.0 (29 checks passed), release 1.1 (30),
+release 1.2.1 (30), release 1.3 (30) and release 1.4 (30), none open. Each
+build equalled its recorded one byte for byte (release 1.4's that of run
+``compact3``), all 65 committed text views equalled the rebuilt ones, and
+``record`` passed 19 of 19 items for each configuration.
+``runs/release.rst`` compares releases 1.2.1 and 1.4 in that run.
+
+Before it, ``make release`` in a clean clone of commit ``950fe8e``, which carries
 release 1.3 (run ``release1_3``, 153 minutes), rebuilt releases 1.0, 1.1,
 1.2.1 and 1.3, wrote their views, ran the whole sign-off with its release bars
 on each configuration in both modes at every corner, and then every own check

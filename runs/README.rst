@@ -450,6 +450,12 @@ Verification runs
        1.2, the latest sink a register file's write clock; two copies of
        release 1.2 with a late sink fail
      - ``release.rst``
+   * - ``make release`` from a clean clone (``release1_4``)
+     - ``16aa99b``
+     - SIGNOFF PASS for releases 1.0, 1.1, 1.2.1, 1.3 and 1.4 (29, 30, 30,
+       30 and 30 checks) and every own check; all builds byte for byte as
+       recorded; 345 minutes
+     - ``release.rst``, ``release1_4_compare.rst``, ``signoff_release1_4.txt``
    * - ``make release`` from a clean clone (``release1_3``)
      - ``950fe8e``
      - SIGNOFF PASS for releases 1.0, 1.1, 1.2.1 and 1.3 (29, 30, 30 and 30

@@ -1,6 +1,81 @@
 Release runs
 ============
 
+Release 1.4 run
+---------------
+
+Run ``release1_4`` is ``make release`` in a clean clone of commit
+``16aa99b``, which carries release 1.4, with an empty build, on 15 cores. It
+rebuilt release 1.0 from the RTL to GDS at 8 threads with its views, ECO 1 on
+that routed database with its views, releases 1.2.1 and 1.3 afresh with their
+views, and release 1.4 afresh on the compact outline with its views. It ran
+sign-off with its release bars on each of the five configurations (``-j 8
+--release``), each followed by every own check on that layout. The run took
+345 minutes, beside two CI runs at 4 threads (25.6 and 28.5 minutes), a
+global route trial, a compact layout and a metal-only trial with two equivalence
+runs at 8 threads in its first two hours. The verdicts::
+
+   SIGNOFF PASS naiad_rx: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS naiad_rx_eco1: 30 passed; not applicable: lock, antenna, levels, faults
+   SIGNOFF PASS naiad_rx_low_power: 30 passed; not applicable: lock, antenna, levels, faults
+   SIGNOFF PASS naiad_rx_900: 30 passed; not applicable: lock, antenna, levels, faults
+   SIGNOFF PASS naiad_rx_compact: 30 passed; not applicable: lock, antenna, levels, faults
+   release: 1.0 eco1 low_power 900 compact: sign-off and own checks passed
+
+``lock`` is not applicable in a clone that has no folder of locked limits
+beside it; it passed in the main work tree for the record runs. ``record``
+passed 19 of 19 items for each configuration against ``runs/signoff.csv``.
+``signoff_release1_4.txt`` holds the lines of the five logs. Every build is
+byte for byte the one recorded before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - sha256, equal to
+   * - release 1.0, ``6_final.odb`` and GDS
+     - ``7da00c76…`` and ``c65e014d…``, run ``clk9``
+   * - release 1.1, DEF, GDS and database
+     - ``e2e22a06…``, ``abfd9979…`` and ``985573bb…``, run ``release1_1``
+   * - release 1.2.1, database, DEF and GDS
+     - ``ea7d2b75…``, ``47d3b52e…`` and ``3aa2f09c…``, record run ``lp2``
+   * - release 1.3, database, DEF and GDS
+     - ``72ca3cfd…``, ``b36699e0…`` and ``8afaf71b…``, record run ``grade3``
+   * - release 1.4, database, DEF and GDS
+     - ``47a153a1…``, ``f46b3fd0…`` and ``3be5fa99…``, record run ``compact3``
+
+The 13 committed text views of each release equal the ones that this run
+wrote (65 files, compared with ``cmp`` besides sign-off's ``rebuilt``), and
+the five manifests in ``views/`` are now this run's, each with its release
+name. So the four further DRC draws on release 1.4's GDS
+(``drc_seeds.rst``) judged the release layout too. Every own check passed on
+all five layouts.
+
+A first attempt at this run, on commit ``3a1ff2c``, stopped when the disk
+filled, and is not counted. A second, on ``16aa99b``, was cut off when the
+machine was replaced during release 1.4's sign-off, after the four other
+configurations had passed; its logs went with the machine, and this run
+repeated it from an empty clone.
+
+Release 1.2.1 against release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables below compare the two releases' sign-off folders of this run:
+slack in both modes at every corner, clocks, IR drop, size, power on the
+workload at TT by group and by register file, and cells, Vt mix and power by
+unit. Both run the workload with ``clk`` at 1.25 ns. The own checks of this
+run give the rest: ``clk`` skew on
+placement estimates 44.1 ps (release 1.2.1) and 52.4 ps (release 1.4), both
+against the bound of 125 ps, insertion 346.3 and 326.7 ps, and SLVT share
+0.24% and 0.90%.
+
+.. include:: release1_4_compare.rst
+
+Every figure of release 1.4 in these tables equals its record run
+``compact3`` (``compact_signoff.rst``), as the build is byte for byte the
+same: setup at SS +58.5 ps against +32.3 ps, hold at FF +9.5 ps against
++10.1 ps, and power on the workload at TT within its goal of 49.7 mW.
+
 Release 1.3 run
 ---------------
 
