@@ -398,12 +398,14 @@ lp-bench: $(LP_SOURCE)/design.json
 lp-verify: $(LP_SOURCE)/design.json
 	$(LP_SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(LP_BUILD)/signoff_verify
 
-# Unit benches of the gated banks, each beside release 1.1's unit
+# Unit benches of the gated banks, each beside release 1.1's unit, and the APB reset pulse bench, which release 1.1 must fail
 lp-unit: $(LP_SOURCE)/design.json
 	lp/unit/rls/run_rls.sh $(LP_BUILD)/unit/rls
 	lp/unit/carrier/run.sh $(LP_SOURCE) $(ECO_SOURCE) $(LP_BUILD)/unit/carrier
 	lp/unit/macro/run.sh $(LP_SOURCE) $(LP_BUILD)/unit/macro
 	lp/unit/apb/run.sh $(LP_SOURCE) $(ECO_SOURCE) $(LP_BUILD)/unit/apb
+	lp/unit/apb/run_reset.sh $(LP_SOURCE) $(LP_BUILD)/unit/apb_reset
+	lp/unit/apb/run_reset.sh $(ECO_SOURCE) $(LP_BUILD)/unit/apb_reset_release_1_1 --expect-fail
 
 # Duty of each register file port and gated bank on the workload, on release 1.1's sources
 lp-duty: $(ECO_SOURCE)/design.json lp/duty.py $(wildcard lp/banks/*.tsv)
@@ -419,7 +421,7 @@ lp-power-plan: lp-duty lp/power_plan.py
 	  $(ASAP7_LIB)/fakeregfile_64x64.lib --run $(LP_PLAN_RUN) --out doc/power_plan.rst
 
 # Layout of release 1.2 by release 1.0's stages, on the patched copy, and its views
-LP_MAKE := $(MAKE) BUILD=$(LP_BUILD) RTL_LIST=$(LP_SOURCE)/rtl.f RELEASE_NAME=1.2.1
+LP_MAKE := $(MAKE) BUILD=$(LP_BUILD) RTL_LIST=$(LP_SOURCE)/rtl.f RELEASE_NAME=1.2.2
 lp-layout: $(LP_SOURCE)/design.json
 	$(LP_MAKE) finish
 lp-views: lp-layout
@@ -436,7 +438,7 @@ $(GRADE_SOURCE)/design.json: grade/source.py lp/source.py eco/source.py $(ECO_PA
 grade-source: $(GRADE_SOURCE)/design.json
 
 # Layout of release 1.3 by release 1.0's stages on the grade's copy, at its own period, and its views
-GRADE_MAKE := $(MAKE) BUILD=$(GRADE_BUILD) RTL_LIST=$(GRADE_SOURCE)/rtl.f FUNC_SDC=constraints/func_900.sdc RELEASE_NAME=1.3
+GRADE_MAKE := $(MAKE) BUILD=$(GRADE_BUILD) RTL_LIST=$(GRADE_SOURCE)/rtl.f FUNC_SDC=constraints/func_900.sdc RELEASE_NAME=1.3.1
 grade-layout: $(GRADE_SOURCE)/design.json
 	$(GRADE_MAKE) finish
 grade-views: grade-layout
@@ -444,7 +446,7 @@ grade-views: grade-layout
 
 # Layout of release 1.4 by release 1.0's stages on release 1.2's sources, on the compact outline, and its views.
 # compact-route stops at global route, where a new outline is judged
-COMPACT_MAKE := $(MAKE) BUILD=$(COMPACT_BUILD) RTL_LIST=$(LP_SOURCE)/rtl.f OUTLINE=compact RELEASE_NAME=1.4
+COMPACT_MAKE := $(MAKE) BUILD=$(COMPACT_BUILD) RTL_LIST=$(LP_SOURCE)/rtl.f OUTLINE=compact RELEASE_NAME=1.4.1
 COMPACT_SIGNOFF := signoff run signoff/$(DESIGN)_$(COMPACT).toml -D build=$(BUILD) -D eco=$(ECO_BUILD) -D lp=$(LP_BUILD) \
   -D compact=$(COMPACT_BUILD)
 compact-route: $(LP_SOURCE)/design.json
