@@ -560,6 +560,7 @@ synchronizers, and the constraints bound each crossing path to one ``clk``
 period. Both clocks enter on the west edge, and the block builds its own
 trees from those pins. Both must run during a core reset, because the
 ``pclk`` side watches the core reset to end APB accesses with ``PSLVERR``.
+``pclk`` may stop between accesses, except during a core reset.
 
 Latency at the port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -740,27 +741,36 @@ at full rate.
    * - Burst of one symbol
      - 111 beats in about 124 cycles
    * - Bursts of a symbol pair
-     - even symbol, then odd symbol 693 cycles later, then the next even
-       symbol 395 cycles after that
+     - even symbol, then odd symbol about 700 cycles later, then the next
+       even symbol about 388 cycles after that
    * - Backlog at the end of a burst, decoder taking one beat every four
        cycles
      - about 80 beats (111 arrived, 31 taken)
    * - Largest backlog of that decoder
-     - about 93 beats, during the even burst that follows an odd one
-   * - ``soft_ready`` low from an empty FIFO
-     - about 410 cycles (515 ns) in the worst phase
-   * - ``soft_ready`` low right after a burst, decoder at pace before it
-     - about 320 cycles (400 ns)
+     - about 94 beats, during the even burst that follows an odd one
+   * - ``soft_ready`` low, that decoder before and after the stall
+     - about 130 cycles (165 ns) in the worst phase
+   * - ``soft_ready`` low from an empty FIFO, decoder taking a beat every
+       cycle after the stall until the FIFO has drained
+     - about 405 cycles (505 ns) in the worst phase
+   * - ``soft_ready`` low right after a burst, decoder at one beat every four
+       cycles before the stall and at one every cycle after it
+     - about 315 cycles (395 ns) in the worst phase
 
 A decoder that keeps pace at one beat every four cycles therefore never
-overflows the FIFO, with about 34 entries to spare. From an empty FIFO the
-worst phase is a stall that starts with the odd symbol's burst. The FIFO takes
-those 111 beats and 16 of the next burst, which starts 395 cycles after the
-first, so the stall may last about 395 cycles plus 18 for those 16 beats. The
-worst stall after a burst starts as the odd symbol's burst ends. About 80
-beats then wait, 47 entries are free, and the next burst starts about 271
-cycles later, so the stall may last about 271 cycles plus 52 for those 47
-beats. A longer stall loses beats, each counted in ``SOFT_DROPPED``, and every
+overflows the FIFO, with about 34 entries to spare. Its worst stall starts as
+the odd symbol's burst ends, with about 80 beats waiting. The next burst
+starts about 264 cycles later and adds about 80 beats at that pace, so at most
+47 beats may wait when it starts. The decoder needs 132 cycles to take the
+other 33, which leaves about 130 cycles for the stall. The longer figures hold
+only for a decoder that takes a beat every cycle after its stall until the
+FIFO has drained. From an empty FIFO the worst phase is a stall that starts with the odd
+symbol's burst. The FIFO takes those 111 beats and 16 of the next burst, which
+starts about 388 cycles after the first, so the stall may last about 388
+cycles plus 18 for those 16 beats. The worst stall after a burst starts as the
+odd symbol's burst ends. About 80 beats then wait, 47 entries are free, and
+the next burst starts about 264 cycles later, so the stall may last about 264
+cycles plus 52 for those 47 beats. A longer stall loses beats, each counted in ``SOFT_DROPPED``, and every
 symbol that stored a beat still ends with ``soft_last``. Symbols with fewer
 active carriers, and the gaps between frames, only lengthen these times.
 

@@ -179,9 +179,11 @@ PAM unit. Unused slots are zero.
 
 The FEC decoder may stall. The output FIFO holds 128 beats, which covers a
 decoder that takes one beat every four cycles on fully loaded 64-QAM symbols
-with about 34 entries to spare, and a stall of ``soft_ready`` of about 410
-cycles from an empty FIFO or about 320 cycles right after a burst (the
-integration notes derive both). When it is
+with about 34 entries to spare. Such a decoder can hold ``soft_ready`` low for
+about 130 cycles in the worst phase. A decoder that takes a beat every cycle
+after its stall, until the FIFO has drained, can stall for about 405 cycles
+from an empty FIFO or about 315 cycles right after a burst (the integration
+notes derive these figures). When it is
 fuller than that, beats are dropped (see the specification), each one counted
 in ``SOFT_DROPPED`` and flagged in ``STATUS.SOFT_OVERFLOW``, and every symbol
 that stored a beat still ends with ``soft_last``.
@@ -267,8 +269,9 @@ Registers
      - RW
      - 0x00000002
      - bit 0 ``ENABLE``: search for frames; bit 1 ``RLS_ENABLE``: run weight
-       updates; bit 2 ``RLS_RESTART``: writing 1 reinitializes the RLS state
-       and sets the filter weights to zero at the next window start, reads 0
+       updates; bit 2 ``RLS_RESTART``: writing 1 reinitializes the RLS state,
+       sets the filter weights to zero at the next window start and discards
+       the weight sets that wait in the filter, reads 0
    * - 0x00C
      - ``STATUS``
      - RW1C
@@ -298,12 +301,13 @@ Registers
      - ``REPORT_SYMBOLS``
      - RW
      - 16
-     - bits 7:0, data symbols per SNR report interval, 0 stops reports
+     - bits 7:0, data symbols per SNR report interval; 0 stops reports, and
+       the interval goes on accumulating until a non-zero value ends it
    * - 0x020
      - ``TABLE_COMMIT``
      - WO
      - 
-     - writing bit 0 as 1 requests a commit of the pending bit table
+     - writing bit 0 as 1 requests a commit of the pending bit table, reads 0
    * - 0x024
      - ``FRAMES_FOUND``
      - RO
@@ -345,8 +349,8 @@ Registers
      - ``BIT_TABLE[k]``
      - RW
      - 0
-     - bits 2:0, pending bit table entry of bin ``k``; only data bins hold one,
-       other bins read 0 and ignore writes
+     - bits 2:0, pending bit table entry of bin ``k``, ``k`` = 0 to 127; only
+       data bins hold one, other bins read 0 and ignore writes
 
 Writes to read-only registers are ignored. An access to an offset that the
 table does not list ends with ``PSLVERR``.
@@ -420,9 +424,10 @@ Where requests meet
      - the carrier stage has priority; the APB access waits, with ``PREADY``
        low, for a cycle in which the stage does not use the port
    * - Commit request and a frame start
-     - a commit written before the carrier stage starts on the second
-       preamble symbol takes effect in that frame; one written later waits for
-       the next frame
+     - a commit whose write has ended before the last sample of the second
+       preamble symbol's window is taken takes effect in that frame; one whose
+       write begins after the frame's first soft-bit beat waits for the next
+       frame; between the two, either can happen
    * - ``RLS_LAMBDA`` write and a running update
      - the update keeps the pair that it latched at its start; the next update
        takes the new pair
@@ -457,7 +462,7 @@ Resets
      - as usual
    * - APB port
      - ``ID`` and ``APB_STATUS`` served; every other access ends with
-       ``PSLVERR`` after a wait of eight ``pclk`` cycles
+       ``PSLVERR`` after nine wait states
      - ``PREADY`` low and ``PSLVERR`` low; no access is taken
 
 Each reset is released through a synchronizer on the clock of its domain, so
