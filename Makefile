@@ -41,7 +41,7 @@ include tools/tools.mk
 include tools/own_checks.mk
 
 .PHONY: eco-drc-windows macro-clock-report lp-picture gate-report lp-power-plan lp-unit lp-source lp-bench lp-verify lp-duty lp-layout lp-views macro-gate-check eco-picture eco-source eco-ci eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
-.PHONY: compact-ci compact-spare-eco spare-eco-equivalence compact-picture compact-power-plan compact-route compact-layout compact-views grade-picture grade-equivalence grade-source grade-bench grade-verify grade-fade-timing grade-unit grade-power-plan grade-layout grade-views path-report
+.PHONY: compact-ci lp-ci-flow grade-ci-flow lp-model-test compact-spare-eco spare-eco-equivalence compact-picture compact-power-plan compact-route compact-layout compact-views grade-picture grade-equivalence grade-source grade-bench grade-verify grade-fade-timing grade-unit grade-power-plan grade-layout grade-views path-report
 .DELETE_ON_ERROR:
 
 all: finish
@@ -162,10 +162,12 @@ checks: $(BUILD)/checks.pass
 
 equivalence: $(EQUIVALENCE_DIR)/pass
 
-# Constraints and taps of the placed design
-$(BUILD)/early.pass: $(BUILD)/3_3_place.odb signoff/naiad_rx.toml signoff/naiad_rx.limits.toml $(SDC_FILES)
-	@echo "sign-off: early checks on the placed design"
-	@signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/3_3_place.def --out $(BUILD)/signoff_early > $(BUILD)/logs/early.log 2>&1 \
+# Constraints and taps of the placed design, by the sign-off configuration of the release that the build holds
+EARLY_CONFIG ?= signoff/$(DESIGN).toml
+EARLY_SIGNOFF ?= signoff run $(EARLY_CONFIG)
+$(BUILD)/early.pass: $(BUILD)/3_3_place.odb $(EARLY_CONFIG) $(wildcard signoff/*.limits.toml) $(SDC_FILES)
+	@echo "sign-off: early checks on the placed design, $(EARLY_CONFIG)"
+	@$(EARLY_SIGNOFF) -j $(THREADS) --early $(BUILD)/3_3_place.def --out $(BUILD)/signoff_early > $(BUILD)/logs/early.log 2>&1 \
 	  || (tail -40 $(BUILD)/logs/early.log; exit 1)
 	@tail -3 $(BUILD)/logs/early.log
 	@touch $@
@@ -182,9 +184,10 @@ check-floorplan: $(BUILD)/floorplan.pass
 
 ci-flow: $(BUILD)/checks.pass $(EQUIVALENCE_DIR)/pass $(BUILD)/early.pass $(BUILD)/floorplan.pass
 
-# Sign-off's checks of the sources: locked files, design description, bench, coverage and mutants
+# Sign-off's checks of release 1.0's sources: locked files, design description and bench. Its RTL and bench are held
+# by the lock; coverage and mutants run on the RTL that the later releases ship (lp-verify)
 bench:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_bench
 
 # Lint of the whole RTL, and the reference model's own checks
 lint:
@@ -193,7 +196,10 @@ lint:
 model-test:
 	cd model && python3 -m pytest -q --slow tests
 
-ci: lint model-test bench ci-flow eco-ci lp-bench lp-unit lp-unit-locked grade-bench compact-ci
+# CI: release 1.0's locked sources, and the RTL that releases 1.2.2, 1.3.1 and 1.4.1 ship, with coverage and mutants,
+# its unit benches, and its flow through placement on each outline with sign-off's early run in each release's own
+# configuration
+ci: lint model-test bench lp-model-test lp-verify lp-unit lp-unit-locked grade-bench lp-ci-flow grade-ci-flow compact-ci
 
 # Figures of the placed design, and its picture
 report: $(BUILD)/3_3_place.odb flow/report.tcl
@@ -245,7 +251,7 @@ signoff-timing: $(BUILD)/6_final.gds
 # final layout, netlist and views. SIGNOFF_CONFIGS=eco1, low_power, 900 or compact signs off one of them alone
 # (release 1.0 is still built, since the ECO starts from it and the others take its ports and pin order). The grade's
 # own checks add the equivalence of its placed netlist with its patched RTL, and the compact outline's add the
-# floorplan check on its routed layout
+# floorplan check on its routed layout. SIGNOFF_CLEAN=0 keeps the builds, so that only what is out of date is made again
 OWN_CHECKS ?= scan-shift reset-x own-checks check-sdc-views lef-view-check liberty-view-check lvs-netlist-check
 OWN_CHECKS_FINAL := SCAN_NETLIST=$(BUILD)/6_final.v OWN_CHECKS_LAYOUT=$(BUILD)/6_final.odb OWN_CHECKS_ROUTED=1
 ECO_OWN_CHECKS_FINAL := SCAN_NETLIST=$(ECO_BUILD)/6_final.v OWN_CHECKS_LAYOUT=$(ECO_BUILD)/6_final.odb OWN_CHECKS_ROUTED=1 \
@@ -258,9 +264,10 @@ COMPACT_OWN_CHECKS_FINAL := SCAN_NETLIST=$(COMPACT_BUILD)/6_final.v OWN_CHECKS_L
   OWN_CHECKS_ROUTED=1 RESET_RTL_LIST=$(LP_SOURCE)/rtl.f OWN_CHECKS_SYNTH=$(COMPACT_BUILD)/1_synth.v \
   FLOORPLAN_LAYOUT=$(COMPACT_BUILD)/6_final.odb
 SIGNOFF_JOBS ?= 8
+SIGNOFF_CLEAN ?= 1
 SIGNOFF_CONFIGS ?= 1.0 eco1 low_power 900 compact
 signoff release:
-	rm -rf $(BUILD) $(ECO_BUILD) $(LP_BUILD) $(GRADE_BUILD) $(COMPACT_BUILD)
+	$(if $(filter 1,$(SIGNOFF_CLEAN)),rm -rf $(BUILD) $(ECO_BUILD) $(LP_BUILD) $(GRADE_BUILD) $(COMPACT_BUILD))
 	$(MAKE) finish views
 	$(if $(filter eco1,$(SIGNOFF_CONFIGS)),$(MAKE) eco-layout eco-views)
 	$(if $(filter low_power,$(SIGNOFF_CONFIGS)),$(MAKE) lp-views)
@@ -392,10 +399,15 @@ $(LP_SOURCE)/design.json: lp/source.py eco/source.py $(ECO_PATCHES) $(LP_ALL_PAT
 	@python3 lp/source.py --out $(LP_SOURCE) --release $(ECO_SOURCE) $(ECO_PATCHES) $(LP_ALL_PATCHES)
 lp-source: $(LP_SOURCE)/design.json
 
+# The patched reference model's own checks
+lp-model-test: $(LP_SOURCE)/design.json
+	cd $(LP_SOURCE)/model && python3 -m pytest -q --slow tests
+
 # Sign-off's checks of the patched sources: the locked bench alone, or with coverage and mutants
 lp-bench: $(LP_SOURCE)/design.json
 	$(LP_SIGNOFF) -j $(THREADS) --only design,bench --out $(LP_BUILD)/signoff_bench
 lp-verify: $(LP_SOURCE)/design.json
+	@echo "sign-off: lock, design, bench, coverage and mutants of the shipped RTL, signoff/$(DESIGN)_$(LP).toml"
 	$(LP_SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(LP_BUILD)/signoff_verify
 
 # Unit benches of the gated banks, each beside release 1.1's unit, and the APB reset pulse bench, which release 1.1 must fail
@@ -469,9 +481,14 @@ $(BUILD)/spare_eco/pass: flow/spare_eco.tcl scripts/check_metal_only.py $(FLOW_L
 	@python3 scripts/check_metal_only.py $(BUILD)/spare_eco/base.def $(BUILD)/spare_eco/spare_eco.def
 	@touch $@
 
-# The compact outline through placement and its floorplan check, for CI
+# The shipped RTL through placement on each outline, for CI: the layout checks, the equivalence of the placed netlist
+# with the patched RTL, sign-off's early run with the release's own configuration, and the floorplan check
+lp-ci-flow: $(LP_SOURCE)/design.json
+	$(LP_MAKE) ci-flow EARLY_CONFIG=signoff/$(DESIGN)_$(LP).toml EARLY_SIGNOFF="$(LP_SIGNOFF)" FLOORPLAN_FROZEN=1
+grade-ci-flow: $(GRADE_SOURCE)/design.json
+	$(GRADE_MAKE) ci-flow EARLY_CONFIG=signoff/$(DESIGN)_$(GRADE).toml EARLY_SIGNOFF="$(GRADE_SIGNOFF)" FLOORPLAN_FROZEN=1
 compact-ci: $(LP_SOURCE)/design.json
-	$(COMPACT_MAKE) $(COMPACT_BUILD)/floorplan.pass
+	$(COMPACT_MAKE) ci-flow EARLY_CONFIG=signoff/$(DESIGN)_$(COMPACT).toml EARLY_SIGNOFF="$(COMPACT_SIGNOFF)"
 
 # The grade's placed netlist against its patched RTL, by the flow's equivalence check
 grade-equivalence: grade-layout

@@ -52,7 +52,7 @@ if {$outline eq "compact"} {
 }
 
 # Starting utilization: synthesized cells and macros over the core, 50% before rounding the rows up (65% on the compact
-# outline, which the rows round to exactly 64.89%)
+# outline, which the rows round to 64.89% on release 1.2's synthesis)
 set cell_area 0.0
 set macro_area 0.0
 set synth_netlist $build_dir/1_synth.v
@@ -77,7 +77,11 @@ if {![file isfile $synth_netlist]} {
   set utilization [expr {100 * ($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
   set text [format "starting utilization %.2f%% (cells %.1f um2, macros %.1f um2)" $utilization $cell_area $macro_area]
   if {$outline eq "compact"} {
-    judge [expr {[format %.2f $utilization] eq "64.89"}] "$text is the compact outline's 64.89%"
+    # The compact outline was sized from release 1.2's synthesis to 64.89%, so a later synthesis on it fills at most 65%
+    judge [expr {$utilization <= 65.0}] "$text, at most the 65% of the compact outline (64.89% on release 1.2's synthesis)"
+  } elseif {[info exists ::env(FLOORPLAN_FROZEN)] && $::env(FLOORPLAN_FROZEN) eq "1"} {
+    # A later release on release 1.0's outline, which was sized from release 1.0's synthesis
+    judge [expr {$utilization <= 50.0}] "$text, at most the 50% of release 1.0's frozen outline"
   } else {
     judge [expr {$utilization > 49.0 && $utilization <= 50.0}] $text
   }
