@@ -188,3 +188,36 @@ A flop spliced into a chain leaves its tie and loads its QN, so ``spare_chain``
 fails three spare judgments by design. The spare judgments were not run on a
 compact ``6_final``, which did not exist yet. Before ``4_2_spares`` a compact
 layout has no spare cells, and the own checks then fail ``spare_groups``.
+
+Later synthesis on a frozen outline
+-----------------------------------
+
+Releases 1.2.2, 1.3.1 and 1.4.1 carry the APB reset mend, and their synthesis
+differs from the one that sized each outline. On the compact outline it fills
+64.53% instead of 64.89%, and on release 1.0's outline release 1.2.2's own
+synthesis fills 48.41% (the own checks there read release 1.0's synthesis and
+still give 49.86%). The own checks on the compact outline and the floorplan
+check on both outlines now hold a later synthesis to at most the utilization
+that sized its outline: 65% on the compact outline, and 50% on release 1.0's
+outline where the floorplan check runs on a later release's build
+(``FLOORPLAN_FROZEN=1``, which ``make lp-ci-flow`` and ``grade-ci-flow``
+pass). Release 1.0's build keeps the 49% to 50% window. A copy of the build
+whose synthesized netlist lists every cell twice fails each new branch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout and netlist
+     - Check
+     - Lines
+   * - compact ``6_final`` of release 1.4.1, doubled netlist
+     - own checks
+     - ``own-check: starting_utilization 129.06% <=65% FAIL``
+   * - compact ``3_3_place`` of release 1.4.1, doubled netlist
+     - floorplan
+     - ``check_floorplan: FAIL starting utilization 129.06% (cells 27007.9 um2, macros 5243.4 um2), at most the 65% of the compact outline (64.89% on release 1.2's synthesis)``
+   * - ``3_3_place`` of release 1.2.2, doubled netlist, ``FLOORPLAN_FROZEN=1``
+     - floorplan
+     - ``check_floorplan: FAIL starting utilization 96.81% (cells 27007.9 um2, macros 5243.4 um2), at most the 50% of release 1.0's frozen outline``
+
+The planted ``utilization`` fault above (66.47%) still lies over 65%.

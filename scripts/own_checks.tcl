@@ -74,8 +74,8 @@ set outline_size [dict get {release {261.36 130.68} compact {226.80 113.40}} $ou
 judge die_size [format "%.3fx%.3fum" [microns [$die dx]] [microns [$die dy]]] [format "%.3fx%.3fum" {*}$outline_size] \
   [expr {[$die dx] == [dbu [lindex $outline_size 0]] && [$die dy] == [dbu [lindex $outline_size 1]]}]
 
-# Starting utilization of synthesized cells and macros over the core, which the rows round to just under 50%, or to exactly
-# 64.89% on the compact outline
+# Starting utilization of synthesized cells and macros over the core, which the rows round to just under 50%. The compact
+# outline was sized from release 1.2's synthesis to 64.89%, so a later synthesis on it fills at most 65%
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set synth_area 0.0
@@ -95,7 +95,7 @@ if {[file isfile $synth_netlist]} {
   close $netlist
   set utilization [expr {100.0 * $synth_area / $core_area}]
   if {$outline eq "compact"} {
-    judge starting_utilization [format "%.2f%%" $utilization] "64.89%" [expr {[format %.2f $utilization] eq "64.89" && $unknown_masters == 0}]
+    judge starting_utilization [format "%.2f%%" $utilization] "<=65%" [expr {$utilization <= 65.0 && $unknown_masters == 0}]
   } else {
     judge starting_utilization [format "%.2f%%" $utilization] "49-50%" [expr {$utilization > 49.0 && $utilization <= 50.0 && $unknown_masters == 0}]
   }
