@@ -353,6 +353,39 @@ where they mean that layout.
      - 
      - 
      - ``compact_signoff.rst``
+   * - lp3
+     - release 1.2.2: ``b00ca84``, the APB reset mend
+     - whole sign-off with ``--record``: SIGNOFF PASS, 30 checks; every own check passes
+     - +48.0
+     - 0
+     - +9.6 (FF)
+     - 91 edges
+     - 0 judged
+     - 15,506.3
+     - 90,896 synthesized, 98,479 placed
+     - ``apb_reset.rst``, ``signoff_lp3.txt``
+   * - grade4
+     - release 1.3.1: ``b00ca84`` at 1.111 ns
+     - whole sign-off with ``--record``: SIGNOFF PASS, 30 checks; every own check passes
+     - +6.1
+     - 0
+     - +10.3 (FF)
+     - 164 edges
+     - 0 judged
+     - 15,384
+     - 86,839 synthesized, 96,909 placed
+     - ``apb_reset.rst``, ``signoff_grade4.txt``
+   * - compact4
+     - release 1.4.1: ``b00ca84`` on the compact outline
+     - whole sign-off with ``--record``: SIGNOFF PASS, 30 checks; every own check passes
+     - +36.3
+     - 0
+     - +9.8 (FF)
+     - 11 edges
+     - 0 judged
+     - 15,540
+     - 90,896 synthesized, 99,274 placed
+     - ``apb_reset.rst``, ``signoff_compact4.txt``
 
 Verification runs
 -----------------
@@ -450,6 +483,21 @@ Verification runs
        1.2, the latest sink a register file's write clock; two copies of
        release 1.2 with a late sink fail
      - ``release.rst``
+   * - APB reset pulse bench (``make lp-unit``)
+     - ``b00ca84``
+     - PASS, 804 checks on release 1.2.2's RTL; FAIL, 36 of 804, on release
+       1.1's, as required
+     - ``apb_reset.rst``
+   * - clean-clone rebuild of releases 1.2.2, 1.3.1 and 1.4.1
+     - ``cd56ccd``
+     - each database, DEF and GDS equal to those of ``lp3``, ``grade4`` and
+       ``compact4``
+     - ``apb_reset.rst``
+   * - ``.ci/run`` from a clean clone, empty home, on the shipped RTL, three
+       targets at a time
+     - ``cd56ccd``
+     - pass, 687 s, beside a whole sign-off on 8 cores
+     - ``doc/building.rst``
    * - ``make release`` from a clean clone (``release1_4``)
      - ``16aa99b``
      - SIGNOFF PASS for releases 1.0, 1.1, 1.2.1, 1.3 and 1.4 (29, 30, 30,
