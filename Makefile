@@ -246,8 +246,8 @@ check-sdc-views: $(if $(filter $(VIEWS),$(CHECK_VIEWS)),$(VIEW_TIMING))
 signoff-timing: $(BUILD)/6_final.gds
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --only slack,electrical,clocks --out $(BUILD)/signoff_timing
 
-# Whole sign-off of release 1.0, of ECO 1 (release 1.1), of release 1.2.1, of release 1.3 (the 900 MHz grade) and of
-# release 1.4 (the compact outline) from clean builds with their hand-off views, then the project's own checks on each
+# Whole sign-off of release 1.0, of ECO 1 (release 1.1), of release 1.2.2, of release 1.3.1 (the 900 MHz grade) and of
+# release 1.4.1 (the compact outline) from clean builds with their hand-off views, then the project's own checks on each
 # final layout, netlist and views. SIGNOFF_CONFIGS=eco1, low_power, 900 or compact signs off one of them alone
 # (release 1.0 is still built, since the ECO starts from it and the others take its ports and pin order). The grade's
 # own checks add the equivalence of its placed netlist with its patched RTL, and the compact outline's add the
@@ -289,20 +289,20 @@ signoff release:
 	  for check in $(OWN_CHECKS); do $(ECO_MAKE) $$check $(ECO_OWN_CHECKS_FINAL) || status=1; done; \
 	fi; \
 	if [ -n "$(filter low_power,$(SIGNOFF_CONFIGS))" ]; then \
-	  echo "$@: release 1.2, signoff/$(DESIGN)_$(LP).toml"; \
+	  echo "$@: release 1.2.2, signoff/$(DESIGN)_$(LP).toml"; \
 	  $(LP_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(LP_BUILD)/signoff > $(LP_BUILD)/logs/signoff.log 2>&1 || status=1; \
 	  tail -60 $(LP_BUILD)/logs/signoff.log; \
 	  for check in $(OWN_CHECKS) macro-gate-check macro-clock-report; do $(LP_MAKE) $$check $(LP_OWN_CHECKS_FINAL) || status=1; done; \
 	fi; \
 	if [ -n "$(filter 900,$(SIGNOFF_CONFIGS))" ]; then \
-	  echo "$@: release 1.3, signoff/$(DESIGN)_$(GRADE).toml"; \
+	  echo "$@: release 1.3.1, signoff/$(DESIGN)_$(GRADE).toml"; \
 	  $(GRADE_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(GRADE_BUILD)/signoff > $(GRADE_BUILD)/logs/signoff.log 2>&1 || status=1; \
 	  tail -60 $(GRADE_BUILD)/logs/signoff.log; \
 	  for check in $(OWN_CHECKS) macro-gate-check macro-clock-report equivalence; do \
 	    $(GRADE_MAKE) $$check $(GRADE_OWN_CHECKS_FINAL) || status=1; done; \
 	fi; \
 	if [ -n "$(filter compact,$(SIGNOFF_CONFIGS))" ]; then \
-	  echo "$@: release 1.4, signoff/$(DESIGN)_$(COMPACT).toml"; \
+	  echo "$@: release 1.4.1, signoff/$(DESIGN)_$(COMPACT).toml"; \
 	  $(COMPACT_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(COMPACT_BUILD)/signoff > $(COMPACT_BUILD)/logs/signoff.log 2>&1 \
 	    || status=1; \
 	  tail -60 $(COMPACT_BUILD)/logs/signoff.log; \
@@ -432,7 +432,7 @@ lp-power-plan: lp-duty lp/power_plan.py
 	  --duty $(LP_BUILD)/duty.tsv --synth $(LP_BUILD)/1_synth.v --liberty $(ASAP7_LIB)/fakeregfile_128x64.lib \
 	  $(ASAP7_LIB)/fakeregfile_64x64.lib --run $(LP_PLAN_RUN) --out doc/power_plan.rst
 
-# Layout of release 1.2 by release 1.0's stages, on the patched copy, and its views
+# Layout of release 1.2.2 by release 1.0's stages, on the patched copy, and its views
 LP_MAKE := $(MAKE) BUILD=$(LP_BUILD) RTL_LIST=$(LP_SOURCE)/rtl.f RELEASE_NAME=1.2.2
 lp-layout: $(LP_SOURCE)/design.json
 	$(LP_MAKE) finish
@@ -449,14 +449,14 @@ $(GRADE_SOURCE)/design.json: grade/source.py lp/source.py eco/source.py $(ECO_PA
 	@python3 grade/source.py --out $(GRADE_SOURCE) --release $(ECO_SOURCE) $(ECO_PATCHES) $(LP_ALL_PATCHES) $(GRADE_PATCHES)
 grade-source: $(GRADE_SOURCE)/design.json
 
-# Layout of release 1.3 by release 1.0's stages on the grade's copy, at its own period, and its views
+# Layout of release 1.3.1 by release 1.0's stages on the grade's copy, at its own period, and its views
 GRADE_MAKE := $(MAKE) BUILD=$(GRADE_BUILD) RTL_LIST=$(GRADE_SOURCE)/rtl.f FUNC_SDC=constraints/func_900.sdc RELEASE_NAME=1.3.1
 grade-layout: $(GRADE_SOURCE)/design.json
 	$(GRADE_MAKE) finish
 grade-views: grade-layout
 	$(GRADE_MAKE) views
 
-# Layout of release 1.4 by release 1.0's stages on release 1.2's sources, on the compact outline, and its views.
+# Layout of release 1.4.1 by release 1.0's stages on release 1.2's sources, on the compact outline, and its views.
 # compact-route stops at global route, where a new outline is judged
 COMPACT_MAKE := $(MAKE) BUILD=$(COMPACT_BUILD) RTL_LIST=$(LP_SOURCE)/rtl.f OUTLINE=compact RELEASE_NAME=1.4.1
 COMPACT_SIGNOFF := signoff run signoff/$(DESIGN)_$(COMPACT).toml -D build=$(BUILD) -D eco=$(ECO_BUILD) -D lp=$(LP_BUILD) \

@@ -32,9 +32,9 @@ Repository layout
                         fade timing probe and RLS unit bench runner
 ``compact/``            the power plan of release 1.4
 ``views/``              the hand-off text views of release 1.0, of release
-                        1.1 in ``views/eco1/``, of release 1.2.1 in
-                        ``views/low_power/``, of release 1.3 in
-                        ``views/grade_900/`` and of release 1.4 in
+                        1.1 in ``views/eco1/``, of release 1.2.2 in
+                        ``views/low_power/``, of release 1.3.1 in
+                        ``views/grade_900/`` and of release 1.4.1 in
                         ``views/compact/``
 ``signoff/``            the sign-off configurations of the releases, and the
                         locked limits
@@ -43,8 +43,10 @@ Repository layout
 ``runs/``               the run table and records
 ======================  =====================================================
 
-Releases 1.2 and 1.2.1 share the patches in ``lp/``, since release 1.2.1 is
-release 1.2's RTL laid out again.
+Releases 1.2.2, 1.3.1 and 1.4.1 share the RTL patches in ``lp/``, the last of
+which (``lp/rtl_reset.patch``) is the APB reset mend. Releases 1.2, 1.2.1, 1.3
+and 1.4 lack it, so a checkout rebuilds them only at their own commits (see
+the release notes).
 
 Tests
 -----
@@ -53,22 +55,28 @@ The test command is::
 
    make ci
 
-It runs the RTL lint, the reference model's self-checks, sign-off's checks of
-the sources (lock, design, bench with its twelve runs, coverage and mutants),
-then synthesis, floorplan, power grid, pins, scan, placement, the layout
-checks, the equivalence check of the placed netlist against the RTL, sign-off's
-early run on the placed design, and the floorplan and scan check. Then
-``make eco-ci`` applies the ECO's patches to a copy and runs the patched
-model's self-checks and sign-off's design and bench checks of the patched
-sources. Next, ``make lp-bench lp-unit lp-unit-locked`` applies release 1.2's
-patches to a copy, runs sign-off's design and bench checks on it (release
-1.1's bench, unchanged), release 1.2's unit benches (``lp/unit/``), and the
-locked RLS and stream unit benches in the four-state simulator. Last,
-``make grade-bench`` applies release 1.3's patches after release 1.2's and
-runs sign-off's design and bench checks on that copy at 1.111 ns, and ``make
-compact-ci`` lays release 1.2's copy out on the compact outline up to
-placement and runs the floorplan check on it (exact die and utilization,
-pins, the compact feed points, scan chains).
+It runs, three targets at a time, the RTL lint and the reference model's
+self-checks, and sign-off's lock, design and bench checks of release 1.0's
+sources, whose RTL and bench the lock holds. The rest runs on the RTL that
+releases 1.2.2, 1.3.1 and 1.4.1 ship, which the build patches from release
+1.0's sources in a copy: the patched model's self-checks (``make
+lp-model-test``), sign-off's lock, design, bench, coverage and mutants checks
+(``make lp-verify``), release 1.2's unit benches with the APB reset pulse
+bench (``make lp-unit``), the locked RLS and stream unit benches in the
+four-state simulator (``make lp-unit-locked``), and the grade's bench at 1.111
+ns (``make grade-bench``). Then each of the three releases goes through
+synthesis, floorplan, power grid, pins, scan and placement, with the layout
+checks, the equivalence check of the placed netlist against the patched RTL,
+sign-off's early run with that release's own configuration, and the floorplan
+and scan check (``make lp-ci-flow``, ``grade-ci-flow`` and ``compact-ci``).
+
+CI does not run coverage, mutants, the flow through placement, the
+equivalence check or the early run on release 1.0's RTL, and runs nothing on
+release 1.1's sources (``make eco-ci`` runs the patched model and bench).
+Release 1.0's RTL and bench are held by the lock. Neither release is one that
+a modem top takes, since both carry the APB reset fault (release notes,
+section Releases 1.2.2, 1.3.1 and 1.4.1). Their whole sign-offs ran these
+checks when they were released (``runs/release.rst``).
 
 ``.ci/run`` installs what it needs and calls ``make ci``. These runs passed,
 each from a clean clone with an empty home folder:
@@ -100,6 +108,10 @@ each from a clean clone with an empty home folder:
      - ``.ci/run`` with ``THREADS=4`` on a replaced machine, beside a release
        run on 8 cores and, for the first, two layouts at 8 threads
      - 25.6 and 28.5 minutes
+   * - ``cd56ccd``
+     - ``.ci/run`` as above, three targets at a time with 8 threads each,
+       beside a whole sign-off on 8 cores
+     - 11.5 minutes
 
 Sign-off and release
 --------------------
@@ -108,15 +120,17 @@ Sign-off and release
 without the release bars. Each removes the builds, rebuilds release 1.0 from
 the RTL to GDS (``make finish``, about 7 minutes) and writes its views
 (``make views``), then ECO 1 on its routed database (``make eco-layout
-eco-views``, about 5 minutes, in ``build/naiad_rx_eco1/``), release 1.2.1
+eco-views``, about 5 minutes, in ``build/naiad_rx_eco1/``), release 1.2.2
 afresh (``make lp-views``, about 7 minutes, in ``build/naiad_rx_low_power/``)
-release 1.3 afresh at 1.111 ns (``make grade-views``, about 7 minutes, in
-``build/naiad_rx_900/``) and release 1.4 afresh on the compact outline
+release 1.3.1 afresh at 1.111 ns (``make grade-views``, about 7 minutes, in
+``build/naiad_rx_900/``) and release 1.4.1 afresh on the compact outline
 (``make compact-views``, about 5 minutes, in ``build/naiad_rx_compact/``). It
 runs the whole sign-off of each configuration
 (about 30 to 45 minutes each with 8 jobs and up to 36 GB), each followed by
 the project's own checks on its routed design. ``SIGNOFF_CONFIGS=eco1``,
-``low_power``, ``900`` or ``compact`` signs off one release alone.
+``low_power``, ``900`` or ``compact`` signs off one release alone, and
+``SIGNOFF_CLEAN=0`` keeps the builds, so that only what is out of date is made
+again.
 
 A release is signed off only when the ``signoff`` command gives SIGNOFF PASS.
 A release run applies sign-off's release bars, under which no item may stand
@@ -156,14 +170,14 @@ The own checks are these:
      - all
    * - ``make macro-gate-check``
      - each register file clock pin driven by its BUFx12f below its own gate
-     - 1.2.1 and 1.3
+     - 1.2.2, 1.3.1 and 1.4.1
    * - ``make macro-clock-report``
      - each register file clock pin within 25 ps of the mean clock arrival of
        the flip-flops that exchange data with it
-     - 1.2.1 and 1.3
+     - 1.2.2, 1.3.1 and 1.4.1
    * - ``make grade-equivalence``
-     - release 1.3's placed netlist against its RTL
-     - 1.3
+     - release 1.3.1's placed netlist against its RTL
+     - 1.3.1
 
 ECO 1's list of points comes from rounds of whole proofs that decide every
 point, since the equivalence checker's first sweep leaves points undecided
@@ -178,7 +192,7 @@ views`` the hand-off views of the routed block, and ``make picture`` and
 the ECO's patched sources (lock, design, bench, coverage and mutants), and
 ``make eco-picture`` draws the ECO's cells and nets.
 
-For releases 1.2 and 1.2.1, ``make lp-verify`` runs sign-off's checks of the
+For releases 1.2 to 1.2.2, ``make lp-verify`` runs sign-off's checks of the
 patched sources, ``make lp-duty`` and ``make lp-power-plan`` measure the
 duties and write the power plan, and ``make lp-rtl-equivalence`` proves the
 synthesis equal to release 1.1's RTL with the gates read as enables. ``make
@@ -186,7 +200,7 @@ gate-report`` reports each clock gate after the tree,
 ``lp/unit/mutants/run.sh`` rebuilds the mutant survivors, and ``make
 lp-picture`` draws the routed design.
 
-For release 1.3, ``make grade-layout`` and ``make grade-views`` lay it out at
+For release 1.3.1, ``make grade-layout`` and ``make grade-views`` lay it out at
 1.111 ns in ``build/naiad_rx_900/``, with synthesis and every stage reading
 the constraints that ``FUNC_SDC`` names. ``make path-report`` gives a stage's
 worst paths by unit, the ready inputs' paths and the port registers' skew.
@@ -195,13 +209,13 @@ grade-unit`` the RLS unit testbench at 12, 16 and 20 kernels, and ``make
 grade-picture`` draws the routed grade. ``scripts/compare_releases.py``
 writes before-and-after tables of two sign-off output folders.
 
-For release 1.4, the layout scripts take the compact outline from
+For release 1.4.1, the layout scripts take the compact outline from
 ``OUTLINE=compact``, which ``make compact-route`` (up to global route),
 ``make compact-layout`` and ``make compact-views`` pass, on release 1.2's
 sources in ``build/naiad_rx_compact/``. The spare groups go in at their own
 stage (``flow/spares.tcl``, ``4_2_spares``) between the tree and global route.
-``make compact-ci`` builds the compact outline up to placement and runs the
-floorplan check on it, ``make compact-power-plan`` writes the expected power
+``make compact-ci`` builds the compact outline up to placement and runs CI's
+checks on it, ``make compact-power-plan`` writes the expected power
 from release 1.2.1's sign-off, and ``make compact-picture`` draws the routed
 layout. ``scripts/plant_layout_faults.tcl`` plants a named fault in a copy of
 a layout outside the repository, to see an own check fail. ``make
@@ -209,4 +223,5 @@ compact-spare-eco`` runs a metal-only trial with a spare buffer on the routed
 layout, into ``build/naiad_rx_compact/spare_eco/``: ``flow/spare_eco.tcl``,
 then ``scripts/check_metal_only.py``, which fails unless the change lies in
 the signal nets alone, then the equivalence of the trial's netlist with the
-RTL. It is not part of a release.
+RTL. It is not part of a release, and ran on release 1.4 at commit ``0333dda``
+(run ``spare_eco1``), not on release 1.4.1.

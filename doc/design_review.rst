@@ -188,11 +188,19 @@ Second review
        without PSLVERR, or ``soft_valid`` metastable.
      - major
      - Two plain flops follow each reset synchronizer, and every synchronous
-       reset and the PSLVERR condition come from the last one.
-     - Sign-off ``crossings`` (reset scheme); bench ``core_reset``.
-     - Both pass. The first routed runs failed ``crossings`` twice, on a clock
+       reset and the PSLVERR condition come from the last one. From release
+       1.2.2 on, a four-stage chain that ``presetn`` sets asynchronously
+       gates the ``PREADY`` and ``PSLVERR`` ports, and no register, from the
+       moment ``presetn`` falls until the retimed reset releases.
+     - Sign-off ``crossings`` (reset scheme); bench ``core_reset``; the APB
+       reset pulse unit bench (``lp/unit/apb/apb_reset_tb.sv``).
+     - All pass. The first routed runs failed ``crossings`` twice, on a clock
        gate enable and on the scan bypass, and both were fixed (see
-       ``runs/``).
+       ``runs/``). The retiming let the slave run for two edges after
+       ``presetn`` fell, so in releases 1.0, 1.1, 1.2, 1.2.1, 1.3 and 1.4 a pulse between two edges
+       lets a cut access's response end the next access, and ``PREADY`` can
+       rise while ``presetn`` is low. Release 1.1's copy fails the unit bench
+       with 36 errors, release 1.2.2's passes its 804 checks.
    * - R2-6
      - A tenfold weaker signal raises the cubic terms' entries of P by about
        10^6, so a 32-bit format overflows, P loses definiteness and the

@@ -28,30 +28,31 @@ A top that places release 1.1 reads the views of ``views/eco1/``.
 Release 1.2 is release 1.1's function with gated register file and bank
 clocks, laid out afresh on the same footprint (commit ``c02f492``, run
 ``lp1``). Release 1.2.1 is release 1.2 laid out again with each register
-file's gates fed from a tap up the clock tree (run ``lp2``), and
+file's gates fed from a tap up the clock tree (run ``lp2``). Release 1.2.2 is
+release 1.2.1 with the APB reset mend, laid out afresh (run ``lp3``), and
 ``views/low_power/`` now holds its views. Its LEF abstract, pin order and
 feed points are equal to release 1.2's. Its timing models differ, and its
 constraints for the top put the ``clk`` latency at the port registers at
-293.7, 225.7 and 187.0 ps at SS, TT and FF, where release 1.2's gave 291.1,
-223.0 and 184.2 ps. A top that placed release 1.2 takes release 1.2.1's
-timing models and constraints for the top. The figures below for release
-1.2.1 are from run ``lp2``.
+300.7, 225.6 and 182.8 ps at SS, TT and FF, where release 1.2.1's gave 293.7,
+225.7 and 187.0 ps. A top that placed release 1.2 or 1.2.1 takes release
+1.2.2's timing models and constraints for the top. The figures below for
+release 1.2.2 are from run ``lp3``.
 
-Release 1.3, the 900 MHz grade
-------------------------------
+Release 1.3.1, the 900 MHz grade
+--------------------------------
 
-Release 1.3 is release 1.2.1 with ``clk`` at 900 MHz (1.111 ns), laid out
-afresh on the same outline, pins, pin order, power grid and feed points. Its
-views are in ``views/grade_900/`` (run ``grade3``, whose whole sign-off
-passed); its LEF abstract, pin order and feed points describe the same
-footprint, and its timing models and constraints for the top are its own. A
-top that places release 1.3 reads those views, clocks ``clk`` at up to
-900 MHz and keeps ``pclk`` at 100 MHz or slower. Everything in the sections
-below holds for release 1.3 as for release 1.2.1 except the figures given
-here.
+Release 1.3.1 is release 1.2.2 with ``clk`` at 900 MHz (1.111 ns), laid out
+afresh on the same outline, pins, pin order, power grid and feed points. It
+replaces release 1.3, which lacks the APB reset mend. Its views are in
+``views/grade_900/`` (run ``grade4``, whose whole sign-off passed); its LEF
+abstract, pin order and feed points describe the same footprint, and its
+timing models and constraints for the top are its own. A top that places
+release 1.3.1 reads those views, clocks ``clk`` at up to 900 MHz and keeps
+``pclk`` at 100 MHz or slower. Everything in the sections below holds for
+release 1.3.1 as for release 1.2.2 except the figures given here.
 
-Latency. Every port's latency in cycles is release 1.2.1's, so in time it is
-1.111/1.25 of release 1.2.1's. The clock reaches the port registers after the
+Latency. Every port's latency in cycles is release 1.2.2's, so in time it is
+1.111/1.25 of release 1.2.2's. The clock reaches the port registers after the
 latency below, from the constraints for the top of each release (the mean
 over the port registers, as in Latency at the port registers):
 
@@ -59,14 +60,14 @@ over the port registers, as in Latency at the port registers):
    :header-rows: 1
 
    * - Clock at its port registers
-     - Release 1.2.1: SS, TT, FF (ps)
-     - Release 1.3: SS, TT, FF (ps)
+     - Release 1.2.2: SS, TT, FF (ps)
+     - Release 1.3.1: SS, TT, FF (ps)
    * - ``clk`` (250 registers)
-     - 293.7, 225.7, 187.0
-     - 298.9, 225.4, 183.8
-   * - ``pclk`` (79 registers)
-     - 76.3, 58.6, 48.6
-     - 56.6, 44.3, 37.4
+     - 300.7, 225.6, 182.8
+     - 309.2, 234.8, 192.7
+   * - ``pclk`` (80 registers)
+     - 74.9, 57.2, 47.3
+     - 77.9, 60.2, 50.1
 
 Port timing. The budgets outside the block are the same in picoseconds (see
 Port budgets), so each interface keeps less of the shorter cycle. Scan ports
@@ -80,85 +81,86 @@ hold at FF, no uncertainty, derate or tree skew of yours):
    :header-rows: 1
 
    * - Interface
-     - Release 1.2.1: setup, hold (ps)
-     - Release 1.3: setup, hold (ps)
+     - Release 1.2.2: setup, hold (ps)
+     - Release 1.3.1: setup, hold (ps)
    * - APB
-     - 4,967.2; 22.4
-     - 4,991.7; 21.5
+     - 4,993.4; 22.9
+     - 4,918.8; 23.6
    * - Samples
-     - 595.9; 65.4
-     - 479.7; 63.1
+     - 567.8; 67.0
+     - 457.2; 60.8
    * - Soft bits
-     - 160.9 (``soft_ready``); 63.2
-     - 131.9 (``soft_ready``); 65.8
+     - 280.5 (``soft_ready``); 56.3
+     - 95.1 (``soft_ready``); 61.9
    * - SNR reports
-     - 209.1 (``snr_ready``); 62.0
-     - 141.1 (``snr_ready``); 63.5
+     - 241.9 (``snr_ready``); 57.7
+     - 112.1 (``snr_ready``); 54.0
    * - Scan
-     - 734.3; 31.2
-     - 660.8; 39.1
+     - 746.4; 35.2
+     - 649.8; 25.3
    * - Resets, against their bound of one ``clk`` period
-     - 1,318.8 (``rst_n``)
-     - 1,158.2 (``rst_n``)
+     - 1,315.1 (``rst_n``)
+     - 1,188.3 (``rst_n``)
 
 Power per instance. Sign-off measured each release on the testbench's
-workload at TT, release 1.3 with ``clk`` at 1.111 ns (runs ``lp2`` and
-``grade3``):
+workload at TT, release 1.3.1 with ``clk`` at 1.111 ns (runs ``lp3`` and
+``grade4``):
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Release 1.2.1 (mW)
-     - Release 1.3 (mW)
+     - Release 1.2.2 (mW)
+     - Release 1.3.1 (mW)
    * - Logic (combinational cells)
-     - 6.19
-     - 7.40
+     - 6.29
+     - 7.26
    * - Registers (sequential cells)
-     - 7.76
-     - 8.56
+     - 7.72
+     - 8.74
    * - Clock trees and gates
-     - 3.46
-     - 3.98
+     - 3.71
+     - 4.07
    * - Register files, as sign-off counts them
-     - 28.04
+     - 28.03
      - 29.02
    * - Total, as sign-off counts it
-     - 45.45
-     - 48.96
+     - 45.75
+     - 49.09
    * - Total with the register files at the stated figures alone
-     - 35.41
-     - 37.94
+     - 35.72
+     - 38.07
    * - Leakage, within the total
-     - 1.32
      - 1.35
+     - 1.39
 
-Budget 49.0 mW per instance of release 1.3 as sign-off counts it, about
-70 mA on each rail at 0.70 V, or 37.9 mW (54 mA) with the register files as
+Budget 49.1 mW per instance of release 1.3.1 as sign-off counts it, about
+70 mA on each rail at 0.70 V, or 38.1 mW (54 mA) with the register files as
 the limits state them; two instances draw twice that. Sign-off's static drop
-for release 1.3 is 1.23% on VDD and 1.24% on VSS (8.59 and 8.71 mV) at the
+for release 1.3.1 is 1.22% on VDD and 1.25% on VSS (8.57 and 8.76 mV) at the
 same feed points, so the IR-drop budget and the share of each instance below
-hold with the release 1.3 currents, about 2% above release 1.2.1's drop. No
+hold with the release 1.3.1 currents, about 5% above release 1.2.2's drop. No
 analysis of two instances on your grid was run.
 
-Scan. Release 1.3's chains are stitched by its own placement: chain 0 holds
+Scan. Release 1.3.1's chains are stitched by its own placement: chain 0 holds
 2,524 ``clk`` flops and no inverter before ``scan_out``, chains 1 to 6 hold
 2,525 each and end in an inverter, and chain 7 the 88 ``pclk`` flops with no
 inverter, so every chain passes its data unchanged (``make scan-shift`` on
-run ``grade3``'s build). Take ``scan_chains.txt`` from the release 1.3
+run ``grade4``'s build). Take ``scan_chains.txt`` from the release 1.3.1
 build.
 
-Release 1.4, the compact outline
---------------------------------
+Release 1.4.1, the compact outline
+----------------------------------
 
-Release 1.4 is release 1.2.1's RTL, register map, clock gates, clock tree
+Release 1.4.1 is release 1.2.2's RTL, register map, clock gates, clock tree
 structure and ports at 800 MHz on a smaller outline, for a modem SoC that
-carries two instances and is cost-reduced. It also carries 60 spare groups for
-later metal-only fixes (see the specification, section Compact outline). Its
-views are in ``views/compact/`` (run ``compact3``, whose whole sign-off
-passed). Software sees no difference from release 1.2.1. Everything in the
-sections below holds for release 1.4 as for release 1.2.1 except the figures
-given here.
+carries two instances and is cost-reduced. It replaces release 1.4, which
+lacks the APB reset mend, on the same footprint, pins and feed points. It
+also carries 60 spare groups for later metal-only fixes (see the
+specification, section Compact outline). Its views are in ``views/compact/``
+(run ``compact4``, whose whole sign-off passed). Software sees no difference
+from release 1.2.2. Everything in the sections below holds for release 1.4.1
+as for release 1.2.2 except the figures given here.
 
 Footprint. The die is 226.80 x 113.40 µm (25,719.1 µm²), 24.7% less than
 the 261.36 x 130.68 µm of the other releases, with the core 1.08 µm inside it.
@@ -172,8 +174,8 @@ Read them from ``views/compact/naiad_rx.pin_order``.
    :header-rows: 1
 
    * - Group
-     - Release 1.2.1
-     - Release 1.4
+     - Release 1.2.2
+     - Release 1.4.1
    * - Samples, 49 pins on M5, south
      - x 29.244 to 75.324 µm
      - x 22.332 to 68.412 µm
@@ -193,7 +195,7 @@ for each rail, in rows at y 16.7, 56.7 and 96.7 µm: VDD at x 5.08 µm and every
 every 40 µm to 223.08 µm. ``views/compact/naiad_rx_feed_points.txt`` lists
 them.
 
-Latency. Every port's latency in cycles is release 1.2.1's. The clock reaches
+Latency. Every port's latency in cycles is release 1.2.2's. The clock reaches
 the port registers after the latency below (the mean over the port registers,
 from the constraints for the top):
 
@@ -201,77 +203,77 @@ from the constraints for the top):
    :header-rows: 1
 
    * - Clock at its port registers
-     - Release 1.2.1: SS, TT, FF (ps)
-     - Release 1.4: SS, TT, FF (ps)
+     - Release 1.2.2: SS, TT, FF (ps)
+     - Release 1.4.1: SS, TT, FF (ps)
    * - ``clk`` (250 registers)
-     - 293.7, 225.7, 187.0
-     - 268.7, 203.3, 166.3
-   * - ``pclk`` (79 registers)
-     - 76.3, 58.6, 48.6
-     - 74.8, 57.5, 47.7
+     - 300.7, 225.6, 182.8
+     - 273.9, 212.6, 178.0
+   * - ``pclk`` (80 registers)
+     - 74.9, 57.2, 47.3
+     - 60.7, 47.1, 39.3
 
 Port timing. With the budgets of Port budgets used in full, ``make
-check-sdc-views`` on release 1.4's views leaves this slack (setup in ``func``
-at SS, hold at FF, no uncertainty, derate or tree skew of yours):
+check-sdc-views`` on release 1.4.1's views leaves this slack (setup in
+``func`` at SS, hold at FF, no uncertainty, derate or tree skew of yours):
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
-     - Release 1.2.1: setup, hold (ps)
-     - Release 1.4: setup, hold (ps)
+     - Release 1.2.2: setup, hold (ps)
+     - Release 1.4.1: setup, hold (ps)
    * - APB
-     - 4,967.2; 22.4
-     - 4,971.2; 21.9
+     - 4,993.4; 22.9
+     - 5,011.4; 21.5
    * - Samples
-     - 595.9; 65.4
-     - 552.0; 73.5
+     - 567.8; 67.0
+     - 601.5; 66.7
    * - Soft bits
-     - 160.9 (``soft_ready``); 63.2
-     - 200.2 (``soft_ready``); 65.5
+     - 280.5 (``soft_ready``); 56.3
+     - 203.4 (``soft_ready``); 66.1
    * - SNR reports
-     - 209.1 (``snr_ready``); 62.0
-     - 188.2 (``snr_ready``); 64.0
+     - 241.9 (``snr_ready``); 57.7
+     - 217.9 (``snr_ready``); 59.4
    * - Scan
-     - 734.3; 31.2
-     - 787.0; 31.9
+     - 746.4; 35.2
+     - 748.0; 24.8
    * - Resets, against their bound of one ``clk`` period
-     - 1,318.8 (``rst_n``)
-     - 1,312.4 (``rst_n``)
+     - 1,315.1 (``rst_n``)
+     - 1,316.4 (``rst_n``)
 
-Power per instance. Sign-off measured release 1.4 on the testbench's workload
-at TT (run ``compact3``):
+Power per instance. Sign-off measured release 1.4.1 on the testbench's
+workload at TT (run ``compact4``):
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Release 1.2.1 (mW)
-     - Release 1.4 (mW)
+     - Release 1.2.2 (mW)
+     - Release 1.4.1 (mW)
    * - Logic (combinational cells)
-     - 6.19
-     - 6.19
+     - 6.29
+     - 6.30
    * - Registers (sequential cells)
-     - 7.76
-     - 7.71
+     - 7.72
+     - 7.64
    * - Clock trees and gates
-     - 3.46
      - 3.71
+     - 3.57
    * - Register files, as sign-off counts them
-     - 28.04
-     - 28.02
+     - 28.03
+     - 28.01
    * - Total, as sign-off counts it
-     - 45.45
-     - 45.62
+     - 45.75
+     - 45.52
    * - Total with the register files at the stated figures alone
-     - 35.41
-     - 35.60
+     - 35.72
+     - 35.51
    * - Leakage, within the total
-     - 1.32
-     - 1.33
+     - 1.35
+     - 1.36
 
-Sign-off's static drop for release 1.4 is 1.69% on VDD and 1.72% on VSS (11.8
-and 12.1 mV) at its 21 feed points per rail, each point carrying more current
+Sign-off's static drop for release 1.4.1 is 1.69% on VDD and 1.74% on VSS
+(11.8 and 12.2 mV) at its 21 feed points per rail, each point carrying more current
 than on the larger die. Hold your share of the drop to each feed point as in
 IR share of each instance, scaled to these currents.
 
@@ -288,12 +290,12 @@ about 4.2 µm for your straps and your clock and reset buffers, against 9.6 µm
 at the other releases' 280 µm pitch. No analysis of two instances on your
 grid was run.
 
-Scan. Release 1.4's chains are stitched by its own placement: chain 0 holds
-2,524 ``clk`` flops and no inverter before ``scan_out``, chains 1 to 6 hold
-2,525 each and end in an inverter, and chain 7 the 88 ``pclk`` flops with no
-inverter, so every chain passes its data unchanged (``make scan-shift`` on run
-``compact3``'s build). The 60 spare flops are in no chain. Take
-``scan_chains.txt`` from the release 1.4 build.
+Scan. Release 1.4.1's chains are stitched by its own placement: chain 0
+holds 2,524 ``clk`` flops and no inverter before ``scan_out``, chains 1 to 6
+hold 2,525 each and end in an inverter, and chain 7 the 88 ``pclk`` flops with
+no inverter, so every chain passes its data unchanged (``make scan-shift`` on
+run ``compact4``'s build). The 60 spare flops are in no chain. Take
+``scan_chains.txt`` from the release 1.4.1 build.
 
 Hand-off views
 --------------
@@ -611,6 +613,9 @@ Resets
 asserted asynchronously and released through a reset synchronizer in their
 own domain, so you can drive them from any source and release them in either
 order. The core reset also reaches ``pclk`` through a synchronizer of its own.
+A ``presetn`` pulse shorter than a ``pclk`` period is a full APB reset, with
+``PREADY`` and ``PSLVERR`` low from the moment it starts. Releases 1.0, 1.1,
+1.2, 1.2.1, 1.3 and 1.4 carry a fault here, which the release notes describe.
 
 At power-up, hold both resets low while both clocks run for at least 64
 ``clk`` cycles and 8 ``pclk`` cycles, which is what the testbench does, then
@@ -822,40 +827,40 @@ abstract macros. Take 39.3 mW per instance, about 56 mA on each rail at
 0.70 V, with the register files as the limits state them. The IR drop below
 was analysed at sign-off's 83.8 mW (119.7 mA).
 
-Release 1.2.1, like release 1.2, gates the register files' clocks and the
-flop banks that seldom load, so on the same workload it draws much less (run
-``lp2``):
+Release 1.2.2, like releases 1.2 and 1.2.1, gates the register files'
+clocks and the flop banks that seldom load, so on the same workload it draws
+much less (run ``lp3``):
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Release 1.1 (mW)
-     - Release 1.2.1 (mW)
+     - Release 1.2.2 (mW)
    * - Logic (combinational cells)
      - 6.82
-     - 6.19
+     - 6.29
    * - Registers (sequential cells)
      - 10.42
-     - 7.76
+     - 7.72
    * - Clock trees and gates
      - 4.09
-     - 3.46
+     - 3.71
    * - Register files, as sign-off counts them
      - 62.47
-     - 28.04
+     - 28.03
    * - Total, as sign-off counts it
      - 83.79
-     - 45.45
+     - 45.75
    * - Total with the register files at the stated figures alone
      - 39.32
-     - 35.41
+     - 35.72
 
-Budget 45.5 mW per instance of release 1.2.1 as sign-off counts it, about 65 mA
-on each rail at 0.70 V, or 35.4 mW (51 mA) with the register files as the
-limits state them. Its register files take 10.04 mW of Liberty power instead
+Budget 45.8 mW per instance of release 1.2.2 as sign-off counts it, about 65 mA
+on each rail at 0.70 V, or 35.7 mW (51 mA) with the register files as the
+limits state them. Its register files take 10.03 mW of Liberty power instead
 of 44.47 mW, because each port is clocked only in the cycles in which it is
-enabled. Sign-off's drop for release 1.2.1 is 1.17% on VDD and 1.18% on VSS,
+enabled. Sign-off's drop for release 1.2.2 is 1.16% on VDD and 1.18% on VSS,
 at the same feed points. If the modem top runs another workload, scale the
 register file part by each port's duty on it (the specification's section on
 release 1.2's power gives the workload's duties).
@@ -978,8 +983,8 @@ which was checked.
 Spacing
 ~~~~~~~
 
-This section is for the outline of releases 1.0 to 1.3. Release 1.4's pitch
-and gap are in Release 1.4, the compact outline, above.
+This section is for the outline of releases 1.0 to 1.3.1. The compact
+outline's pitch and gap are in Release 1.4.1, the compact outline, above.
 
 Place the two instances side by side in one row, the second east of the first,
 at an x pitch of 280 µm, which leaves a gap of 18.64 µm. The pitch follows
@@ -1031,8 +1036,10 @@ Scan
 ----
 
 The block is full scan with eight chains. Chains 0 to 6 hold the ``clk``
-flops and chain 7 the ``pclk`` flops. The six flops of the reset
-synchronizers, which have an asynchronous reset, are the only ones left out.
+flops and chain 7 the ``pclk`` flops. The ten flops of the reset
+synchronizers and of the APB port's hold chain, which have an asynchronous
+reset or set, are the only ones left out (six in releases 1.0, 1.1, 1.2,
+1.2.1, 1.3 and 1.4).
 
 .. list-table::
    :header-rows: 1

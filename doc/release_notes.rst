@@ -7,15 +7,22 @@ the modem top as one flat hard block on ASAP7's seven-layer stack. Releases
 feed points, so you can place any of them in the same place. Release 1.4 keeps
 the ports and the pin order on a compact outline, with its own pin
 coordinates and feed points. Software sees no difference between releases
-1.1, 1.2, 1.2.1, 1.3 and 1.4: the register map and ``ID`` (0x4E520101) are
-the same.
+1.1 to 1.4.1: the register map and ``ID`` (0x4E520101) are the same.
 
 The RTL of release 1.0 is frozen, and with it the outline of 261.36 x 130.68
 µm (34,154.5 µm²), which 50% starting utilization gives on release 1.0's
-synthesis (see the specification, section Sizes and margins). Releases 1.1 to
-1.3 are patches in ``eco/``, ``lp/`` and ``grade/`` that the build applies to
-a copy of release 1.0's sources, so one checkout rebuilds every release that
-a modem top takes now.
+synthesis (see the specification, section Sizes and margins). Later releases
+are patches in ``eco/``, ``lp/`` and ``grade/`` that the build applies to a
+copy of release 1.0's sources, so one checkout rebuilds every release that a
+modem top takes now.
+
+Releases 1.0, 1.1, 1.2, 1.2.1, 1.3 and 1.4 carry a fault of the APB reset. A
+``presetn`` low time that falls within the two ``pclk`` edges before the
+acknowledge of a cut access from the core lets that access's response end the
+next access early, with the cut access's read data or with a write that has no
+effect and no ``PSLVERR``, and a longer reset can show ``PREADY`` high while
+``presetn`` is low. Releases 1.2.2, 1.3.1 and 1.4.1 mend it (section Releases
+1.2.2, 1.3.1 and 1.4.1).
 
 .. list-table::
    :header-rows: 1
@@ -48,35 +55,45 @@ a modem top takes now.
      - record run ``lp2`` (flow of commit ``782b821``, views committed with
        ``e66304c``), release runs ``release1_2_taps``, ``release1_3`` and ``release1_4``
      - ``signoff/naiad_rx_low_power.toml``
-     - ``views/low_power/``
+     - ``views/low_power/`` as committed at ``0b2305b``
    * - 1.3
      - release 1.2.1 at 900 MHz (1.111 ns), laid out afresh, with ``fade``
        re-timed in the grade's bench
      - commit ``950fe8e``, record run ``grade3``, release runs ``release1_3``
        and ``release1_4``
      - ``signoff/naiad_rx_900.toml``
-     - ``views/grade_900/``
+     - ``views/grade_900/`` as committed at ``0b2305b``
    * - 1.4
      - release 1.2.1's RTL on a compact outline of 226.80 x 113.40 µm, with
        60 spare groups
      - commit ``3a1ff2c``, record run ``compact3``, release run
        ``release1_4``
      - ``signoff/naiad_rx_compact.toml``
-     - ``views/compact/``
+     - ``views/compact/`` as committed at ``0b2305b``
+   * - 1.2.2, 1.3.1, 1.4.1
+     - releases 1.2.1, 1.3 and 1.4 with the APB reset mend, each laid out
+       afresh
+     - RTL of commit ``b00ca84``, record runs ``lp3``, ``grade4`` and
+       ``compact4``
+     - the same three configurations
+     - ``views/low_power/``, ``views/grade_900/``, ``views/compact/``
 
-A modem top takes release 1.2.1 at 800 MHz or release 1.3 at 900 MHz, the
-grade that its converter needs, or release 1.4 where two instances must fit a
-smaller die. Release 1.2.1 replaces release 1.2, and
-release 1.1 replaces release 1.0.
+A modem top takes release 1.2.2 at 800 MHz or release 1.3.1 at 900 MHz, the
+grade that its converter needs, or release 1.4.1 where two instances must fit
+a smaller die. Releases 1.2.2, 1.3.1 and 1.4.1 replace releases 1.2.1, 1.3 and
+1.4, release 1.2.1 replaced release 1.2, and release 1.1 replaced release
+1.0.
 
 Release names
 -------------
 
 A released layout that changes gets a new release name, so that a modem top
-can tell from the name which views it holds. When the function, RTL and
-footprint stay and only the layout changes, the name takes a third number, as
-release 1.2.1 does for release 1.2's second layout. A release that changes the
-RTL, the clock or the footprint takes the next second number. The views
+can tell from the name which views it holds. When the function and the
+footprint stay, and only the layout changes or the RTL only to mend a fault,
+the name takes the next third number, as release 1.2.1 does for release 1.2's second
+layout and releases 1.2.2, 1.3.1 and 1.4.1 do for the APB reset mend. A
+release that changes the function, the clock or the footprint takes the next
+second number. The views
 of a release stay in the history at the commit that the table above gives,
 even where a later release's views have replaced them in the folder.
 
@@ -92,50 +109,50 @@ sign-off passed.
    * - Target
      - The specification's limit
      - Judged by
-     - Release 1.2.1, 800 MHz (run ``lp2``)
-     - Release 1.3, 900 MHz (run ``grade3``)
-     - Release 1.4, 800 MHz, compact (run ``compact3``)
+     - Release 1.2.2, 800 MHz (run ``lp3``)
+     - Release 1.3.1, 900 MHz (run ``grade4``)
+     - Release 1.4.1, 800 MHz, compact (run ``compact4``)
    * - Core clock, setup
-     - 1.25 ns (1.111 ns for release 1.3) at SS, 0.63 V, 100 C, 5% OCV, 30
+     - 1.25 ns (1.111 ns for release 1.3.1) at SS, 0.63 V, 100 C, 5% OCV, 30
        ps uncertainty
      - sign-off ``slack``
-     - +32.3 ps worst slack in ``func``, +953.0 ps in ``shift``
-     - +45.2 ps in ``func``, +822.7 ps in ``shift``
-     - +58.5 ps in ``func``, +964.1 ps in ``shift``
+     - +48.0 ps worst slack in ``func``, +986.9 ps in ``shift``
+     - +6.1 ps in ``func``, +823.6 ps in ``shift``
+     - +36.3 ps in ``func``, +946.8 ps in ``shift``
    * - Hold
      - met at FF, TT and SS, 8 ps uncertainty
      - sign-off ``slack``
-     - +10.1 ps worst slack (FF, both modes)
+     - +9.6 ps worst slack (FF, both modes)
      - +10.3 ps (FF, both modes)
-     - +9.5 ps (FF, both modes)
+     - +9.8 ps (FF, both modes)
    * - Port budgets and skew
      - budgets in ps from the mean clock arrival; port register skew at most
        30 ps (sign-off's bar is 62.5 ps)
      - sign-off ``slack``, ``clocks``
-     - every port within budget; port register skew 15.6 ps
-     - every port within budget; port register skew 16.6 ps
-     - every port within budget; port register skew 23.5 ps
+     - every port within budget; port register skew 21.8 ps
+     - every port within budget; port register skew 16.8 ps
+     - every port within budget; port register skew 21.8 ps
    * - Clock tree
      - slew at most 60 ps; own bounds: skew a tenth of the period of ``clk``,
        insertion 500 ps
      - sign-off ``clocks``; own check; ``make macro-clock-report``
-     - sign-off: slew 32.5 ps (TT), clock skew 26.4 ps, latency 311 ps (SS);
-       own check: skew 44.1 ps, insertion 346 ps (bound 125 ps); register
-       file clock pins -9.9 to +14.9 ps from their flip-flops
-     - sign-off: slew 32.6 ps, clock skew 27.3 ps, latency 324 ps; own check:
-       skew 43.6 ps, insertion 371 ps (bound 111 ps); register file clock
-       pins -16.5 to +13.9 ps
-     - sign-off: slew 31.4 ps, clock skew 35.3 ps, latency 281 ps; own check:
-       skew 52.4 ps, insertion 326.7 ps (bound 125 ps); register file clock
-       pins -21.2 to +18.3 ps
+     - sign-off: slew 32.0 ps (TT), clock skew 31.1 ps, latency 312 ps (SS);
+       own check: skew 51.4 ps, insertion 365 ps (bound 125 ps); register
+       file clock pins -13.1 to +10.9 ps from their flip-flops
+     - sign-off: slew 28.3 ps, clock skew 33.1 ps, latency 320 ps; own check:
+       skew 47.4 ps, insertion 370 ps (bound 111 ps); register file clock
+       pins -12.9 to +14.1 ps
+     - sign-off: slew 31.3 ps, clock skew 34.0 ps, latency 291 ps; own check:
+       skew 65.1 ps, insertion 331 ps (bound 125 ps); register file clock
+       pins -22.3 to +12.2 ps
    * - Clock gates
      - each register file port behind its own gate, with its BUFx12f leaf
        below the gate; enables timed against the gates' clocks
      - own check ``make macro-gate-check``; sign-off ``slack``
-     - 20 register file gates, 18 fed from nine taps; 125 bank gates; every
-       gating check met
-     - the same structure; every gating check met
-     - 20 register file gates, all fed from ten taps; every gating check met
+     - 20 register file gates, each driving its pin through its own buffer;
+       every gating check met
+     - the same
+     - the same
    * - Throughput
      - one 272-sample symbol per 544 cycles
      - bench ``workload``
@@ -147,7 +164,7 @@ sign-off passed.
      - bench ``workload``, sign-off ``goals``
      - 140 cycles at 12 kernels, 249 scaled to 16
      - the same
-     - the same as release 1.2.1
+     - the same
    * - Kernels
      - 12 to 20
      - bench ``workload``
@@ -157,24 +174,23 @@ sign-off passed.
    * - Outline
      - 2:1 at 50% starting utilization, fixed at RTL freeze
      - own check; sign-off ``placement``, ``goals``, ``frozen``
-     - 261.36 x 130.68 µm, 49.86% on release 1.0's synthesis; 54.9% after
-       routing
-     - the same outline; 55.7% after routing
-     - 226.80 x 113.40 µm at 65%, 64.89% on release 1.2's synthesis; 73.5%
-       after routing
+     - 261.36 x 130.68 µm, 49.86% on release 1.0's synthesis (48.41% on its
+       own); 54.8% after routing
+     - the same outline; 54.5% after routing
+     - 226.80 x 113.40 µm at 65%, 64.89% on release 1.2's synthesis (64.53%
+       on its own); 73.1% after routing
    * - Size
      - about 50,000 placed cells (estimate), at most 100,000 synthesized
      - sign-off ``size``
-     - 91,429 synthesized, 98,109 placed, 15,540.4 µm² of cells
-     - 94,338 synthesized (93,658 judged, buffers and ties aside), 101,214
-       placed, 15,806.1 µm²
-     - 91,429 synthesized, 98,943 placed (480 spare cells), 15,641.1 µm²
+     - 90,896 synthesized, 98,479 placed, 15,506.3 µm² of cells
+     - 86,839 synthesized, 96,909 placed, 15,384 µm²
+     - 90,896 synthesized, 99,274 placed (480 spare cells), 15,540 µm²
    * - SLVT share
      - at most 28% of cells
      - own check
-     - 0.24% (231 of 98,109 cells)
-     - 2.10% (2,123 of 101,214), with 15.8% LVT
-     - 0.90% (892 of 98,943), with 7.7% LVT
+     - 1.60% (1,579 of 98,479), with 19.0% LVT
+     - 5.22% (5,059 of 96,909), with 30.7% LVT
+     - 2.97% (2,946 of 99,274), with 17.5% LVT
    * - Pins
      - south edge in bit order on M5; clocks, resets, APB and scan west on M4
      - own checks; sign-off ``frozen``
@@ -192,45 +208,45 @@ sign-off passed.
    * - Static IR drop
      - at most 3% per rail, feed points on M7
      - sign-off ``ir``
-     - 1.17% (VDD) and 1.18% (VSS), an estimate
-     - 1.23% and 1.24%
-     - 1.69% and 1.72%
+     - 1.16% (VDD) and 1.18% (VSS), an estimate
+     - 1.22% and 1.25%
+     - 1.69% and 1.74%
    * - Power
      - at most 65 mW on the workload at TT, or the derived estimate plus 10%
        where lower
      - sign-off ``power``, ``goals``
-     - 45.45 mW against the goal of 50.2 mW, of which 28.04 mW in the
+     - 45.75 mW against the goal of 50.2 mW, of which 28.03 mW in the
        register files (an estimate)
-     - 48.96 mW against the goal of 55.1 mW (expected 50.12), of which
+     - 49.09 mW against the goal of 55.1 mW (expected 50.12), of which
        29.02 mW in the register files
-     - 45.62 mW against the goal of 49.7 mW (expected 45.17), of which
-       28.02 mW in the register files
+     - 45.52 mW against the goal of 49.7 mW (expected 45.17), of which 28.01 mW
+       in the register files
    * - DRC and LVS
      - no class of error beyond a stock block's
      - sign-off ``drc``, ``lvs``; own check ``lvs-netlist-check``
-     - 0 violations in sign-off's draw of windows and in four further draws;
-       LVS passes; the LVS netlist matches the routed design
-     - 0 violations in sign-off's draw and in four further draws (232 of
-       378 windows in all); LVS passes; the LVS netlist matches
-     - 0 violations in sign-off's draw (56 of 276 windows) and in four further
-       draws; LVS passes; the LVS netlist matches
+     - 0 violations in sign-off's draw of 76 of 378 windows; LVS passes; the
+       LVS netlist matches the routed design
+     - 0 violations in sign-off's draw of 76 windows; LVS passes; the LVS
+       netlist matches
+     - 0 violations in sign-off's draw of 56 of 276 windows; LVS passes; the
+       LVS netlist matches
    * - Function
      - the testbench of the function's release; the netlist equal to the
-       patched RTL, and the patched RTL to the earlier release's
-     - sign-off ``bench``, ``equiv``, ``rtl``; ``make lp-rtl-equivalence``,
-       ``make grade-equivalence``
-     - bench 16 of 16; ``equiv`` and ``rtl`` pass; synthesis equal to
-       release 1.1's RTL with each bank gate read as an enable
+       patched RTL
+     - sign-off ``bench``, ``equiv``, ``rtl``; ``make grade-equivalence``;
+       the APB reset pulse bench
+     - bench 16 of 16; ``equiv`` and ``rtl`` pass; the pulse bench passes
+       804 checks on the patched RTL
      - bench 16 of 16 with ``fade`` re-timed; ``equiv``, ``rtl`` and the
-       placed netlist's equivalence pass; RTL identical to release 1.2's
+       placed netlist's equivalence pass; RTL identical to release 1.2.2's
      - bench 16 of 16; ``equiv`` and ``rtl`` pass; RTL identical to release
-       1.2.1's
+       1.2.2's
    * - Coverage and mutants
      - 90% of lines and branches
      - sign-off ``coverage``, ``mutants``
-     - lines 97.1%, branches 95.0%; mutants 96.7% (all) and 90% (control)
-     - the same, the same three survivors
-     - the same, the same three survivors
+     - lines 97.1%, branches 95.0%; mutants 93.3% (all) and 90% (control)
+     - the same, the same four survivors
+     - the same, the same four survivors
    * - Scan
      - eight chains, ``pclk`` flops on their own chain
      - own check ``make scan-shift``
@@ -239,10 +255,13 @@ sign-off passed.
      - the same; 60 spare flops in no chain
    * - Reset
      - no control output unknown after reset; the first transfer on the
-       fifth edge after each reset pin rises
-     - own check ``make reset-x``; bench ``core_reset``, ``apb_reset``
+       fifth edge after each reset pin rises; an APB reset of any length
+       takes effect at once
+     - own check ``make reset-x``; bench ``core_reset``, ``apb_reset``; the
+       APB reset pulse bench
      - known in the four-state simulation of the patched RTL and the routed
-       netlist; the bench checks the edge at the ports
+       netlist; the bench checks the edge at the ports, the pulse bench the
+       handshake from the moment ``presetn`` falls
      - the same
      - the same
    * - Views
@@ -250,40 +269,37 @@ sign-off passed.
        release build's
      - sign-off ``rebuilt``; own checks ``lef-view-check``,
        ``liberty-view-check``, ``check-sdc-views``
-
      - 13 text views in ``views/low_power/`` rebuilt equal; models within
        0.73 ps of the block's own timing
-     - 13 text views in ``views/grade_900/`` rebuilt equal; every model
-       figure within 2 ps or 1% of the block's
-     - 13 text views in ``views/compact/`` rebuilt equal; every model figure
-       within 0.6 ps of the block's
+     - 13 text views in ``views/grade_900/`` rebuilt equal; models within
+       0.68 ps
+     - 13 text views in ``views/compact/`` rebuilt equal; models within
+       0.65 ps
 
 Sign-off of the current releases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run ``compact3`` is a whole sign-off of release 1.4 in both modes at every
-corner, which wrote its record in ``runs/signoff.csv``: **SIGNOFF PASS** (30
-checks passed), and every own check of the project passed on its layout and
-views, the floorplan check and the spare groups included. The deck also ran
-on four further draws of windows of its GDS with no marker judged
-(``runs/compact_signoff.rst``).
-
-Run ``grade3`` is a whole sign-off of release 1.3 in both modes (``func``
-and ``shift``) at every corner, which wrote its record in
-``runs/signoff.csv``: **SIGNOFF PASS** (30 checks passed), and every own
-check of the project passed on its layout and views. Run ``lp2`` is release
-1.2.1's (30 checks passed). The figures above are from those two runs.
+Runs ``lp3``, ``grade4`` and ``compact4`` are whole sign-offs of releases
+1.2.2, 1.3.1 and 1.4.1 in both modes (``func`` and ``shift``) at every corner,
+on the layouts that ``make lp-views``, ``grade-views`` and ``compact-views``
+built from commit ``b00ca84``, each with ``--record``: **SIGNOFF PASS** (30
+checks passed) for each, and every own check of the project passed on each
+layout and its views, the floorplan check of release 1.4.1 included. The
+figures above are from those three runs (``runs/apb_reset.rst``). No ``make
+release`` run and no further DRC draws have been made on these three
+releases.
 
 ``make release`` in a clean clone of commit ``16aa99b``, which carries
-release 1.4 (run ``release1_4``, 345 minutes), rebuilt all five releases,
-wrote their views, ran the whole sign-off with its release bars on each
-configuration and every own check on each layout. The verdicts were
-**SIGNOFF PASS** for release 1.0 (29 checks passed), release 1.1 (30),
-release 1.2.1 (30), release 1.3 (30) and release 1.4 (30), none open. Each
-build equalled its recorded one byte for byte (release 1.4's that of run
-``compact3``), all 65 committed text views equalled the rebuilt ones, and
-``record`` passed 19 of 19 items for each configuration.
-``runs/release.rst`` compares releases 1.2.1 and 1.4 in that run.
+release 1.4 (run ``release1_4``, 345 minutes), rebuilt the five releases
+before the APB reset mend (1.0, 1.1, 1.2.1, 1.3 and 1.4), wrote their views,
+ran the whole sign-off with its release bars on each configuration and every
+own check on each layout. The verdicts were **SIGNOFF PASS** for release 1.0
+(29 checks passed), release 1.1 (30), release 1.2.1 (30), release 1.3 (30)
+and release 1.4 (30), none open. Each build equalled its recorded one byte
+for byte (release 1.4's that of run ``compact3``), all 65 committed text views
+equalled the rebuilt ones, and ``record`` passed 19 of 19 items for each
+configuration. ``runs/release.rst`` compares releases 1.2.1 and 1.4 in that
+run.
 
 Before it, ``make release`` in a clean clone of commit ``950fe8e``, which carries
 release 1.3 (run ``release1_3``, 153 minutes), rebuilt releases 1.0, 1.1,
@@ -301,16 +317,101 @@ its configuration's earlier name, release 1.2. Commits ``93d41a1`` and
 ``fab1153``, which follow ``950fe8e``, change documents, run records and
 release 1.3's manifest only.
 
-Release 1.4
------------
+Releases 1.2.2, 1.3.1 and 1.4.1
+-------------------------------
 
 .. image:: images/naiad_rx_compact.png
    :width: 480
-   :alt: Routed block of release 1.4 on the compact outline: the ten register
-         files along the north edge, the units coloured, the clock gates marked
+   :alt: Routed block of release 1.4.1 on the compact outline: the ten
+         register files along the north edge, the units coloured
 
-The picture shows the routed design of release 1.4 on the compact outline,
-with the cells coloured by unit and the 151 clock gates marked.
+Releases 1.2.2, 1.3.1 and 1.4.1 are releases 1.2.1, 1.3 and 1.4 with the APB
+reset mend, each laid out afresh with the same flow, outline, pins and feed
+points as the release that it replaces. Their function, register map, ``ID``
+and views' ports are unchanged. The pictures in ``images/`` show their routed
+layouts, the one above release 1.4.1.
+
+In the releases before them, the APB slave took its reset from two plain
+flops behind the reset synchronizer, so that no asynchronous edge reaches
+running logic (design review, R2-5), and so saw a ``presetn`` pulse only on
+the third ``pclk`` edge after it fell. On the first two edges it could still
+take the acknowledge of the access that the pulse cut, and load ``PREADY``
+with that access's response. After a short pulse the next access then ended
+early, with the cut access's read data, or as a write that had no effect and
+no ``PSLVERR``. After a longer reset ``PREADY`` could rise while ``presetn``
+was low. The mend adds a four-stage chain that ``presetn`` sets
+asynchronously and that releases on the edge on which the retimed reset
+releases. It gates only the ``PREADY`` and ``PSLVERR`` ports, so both are low
+from the moment ``presetn`` falls until the fifth edge after the release has
+taken the next access, and no register samples an asynchronous edge
+(specification, section Clocks, resets and modes). A unit bench of the whole
+top cuts a read and a write at every ``pclk`` cycle with pulses of 0.02 to 7.3
+ns and with resets of two to five cycles. Release 1.2.2's RTL passes its 804
+checks, and release 1.1's fails 36 of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.2.1 (``lp2``)
+     - 1.2.2 (``lp3``)
+     - 1.3 (``grade3``)
+     - 1.3.1 (``grade4``)
+     - 1.4 (``compact3``)
+     - 1.4.1 (``compact4``)
+   * - Setup (SS) and hold (FF), ``func``
+     - +32.3, +10.1 ps
+     - +48.0, +9.6 ps
+     - +45.2, +10.3 ps
+     - +6.1, +10.3 ps
+     - +58.5, +9.5 ps
+     - +36.3, +9.8 ps
+   * - Power on the workload at TT
+     - 45.45 mW
+     - 45.75 mW
+     - 48.96 mW
+     - 49.09 mW
+     - 45.62 mW
+     - 45.52 mW
+   * - Static IR drop (VDD, VSS)
+     - 1.17%, 1.18%
+     - 1.16%, 1.18%
+     - 1.23%, 1.24%
+     - 1.22%, 1.25%
+     - 1.69%, 1.72%
+     - 1.69%, 1.74%
+   * - Synthesized and placed cells
+     - 91,429, 98,109
+     - 90,896, 98,479
+     - 94,338, 101,214
+     - 86,839, 96,909
+     - 91,429, 98,943
+     - 90,896, 99,274
+
+For the modem top the LEF, pin order and feed points of each release equal
+those of the release that it replaces, and the timing models and constraints
+for the top are new. The APB outputs ``apb_pready`` and ``apb_pslverr`` now
+pass through one more gate after their port registers, a NOR2 of the
+register's inverted output and the hold signal, and the models carry it.
+
+Open for these releases, besides the items below that still stand:
+
+* Release 1.3.1 keeps +6.1 ps of setup slack, the least of the current
+  releases, on a path from ``soft_ready``.
+* Release 1.4.1's global route left 11 gcell edges over the capacity that
+  global route keeps for the router, as release 1.4's left 10. Detailed
+  routing ended with no violation.
+* The spare cell trial (run ``spare_eco1``) ran on release 1.4 at commit
+  ``0333dda`` and was not repeated on release 1.4.1.
+* No ``make release`` run and no further DRC draws have been made on these
+  releases.
+
+Release 1.4
+-----------
+
+The picture of release 1.4's routed design, with the cells coloured by unit
+and the 151 clock gates marked, is ``images/naiad_rx_compact.png`` at commit
+``0b2305b``. The file now shows release 1.4.1.
 
 Release 1.4 is release 1.2.1 for a cost-reduced modem SoC that carries two
 instances: the same function, RTL, register map, ``ID``, clock gates, clock
@@ -358,8 +459,9 @@ the specification states it.
 
 For the modem top the footprint, the pin coordinates and the feed points
 change (21 for each rail), and the timing models and constraints for the top
-are release 1.4's own. The integration notes, section Release 1.4, the
-compact outline, give the coordinates, the latency, the slack at each
+are release 1.4's own. The integration notes, section Release 1.4.1, the
+compact outline, give release 1.4.1's coordinates (release 1.4's are the
+same), the latency, the slack at each
 interface and the 13.2 µm gap that two instances leave at a 240 µm pitch. The
 outline, rows, spare cells and expected power are derived in the
 specification, section Compact outline (release 1.4), and the layout's runs
@@ -395,13 +497,9 @@ still stand:
 Release 1.3
 -----------
 
-.. image:: images/naiad_rx_900.png
-   :width: 480
-   :alt: Routed block of release 1.3: the ten register files along the north
-         edge, the units coloured, the clock gates marked
-
-The picture shows the routed design of release 1.3, the 900 MHz grade, with
-the cells coloured by unit and the 151 clock gates marked.
+The picture of release 1.3's routed design, with the cells coloured by unit
+and the 151 clock gates marked, is ``images/naiad_rx_900.png`` at commit
+``0b2305b``. The file now shows release 1.3.1.
 
 Release 1.3 is release 1.2.1 at 900 MHz: the same function, RTL, clock gates,
 clock tree structure, register map, ``ID`` (0x4E520101), ports, pins, pin
@@ -481,10 +579,9 @@ still stand:
 Release 1.2.1
 -------------
 
-.. image:: images/naiad_rx_low_power.png
-   :width: 480
-   :alt: Routed block of release 1.2.1: the ten register files along the
-         north edge, the units coloured, the clock gates marked
+The picture of release 1.2.1's routed design is
+``images/naiad_rx_low_power.png`` at commit ``0b2305b``. The file now shows
+release 1.2.2.
 
 Release 1.2.1 is release 1.2 laid out again. Its RTL, clock gates, register
 map, ``ID`` (0x4E520101), ports, pins, pin order, outline, power grid and feed
@@ -507,8 +604,8 @@ bars (``runs/release.rst``, where the layout still goes by the name release
 What changes for the modem top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``views/low_power/`` now holds release 1.2.1's views. Compared with the views
-of release 1.2 at commit ``c02f492``:
+``views/low_power/`` held release 1.2.1's views up to commit ``0b2305b``.
+Compared with the views of release 1.2 at commit ``c02f492``:
 
 .. list-table::
    :header-rows: 1
@@ -831,7 +928,11 @@ result:
   reference carries the register file gates, since the checker compares the
   register files at their pins and cannot read a gate on a clock pin as an
   enable. ``lp/unit/macro`` and ``make macro-gate-check`` stand in for the
-  register file gates. Release 1.2.1 has the same RTL.
+  register file gates. Release 1.2.1 has the same RTL. Releases 1.2.2, 1.3.1
+  and 1.4.1 add the APB reset mend to it, and no proof ties their RTL to
+  release 1.1's. The mend lies outside the APB block, which the APB gating
+  bench compares with release 1.1's in every cycle, and the locked bench
+  passes on it.
 * The release bars judge the same checks as a plain sign-off for every
   configuration. The project lists no pending row, no extra bench and no
   planted fault, which are what a release treats differently
@@ -846,12 +947,27 @@ Open items
   engine (about 26,000, four 32 x 32 MAC units) are the largest units.
   KERNELS is at the lowest accepted count, and nothing was cut to reach a
   size.
-* Three mutants survive release 1.2's top-level bench (18, 97 and 101). The
-  APB unit bench catches 18. Mutants 97 and 101 fail only release 1.2's
-  side-by-side unit benches, at a unit port in cycles where nothing reads it,
-  and no test at the chip's ports can show them (``runs/lp_mutants.rst``).
-  Releases 1.2.1 and 1.3 have the same RTL and the same survivors. Release
-  1.1's four survivors are in ``runs/mutants.rst``.
+* Four mutants survive the top-level bench of releases 1.2.2, 1.3.1 and
+  1.4.1 (18, 24, 97 and 101). The APB unit bench catches 18. Mutants 97 and
+  101 fail only release 1.2's side-by-side unit benches, at a unit port in
+  cycles where nothing reads it, and no test at the chip's ports can show them
+  (``runs/lp_mutants.rst``). Mutant 24 ties ``test_mode`` high at the APB hold
+  chain's bypass cell, which changes the hold signal only while ``presetn`` is
+  low and the chain not set, a state that the chain's asynchronous set rules
+  out, so no test can show it (``runs/apb_reset.rst``). Releases 1.2, 1.2.1,
+  1.3 and 1.4 had survivors 18, 97 and 101, and release 1.1's four survivors
+  are in ``runs/mutants.rst``.
+* CI runs coverage, mutants, the flow through placement, the placed
+  netlist's equivalence and the early run on the RTL of releases 1.2.2, 1.3.1
+  and 1.4.1, no longer on release 1.0's locked RTL, and runs nothing on
+  release 1.1's sources (``doc/building.rst``, section Tests). Coverage and
+  mutants run on release 1.2's patched copy with release 1.1's bench, not on
+  the grade's copy with its re-timed ``fade`` case, whose RTL is the same.
+* The APB hold chain takes a ``presetn`` pulse of any length in simulation.
+  A runt pulse, too short to set all four flops, was not modelled, and the
+  pulse bench ran on the RTL only. A master that is not reset with
+  ``presetn`` sees ``PREADY`` and ``PSLVERR`` fall as soon as ``presetn``
+  falls, at any phase of its clock.
 * The SNR report words load after the carrier pass with the carrier gate
   closed, as the design review's LP-1 describes, but they are port registers
   of the SNR interface, so they stay on ``clk`` ungated (about 0.12 mW), and
@@ -900,15 +1016,16 @@ Open items
 * Releases 1.0 and 1.1 clock ``u_carrier.u_ram1``'s read clock 25.7 ps
   after its flip-flops' mean arrival, 0.7 ps over the 25 ps that ``make
   macro-clock-report`` allows. They are released layouts and were not laid
-  out again, so the release target runs that report on releases 1.2.1 and 1.3
+  out again, so the release target runs that report on the later releases
   alone.
-* Release 1.2.1 keeps +32.3 ps of setup slack where release 1.2 (run ``lp1``)
-  kept +67.9 ps. Its worst path lies in the carrier's equalizer, between two
-  leaves of the carrier's gated subtree that the tap change did not touch
-  (``runs/lp_tree.rst``).
+* Release 1.3.1 keeps +6.1 ps of setup slack at SS, where release 1.3 kept
+  +45.2 ps, on a path from ``soft_ready`` into ``u_carrier.u_fifo.count[7]``.
+  Its synthesis, which the APB reset mend moved, came out 7,500 cells smaller
+  than release 1.3's, and no ECO was tried on the path
+  (``runs/apb_reset.rst``).
 * The locked ``fade`` case times its ``STATUS`` clear by two stimulus figures
   found at the 1.25 ns ratio of ``clk`` to ``pclk``, so it is bound to that
-  ratio. Releases 1.0 to 1.2.1 run it as locked. At 1.111 ns it fails, and
+  ratio. The releases at 800 MHz run it as locked. At 1.111 ns it fails, and
   the 900 MHz grade runs a re-timed copy (``runs/grade_bench.rst``).
 * Release 1.3's sign-off reads its shift mode from
   ``constraints/shift_900.sdc``, which bounds the crossings between ``clk``
@@ -920,17 +1037,15 @@ Open items
 * At 450 MS/s the prefix ahead of the FFT window covers 26.7 ns of LED and
   channel memory instead of 30.0 ns, and the eight linear taps 15.6 ns
   instead of 17.5 ns. A link whose memory lies between those figures needs
-  release 1.2.1 (specification, section 900 MHz grade (release 1.3)).
-* Release 1.3's margin is set by the ready inputs. Its worst setup paths run
-  from ``soft_ready`` (+45.2 ps at SS) and ``snr_ready`` (+181.4 ps at TT)
-  into wide enables. A modem top that uses less of their budgets gains it
+  release 1.2.2 (specification, section 900 MHz grade (release 1.3)).
+* Release 1.3.1's margin is set by the ready inputs. Its worst setup path
+  runs from ``soft_ready`` (+6.1 ps at SS) into a wide enable. A modem top that uses less of their budgets gains it
   directly, and one that needs more would need a register stage at the port.
 * Release 1.3's expected power scales release 1.2's Liberty power with the
   clock and leaves the locked per-macro figures unscaled, since they are
   stated as figures and not as energy per cycle.
 * Sign-off adds the locked 2.0 and 1.5 mW per register file on top of their
-  own Liberty power, so the register files count 28.0 of release 1.2's
-  45.6 mW (run ``lp1``) and 28.04 of release 1.2.1's 45.45 mW (run ``lp2``).
-  If the limit was meant as each macro's total, the power and IR figures are
-  pessimistic (35.6 mW for release 1.2 and 35.41 mW for release 1.2.1 with the
+  own Liberty power, so the register files count 28.03 of release 1.2.2's
+  45.75 mW (run ``lp3``). If the limit was meant as each macro's total, the
+  power and IR figures are pessimistic (35.72 mW for release 1.2.2 with the
   stated figures alone).

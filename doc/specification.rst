@@ -499,6 +499,16 @@ a clock edge. Every other register takes the synchronized reset synchronously
 or has none, because ASAP7's scan flops have no asynchronous reset. ``rst_n``
 also passes through a synchronizer into ``pclk``.
 
+The APB slave sees its synchronized reset only from the third ``pclk`` edge
+after ``presetn`` falls. To keep the port in reset from the start, the APB
+reset synchronizer also drives a hold signal from a four-stage chain of its
+own, which ``presetn`` sets asynchronously and which releases on the edge on
+which the synchronized reset releases. The hold signal gates only the
+``PREADY`` and ``PSLVERR`` ports and reaches no register, so both outputs are
+low from the moment ``presetn`` falls until the fifth edge after it rises,
+even for a pulse between two edges. Releases 1.0, 1.1, 1.2, 1.2.1, 1.3 and 1.4
+lack this gate (see the release notes).
+
 A core reset alone clears the datapath, the configuration registers, both
 carrier RAMs and the RLS state. While it lasts, ``soft_valid`` and
 ``snr_valid`` are low, samples are ignored, and every APB access to the core's
