@@ -108,10 +108,10 @@ each from a clean clone with an empty home folder:
      - ``.ci/run`` with ``THREADS=4`` on a replaced machine, beside a release
        run on 8 cores and, for the first, two layouts at 8 threads
      - 25.6 and 28.5 minutes
-   * - ``cd56ccd``
+   * - ``cd56ccd`` and ``c204901``
      - ``.ci/run`` as above, three targets at a time with 8 threads each,
        beside a whole sign-off on 8 cores
-     - 11.5 minutes
+     - 11.5 and 12.0 minutes
 
 Sign-off and release
 --------------------

@@ -285,9 +285,13 @@ on the layouts that ``make lp-views``, ``grade-views`` and ``compact-views``
 built from commit ``b00ca84``, each with ``--record``: **SIGNOFF PASS** (30
 checks passed) for each, and every own check of the project passed on each
 layout and its views, the floorplan check of release 1.4.1 included. The
-figures above are from those three runs (``runs/apb_reset.rst``). No ``make
-release`` run and no further DRC draws have been made on these three
-releases.
+figures above are from those three runs (``runs/apb_reset.rst``). ``make
+release`` with ``SIGNOFF_CONFIGS="low_power 900 compact" SIGNOFF_CLEAN=0`` on
+the same builds (run ``release1_4_1``, commit ``0cf29f5``, 92 minutes) applied
+the release bars to the three configurations: **SIGNOFF PASS** with 31 checks
+each, none open, ``record`` 19 of 19 against the three runs' records, and
+every own check passed. It did not rebuild from an empty clone, and no further
+DRC draws have been made on these releases.
 
 ``make release`` in a clean clone of commit ``16aa99b``, which carries
 release 1.4 (run ``release1_4``, 345 minutes), rebuilt the five releases
@@ -403,8 +407,9 @@ Open for these releases, besides the items below that still stand:
   routing ended with no violation.
 * The spare cell trial (run ``spare_eco1``) ran on release 1.4 at commit
   ``0333dda`` and was not repeated on release 1.4.1.
-* No ``make release`` run and no further DRC draws have been made on these
-  releases.
+* The release run on these releases (``release1_4_1``) started from the
+  record runs' builds, not from an empty clone. A clean clone rebuilt the
+  three layouts byte for byte, and no further DRC draws have been made.
 
 Release 1.4
 -----------

@@ -498,6 +498,16 @@ Verification runs
      - ``cd56ccd``
      - pass, 687 s, beside a whole sign-off on 8 cores
      - ``doc/building.rst``
+   * - ``make release`` of releases 1.2.2, 1.3.1 and 1.4.1 on the record
+       runs' builds (``release1_4_1``)
+     - ``0cf29f5``
+     - SIGNOFF PASS for each (31 checks), ``record`` 19 of 19, every own
+       check; 92 minutes
+     - ``apb_reset.rst``, ``signoff_release1_4_1.txt``
+   * - ``.ci/run`` from a clean clone, empty home
+     - ``c204901``
+     - pass, 717 s, beside the release run above
+     - ``doc/building.rst``
    * - ``make release`` from a clean clone (``release1_4``)
      - ``16aa99b``
      - SIGNOFF PASS for releases 1.0, 1.1, 1.2.1, 1.3 and 1.4 (29, 30, 30,

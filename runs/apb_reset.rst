@@ -177,6 +177,17 @@ byte:
    * - 1.4.1 (``compact4``)
      - ``308f2718…``, ``355df892…``, ``14447230…``
 
+The release bars then ran on the same builds: ``make release
+SIGNOFF_CONFIGS="low_power 900 compact" SIGNOFF_CLEAN=0`` at commit
+``0cf29f5`` (run ``release1_4_1``, 92 minutes) gave SIGNOFF PASS with 31
+checks for each configuration, ``record`` 19 of 19 against the three runs'
+records, and every own check passed (``signoff_release1_4_1.txt``)::
+
+   SIGNOFF PASS naiad_rx_low_power: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS naiad_rx_900: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS naiad_rx_compact: 31 passed; not applicable: antenna, levels, faults
+   release: low_power 900 compact: sign-off and own checks passed
+
 Mutants
 -------
 
