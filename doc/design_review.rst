@@ -63,8 +63,8 @@ First review
        for an acknowledge that never comes, and is accepted after the reset.
      - major
      - The core reset is synchronized into ``pclk``; an access that needs the
-       core ends at once with PSLVERR, and after its reset the core ignores a
-       request until it has seen it low.
+       core ends with PSLVERR after nine wait states, and after its reset the
+       core ignores a request until it has seen it low.
      - Bench ``core_reset``: accesses during the reset end with PSLVERR, and
        an access in the first cycle after it is served.
      - Passes.
