@@ -399,6 +399,12 @@ $(LP_SOURCE)/design.json: lp/source.py eco/source.py $(ECO_PATCHES) $(LP_ALL_PAT
 	@python3 lp/source.py --out $(LP_SOURCE) --release $(ECO_SOURCE) $(ECO_PATCHES) $(LP_ALL_PATCHES)
 lp-source: $(LP_SOURCE)/design.json
 
+# Release 1.2.2's sources, without the mend of the APB slave's cut access, for the reset bench to fail on
+LP_CUT_PATCH := lp/rtl_apb_cut.patch
+LP_1_2_2_SOURCE := $(LP_BUILD)/source_1_2_2
+$(LP_1_2_2_SOURCE)/design.json: lp/source.py eco/source.py $(ECO_PATCHES) $(LP_ALL_PATCHES) design.json $(ECO_TRACKED) $(ECO_SOURCE)/design.json
+	@python3 lp/source.py --out $(LP_1_2_2_SOURCE) --release $(ECO_SOURCE) $(ECO_PATCHES) $(filter-out $(LP_CUT_PATCH),$(LP_ALL_PATCHES))
+
 # The patched reference model's own checks
 lp-model-test: $(LP_SOURCE)/design.json
 	cd $(LP_SOURCE)/model && python3 -m pytest -q --slow tests
@@ -410,14 +416,17 @@ lp-verify: $(LP_SOURCE)/design.json
 	@echo "sign-off: lock, design, bench, coverage and mutants of the shipped RTL, signoff/$(DESIGN)_$(LP).toml"
 	$(LP_SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(LP_BUILD)/signoff_verify
 
-# Unit benches of the gated banks, each beside release 1.1's unit, and the APB reset pulse bench, which release 1.1 must fail
-lp-unit: $(LP_SOURCE)/design.json
+# Unit benches of the gated banks, each beside release 1.1's unit, and the APB reset bench: release 1.1 must fail it,
+# release 1.2.2 must pass its reset cuts and fail its cuts with other values on the idle bus
+lp-unit: $(LP_SOURCE)/design.json $(LP_1_2_2_SOURCE)/design.json
 	lp/unit/rls/run_rls.sh $(LP_BUILD)/unit/rls
 	lp/unit/carrier/run.sh $(LP_SOURCE) $(ECO_SOURCE) $(LP_BUILD)/unit/carrier
 	lp/unit/macro/run.sh $(LP_SOURCE) $(LP_BUILD)/unit/macro
 	lp/unit/apb/run.sh $(LP_SOURCE) $(ECO_SOURCE) $(LP_BUILD)/unit/apb
 	lp/unit/apb/run_reset.sh $(LP_SOURCE) $(LP_BUILD)/unit/apb_reset
 	lp/unit/apb/run_reset.sh $(ECO_SOURCE) $(LP_BUILD)/unit/apb_reset_release_1_1 --expect-fail
+	lp/unit/apb/run_reset.sh $(LP_1_2_2_SOURCE) $(LP_BUILD)/unit/apb_reset_release_1_2_2 --cases reset
+	lp/unit/apb/run_reset.sh $(LP_1_2_2_SOURCE) $(LP_BUILD)/unit/apb_reset_release_1_2_2 --cases lines --expect-fail
 
 # Duty of each register file port and gated bank on the workload, on release 1.1's sources
 lp-duty: $(ECO_SOURCE)/design.json lp/duty.py $(wildcard lp/banks/*.tsv)
@@ -432,8 +441,8 @@ lp-power-plan: lp-duty lp/power_plan.py
 	  --duty $(LP_BUILD)/duty.tsv --synth $(LP_BUILD)/1_synth.v --liberty $(ASAP7_LIB)/fakeregfile_128x64.lib \
 	  $(ASAP7_LIB)/fakeregfile_64x64.lib --run $(LP_PLAN_RUN) --out doc/power_plan.rst
 
-# Layout of release 1.2.2 by release 1.0's stages, on the patched copy, and its views
-LP_MAKE := $(MAKE) BUILD=$(LP_BUILD) RTL_LIST=$(LP_SOURCE)/rtl.f RELEASE_NAME=1.2.2
+# Layout of release 1.2.3 by release 1.0's stages, on the patched copy, and its views
+LP_MAKE := $(MAKE) BUILD=$(LP_BUILD) RTL_LIST=$(LP_SOURCE)/rtl.f RELEASE_NAME=1.2.3
 lp-layout: $(LP_SOURCE)/design.json
 	$(LP_MAKE) finish
 lp-views: lp-layout
@@ -449,16 +458,16 @@ $(GRADE_SOURCE)/design.json: grade/source.py lp/source.py eco/source.py $(ECO_PA
 	@python3 grade/source.py --out $(GRADE_SOURCE) --release $(ECO_SOURCE) $(ECO_PATCHES) $(LP_ALL_PATCHES) $(GRADE_PATCHES)
 grade-source: $(GRADE_SOURCE)/design.json
 
-# Layout of release 1.3.1 by release 1.0's stages on the grade's copy, at its own period, and its views
-GRADE_MAKE := $(MAKE) BUILD=$(GRADE_BUILD) RTL_LIST=$(GRADE_SOURCE)/rtl.f FUNC_SDC=constraints/func_900.sdc RELEASE_NAME=1.3.1
+# Layout of release 1.3.2 by release 1.0's stages on the grade's copy, at its own period, and its views
+GRADE_MAKE := $(MAKE) BUILD=$(GRADE_BUILD) RTL_LIST=$(GRADE_SOURCE)/rtl.f FUNC_SDC=constraints/func_900.sdc RELEASE_NAME=1.3.2
 grade-layout: $(GRADE_SOURCE)/design.json
 	$(GRADE_MAKE) finish
 grade-views: grade-layout
 	$(GRADE_MAKE) views
 
-# Layout of release 1.4.1 by release 1.0's stages on release 1.2's sources, on the compact outline, and its views.
+# Layout of release 1.4.2 by release 1.0's stages on release 1.2's sources, on the compact outline, and its views.
 # compact-route stops at global route, where a new outline is judged
-COMPACT_MAKE := $(MAKE) BUILD=$(COMPACT_BUILD) RTL_LIST=$(LP_SOURCE)/rtl.f OUTLINE=compact RELEASE_NAME=1.4.1
+COMPACT_MAKE := $(MAKE) BUILD=$(COMPACT_BUILD) RTL_LIST=$(LP_SOURCE)/rtl.f OUTLINE=compact RELEASE_NAME=1.4.2
 COMPACT_SIGNOFF := signoff run signoff/$(DESIGN)_$(COMPACT).toml -D build=$(BUILD) -D eco=$(ECO_BUILD) -D lp=$(LP_BUILD) \
   -D compact=$(COMPACT_BUILD)
 compact-route: $(LP_SOURCE)/design.json

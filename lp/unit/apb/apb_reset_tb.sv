@@ -5,7 +5,10 @@
 module apb_reset_tb;
 
   localparam logic [11:0] IDENTIFIER = 12'h000;
+  localparam logic [11:0] CTRL = 12'h008;
+  localparam logic [11:0] FRAME_SYMBOLS = 12'h010;
   localparam logic [11:0] THRESHOLD = 12'h014;
+  localparam logic [11:0] RLS_LAMBDA = 12'h018;
   localparam logic [11:0] REPORT_SYMBOLS = 12'h01C;
   localparam int TIMEOUT_CYCLES = 200;
 
@@ -257,11 +260,124 @@ module apb_reset_tb;
     next_edge();
   endtask
 
+  // Values of the registers that the idle-line cases read back
+  localparam logic [31:0] CTRL_VALUE = 32'h0000_0002;
+  localparam logic [31:0] FRAME_SYMBOLS_VALUE = 32'h0000_0020;
+  localparam logic [31:0] THRESHOLD_OLD = 32'h0000_0060;
+  localparam logic [31:0] THRESHOLD_WRITTEN = 32'h0000_005A;
+  localparam logic [31:0] RLS_LAMBDA_VALUE = 32'h0042_FFBE;
+  localparam logic [31:0] REPORT_SYMBOLS_VALUE = 32'h0000_0005;
+  localparam logic [31:0] REPORT_SYMBOLS_RESET = 32'h0000_0010;
+
+  // Cut a write of 90 to THRESHOLD, cycles into its access phase. From the fall of presetn the master, reset by
+  // the same pin, leaves the bus idle (PSEL and PENABLE low) with its own values on PWRITE, PADDR and PWDATA,
+  // here a write of idle_data to idle_address, and keeps them for eight edges after the release. Afterwards
+  // THRESHOLD must hold its old or its written value and no other register may have changed. The write starts
+  // one edge after the write before it (PLAIN), or back to back with it (BACK_TO_BACK), or in a core reset that
+  // ends during its access phase (CORE_RESET), so that the slave waits for the core; the core reset sets every
+  // register to its reset value, which the read-back then expects, and the cut write may take effect after it.
+  localparam int PLAIN = 0;
+  localparam int BACK_TO_BACK = 1;
+  localparam int CORE_RESET = 2;
+
+  task automatic cut_write_lines(input int cycles, input real low_ns, input logic [11:0] idle_address,
+                                 input logic [31:0] idle_data, input int start, input string what);
+    logic [31:0] read_data;
+    logic        error;
+    int          ended;
+    logic        held;
+    logic [31:0] report_symbols;
+
+    write_register(CTRL, CTRL_VALUE);
+    write_register(FRAME_SYMBOLS, FRAME_SYMBOLS_VALUE);
+    write_register(THRESHOLD, THRESHOLD_OLD);
+    write_register(RLS_LAMBDA, RLS_LAMBDA_VALUE);
+    report_symbols = REPORT_SYMBOLS_VALUE;
+    if (start == BACK_TO_BACK) begin
+      transfer(1'b1, REPORT_SYMBOLS, REPORT_SYMBOLS_VALUE, read_data, error, ended);
+      if (error) begin
+        fail($sformatf("%s: write of REPORT_SYMBOLS ended with PSLVERR", what));
+      end
+    end else begin
+      write_register(REPORT_SYMBOLS, REPORT_SYMBOLS_VALUE);
+    end
+    if (start == CORE_RESET) begin
+      rst_n = 1'b0;
+      report_symbols = REPORT_SYMBOLS_RESET;
+      repeat (4) next_edge();
+    end
+
+    // Setup and access phase of the write, for the given number of edges; a core reset ends with the setup
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = THRESHOLD;
+    apb_pwdata = THRESHOLD_WRITTEN;
+    next_edge();
+    rst_n = 1'b1;
+    apb_penable = 1'b1;
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(posedge pclk);
+      #0.001;
+      if (ready_at_edge) begin
+        #1;
+        bus_idle();
+        break;
+      end
+      #1;
+    end
+
+    // Fall 2.5 ns after an edge; the master's reset values go onto the idle bus at once
+    #1.5;
+    presetn = 1'b0;
+    bus_idle();
+    apb_pwrite = 1'b1;
+    apb_paddr = idle_address;
+    apb_pwdata = idle_data;
+    held = 1'b1;
+    fork
+      begin
+        #(low_ns);
+        presetn = 1'b1;
+      end
+      begin
+        while (held) begin
+          @(posedge pclk);
+          if (presetn) begin
+            held = 1'b0;
+          end
+        end
+      end
+    join
+    repeat (8) next_edge();
+
+    // Read back every configuration register
+    expect_register(CTRL, CTRL_VALUE, what);
+    expect_register(FRAME_SYMBOLS, FRAME_SYMBOLS_VALUE, what);
+    transfer(1'b0, THRESHOLD, 32'd0, read_data, error, ended);
+    checks++;
+    if (error || (read_data !== THRESHOLD_OLD && read_data !== THRESHOLD_WRITTEN)) begin
+      fail($sformatf("%s: read of THRESHOLD gave %h (PSLVERR %b), expected %h or %h", what, read_data, error,
+                     THRESHOLD_OLD, THRESHOLD_WRITTEN));
+    end
+    next_edge();
+    expect_register(RLS_LAMBDA, RLS_LAMBDA_VALUE, what);
+    expect_register(REPORT_SYMBOLS, report_symbols, what);
+  endtask
+
   // Widths of the short pulses, from a glitch to most of a pclk period
   real pulse_ns [4] = '{0.02, 1.0, 4.7, 7.3};
 
+  // Idle-bus lines that a master in reset may drive: another value for the cut register, a write to another
+  // register, and a control write that would start the core
+  localparam int IDLE_LINES = 3;
+  string start_name [3] = '{"plain", "back-to-back", "core reset"};
+  logic [11:0] idle_address [IDLE_LINES] = '{THRESHOLD, REPORT_SYMBOLS, CTRL};
+  logic [31:0] idle_data [IDLE_LINES] = '{32'h0000_0076, 32'h0000_0093, 32'h0000_0005};
+
   initial begin
     string       what;
+    string       cases;
     logic [31:0] value;
     logic        error;
     int          ended;
@@ -273,10 +389,20 @@ module apb_reset_tb;
     repeat (20) next_edge();
     transfer(1'b0, IDENTIFIER, 32'd0, identifier, error, ended);
     next_edge();
-    $display("apb_reset_tb: presetn cuts at each access phase cycle of a read and a write of THRESHOLD");
+
+    // +cases=reset or +cases=lines runs one group alone
+    if (!$value$plusargs("cases=%s", cases)) begin
+      cases = "all";
+    end
+    if (cases != "all" && cases != "reset" && cases != "lines") begin
+      $fatal(1, "apb_reset_tb: unknown +cases=%s", cases);
+    end
+    if (cases != "lines") begin
+      $display("apb_reset_tb: presetn cuts at each access phase cycle of a read and a write of THRESHOLD");
+    end
 
     // Short pulses, followed by a read, a write, and a read of ID
-    for (int write = 0; write < 2; write++) begin
+    for (int write = 0; write < (cases == "lines" ? 0 : 2); write++) begin
       for (int cycles = 0; cycles < CUT_CYCLES; cycles++) begin
         foreach (pulse_ns[index]) begin
           what = $sformatf("%s cut after %0d cycles by a %.2f ns pulse", write ? "write" : "read", cycles, pulse_ns[index]);
@@ -293,6 +419,25 @@ module apb_reset_tb;
         what = $sformatf("%s cut after %0d cycles by a long reset", write ? "write" : "read", cycles);
         write_register(REPORT_SYMBOLS, 32'h0000_0005);
         cut_access(write, cycles, 10.0 * real'(2 + cycles % 4), 1'b0, REPORT_SYMBOLS, 32'd0, 32'h0000_0005, what);
+      end
+    end
+
+    // Writes cut with other values on the idle bus's lines, by each pulse and by a long reset
+    if (cases != "reset") begin
+      $display("apb_reset_tb: presetn cuts at each access phase cycle of a write, with other values on the idle bus");
+      for (int start = PLAIN; start <= CORE_RESET; start++) begin
+        for (int cycles = 0; cycles < CUT_CYCLES; cycles++) begin
+          for (int line = 0; line < IDLE_LINES; line++) begin
+            foreach (pulse_ns[index]) begin
+              what = $sformatf("%s write cut after %0d cycles by a %.2f ns pulse, idle bus %h to %h", start_name[start],
+                               cycles, pulse_ns[index], idle_data[line], idle_address[line]);
+              cut_write_lines(cycles, pulse_ns[index], idle_address[line], idle_data[line], start, what);
+            end
+            what = $sformatf("%s write cut after %0d cycles by a long reset, idle bus %h to %h", start_name[start], cycles,
+                             idle_data[line], idle_address[line]);
+            cut_write_lines(cycles, 10.0 * real'(2 + cycles % 4), idle_address[line], idle_data[line], start, what);
+          end
+        end
       end
     end
 
