@@ -196,7 +196,7 @@ lint:
 model-test:
 	cd model && python3 -m pytest -q --slow tests
 
-# CI: release 1.0's locked sources, and the RTL that releases 1.2.2, 1.3.1 and 1.4.1 ship, with coverage and mutants,
+# CI: release 1.0's locked sources, and the RTL that releases 1.2.3, 1.3.2 and 1.4.2 ship, with coverage and mutants,
 # its unit benches, and its flow through placement on each outline with sign-off's early run in each release's own
 # configuration
 ci: lint model-test bench lp-model-test lp-verify lp-unit lp-unit-locked grade-bench lp-ci-flow grade-ci-flow compact-ci
@@ -246,8 +246,8 @@ check-sdc-views: $(if $(filter $(VIEWS),$(CHECK_VIEWS)),$(VIEW_TIMING))
 signoff-timing: $(BUILD)/6_final.gds
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --only slack,electrical,clocks --out $(BUILD)/signoff_timing
 
-# Whole sign-off of release 1.0, of ECO 1 (release 1.1), of release 1.2.2, of release 1.3.1 (the 900 MHz grade) and of
-# release 1.4.1 (the compact outline) from clean builds with their hand-off views, then the project's own checks on each
+# Whole sign-off of release 1.0, of ECO 1 (release 1.1), of release 1.2.3, of release 1.3.2 (the 900 MHz grade) and of
+# release 1.4.2 (the compact outline) from clean builds with their hand-off views, then the project's own checks on each
 # final layout, netlist and views. SIGNOFF_CONFIGS=eco1, low_power, 900 or compact signs off one of them alone
 # (release 1.0 is still built, since the ECO starts from it and the others take its ports and pin order). The grade's
 # own checks add the equivalence of its placed netlist with its patched RTL, and the compact outline's add the
@@ -289,20 +289,20 @@ signoff release:
 	  for check in $(OWN_CHECKS); do $(ECO_MAKE) $$check $(ECO_OWN_CHECKS_FINAL) || status=1; done; \
 	fi; \
 	if [ -n "$(filter low_power,$(SIGNOFF_CONFIGS))" ]; then \
-	  echo "$@: release 1.2.2, signoff/$(DESIGN)_$(LP).toml"; \
+	  echo "$@: release 1.2.3, signoff/$(DESIGN)_$(LP).toml"; \
 	  $(LP_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(LP_BUILD)/signoff > $(LP_BUILD)/logs/signoff.log 2>&1 || status=1; \
 	  tail -60 $(LP_BUILD)/logs/signoff.log; \
 	  for check in $(OWN_CHECKS) macro-gate-check macro-clock-report; do $(LP_MAKE) $$check $(LP_OWN_CHECKS_FINAL) || status=1; done; \
 	fi; \
 	if [ -n "$(filter 900,$(SIGNOFF_CONFIGS))" ]; then \
-	  echo "$@: release 1.3.1, signoff/$(DESIGN)_$(GRADE).toml"; \
+	  echo "$@: release 1.3.2, signoff/$(DESIGN)_$(GRADE).toml"; \
 	  $(GRADE_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(GRADE_BUILD)/signoff > $(GRADE_BUILD)/logs/signoff.log 2>&1 || status=1; \
 	  tail -60 $(GRADE_BUILD)/logs/signoff.log; \
 	  for check in $(OWN_CHECKS) macro-gate-check macro-clock-report equivalence; do \
 	    $(GRADE_MAKE) $$check $(GRADE_OWN_CHECKS_FINAL) || status=1; done; \
 	fi; \
 	if [ -n "$(filter compact,$(SIGNOFF_CONFIGS))" ]; then \
-	  echo "$@: release 1.4.1, signoff/$(DESIGN)_$(COMPACT).toml"; \
+	  echo "$@: release 1.4.2, signoff/$(DESIGN)_$(COMPACT).toml"; \
 	  $(COMPACT_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(COMPACT_BUILD)/signoff > $(COMPACT_BUILD)/logs/signoff.log 2>&1 \
 	    || status=1; \
 	  tail -60 $(COMPACT_BUILD)/logs/signoff.log; \

@@ -1,4 +1,4 @@
-# Naiad-RX hold ECO
+# Naiad-RX setup and hold ECO on the routed database
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] lib.tcl]
@@ -26,6 +26,50 @@ if {[catch {extract_wires $spef} message]} {
   exit
 }
 puts [format "eco: functional setup %.1f ps, hold %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+
+# Setup ends within 15 ps of the period on these wires, which sign-off read a few ps worse on the 900 MHz grade:
+# every cell on their worst paths that is neither a register nor a hold buffer takes its SLVT twin, which has the
+# same footprint and pins, so the routing stays as it is. Rounds go on while a path misses the margin and a cell
+# on it can still change. A layout that keeps the margin everywhere is left untouched; hold is repaired after it
+proc setup_cells {margin} {
+  set cells [dict create]
+  foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
+      if {$inst eq "NULL" || [[$inst getMaster] isSequential]} {
+        continue
+      }
+      set name [$inst getName]
+      if {[string match hold* $name] || [string match eco_hold* $name]} {
+        continue
+      }
+      if {[regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem]} {
+        set twin [[ord::get_db] findMaster ${stem}SL]
+        if {$twin ne "NULL"} {
+          dict set cells $name [list $inst $twin]
+        }
+      }
+    }
+  }
+  return $cells
+}
+set swapped 0
+for {set round 1} {$round <= 4} {incr round} {
+  set cells [setup_cells 15]
+  if {![dict size $cells]} {
+    break
+  }
+  dict for {name cell} $cells {
+    lassign $cell inst twin
+    $inst swapMaster $twin
+  }
+  incr swapped [dict size $cells]
+  puts [format "eco: setup round %d, %d cells to SLVT, setup %.1f ps, hold %.1f ps" $round [dict size $cells] \
+    [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+}
+if {$swapped} {
+  puts "eco: $swapped cells to SLVT for setup"
+}
 set ends [hold_ends]
 
 # Then the shift ends, whose constraints take over the session; an end of both modes gets the larger count
