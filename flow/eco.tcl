@@ -27,6 +27,57 @@ if {[catch {extract_wires $spef} message]} {
 }
 puts [format "eco: functional setup %.1f ps, hold %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
 
+# Register file clock pins behind their own gate that the tree left more than 20 ps after the mean arrival of the
+# flip-flops that exchange data with them (make macro-clock-report allows 25): the tap, the gate and the leaf buffer
+# on each such pin's clock path take their SLVT twins, which have the same footprint and pins, so no wire moves.
+# Pins that the tree feeds straight, without a gate, are left as they are
+source $flow_dir/macro_clock.tcl
+proc late_macro_clock_cells {bound} {
+  set cells [dict create]
+  foreach macro [find_macros] {
+    foreach clock_pin {rclk wclk} {
+      set pin_name [$macro getName]/$clock_pin
+      set partners [macro_clock_partners [$macro getName] $clock_pin]
+      if {![llength $partners]} {
+        continue
+      }
+      set offset [expr {[clock_arrival $pin_name] - [lindex [arrival_spread $partners] 0]}]
+      if {$offset <= $bound} {
+        continue
+      }
+      set leaf [[[[$macro findITerm $clock_pin] getNet] getFirstOutput] getInst]
+      set gate_driver [[[$leaf findITerm A] getNet] getFirstOutput]
+      if {$gate_driver eq "NULL" || ![regexp {^ICG} [[[$gate_driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set gate [$gate_driver getInst]
+      set tap [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+      puts [format "eco: %s %+.1f ps from its flip-flops' mean arrival" $pin_name $offset]
+      foreach inst [list $tap $gate $leaf] {
+        if {[regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem]} {
+          set twin [[ord::get_db] findMaster ${stem}SL]
+          if {$twin ne "NULL"} {
+            dict set cells [$inst getName] [list $inst $twin]
+          }
+        }
+      }
+    }
+  }
+  return $cells
+}
+set clock_cells [late_macro_clock_cells 20]
+dict for {name cell} $clock_cells {
+  lassign $cell inst twin
+  set touch [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster $twin
+  $inst setDoNotTouch $touch
+}
+if {[dict size $clock_cells]} {
+  puts [format "eco: %d register file clock cells to SLVT: %s; setup %.1f ps, hold %.1f ps" [dict size $clock_cells] \
+    [join [dict keys $clock_cells] ", "] [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+}
+
 # Setup ends within 15 ps of the period on these wires, which sign-off read a few ps worse on the 900 MHz grade:
 # every cell on their worst paths that is neither a register nor a hold buffer takes its SLVT twin, which has the
 # same footprint and pins, so the routing stays as it is. Rounds go on while a path misses the margin and a cell
