@@ -386,6 +386,61 @@ where they mean that layout.
      - 15,540
      - 90,896 synthesized, 99,274 placed
      - ``apb_reset.rst``, ``signoff_compact4.txt``
+   * - lp4
+     - release 1.2.3: ``f9e479e``, the mend of the cut access
+     - whole sign-off with ``--record``: SIGNOFF PASS, 30 checks; every own check passes
+     - +34.4
+     - 0
+     - +9.6 (FF)
+     - 78 edges
+     - 0 judged
+     - 15,517.6
+     - 90,981 synthesized, 98,921 placed
+     - ``apb_cut.rst``, ``signoff_lp4.txt``
+   * - grade5
+     - release 1.3.2: ``f9e479e`` at 1.111 ns
+     - routed; sign-off ``--only slack,clocks``: slack FAIL on one endpoint
+     - -6.5
+     - -6.5
+     - 
+     - 104 edges
+     - 
+     - 
+     - 86,371 synthesized
+     - ``apb_cut.rst``
+   * - grade6
+     - release 1.3.2: ``d5bc5ad``, setup ECO (47 cells to SLVT)
+     - whole sign-off with ``--record``: SIGNOFF PASS, 30 checks; own check ``macro-clock-report`` FAIL (three pins 24.9 to 29.7 ps late)
+     - +21.7
+     - 0
+     - +9.7 (FF)
+     - 104 edges
+     - 0 judged
+     - 15,484.5
+     - 86,371 synthesized, 98,233 placed
+     - ``apb_cut.rst``, ``signoff_grade6.txt``
+   * - grade7
+     - release 1.3.2: ``cc3f049``, setup and register file clock ECO
+     - whole sign-off with ``--record``: SIGNOFF PASS, 30 checks; every own check passes
+     - +21.7
+     - 0
+     - +9.7 (FF)
+     - 104 edges
+     - 0 judged
+     - 15,484.5
+     - 86,371 synthesized, 98,233 placed
+     - ``apb_cut.rst``, ``signoff_grade7.txt``
+   * - compact5
+     - release 1.4.2: ``f9e479e`` on the compact outline
+     - whole sign-off with ``--record``: SIGNOFF PASS, 30 checks; every own check passes
+     - +35.8
+     - 0
+     - +9.9 (FF)
+     - 8 edges
+     - 0 judged
+     - 15,585.1
+     - 90,981 synthesized, 99,744 placed
+     - ``apb_cut.rst``, ``signoff_compact5.txt``
 
 Verification runs
 -----------------
@@ -507,6 +562,16 @@ Verification runs
    * - ``.ci/run`` from a clean clone, empty home
      - ``c204901``
      - pass, 717 s, beside the release run above
+     - ``doc/building.rst``
+   * - APB reset bench with the cuts on an idle bus (``make lp-unit``)
+     - ``f9e479e``
+     - PASS, 3,504 checks on release 1.2.3's RTL; on release 1.2.2's, reset
+       cuts PASS (804) and idle-bus cuts FAIL (45 of 2,700); FAIL, 81 of
+       3,504, on release 1.1's; each as required
+     - ``apb_cut.rst``
+   * - ``.ci/run`` from a clean clone, empty home
+     - ``cc3f049``
+     - pass, 590 s, alone
      - ``doc/building.rst``
    * - ``make release`` from a clean clone (``release1_4``)
      - ``16aa99b``

@@ -6,19 +6,19 @@ set_units -time ps
 create_clock -name clk -period 1250 [get_ports clk]
 set_propagated_clock [get_clocks clk]
 
-# Budgets count from clk at its 250 port registers, 167.1 to 182.8 ps behind the pin, which the top balances to.
+# Budgets count from clk at its 250 port registers, 178.0 to 188.4 ps behind the pin, which the top balances to.
 # The latency holds with clk propagated, so that the model's arcs carry the block's own tree.
 create_clock -name clk_port_registers -period 1250
-set_clock_latency -source 178.0 [get_clocks clk_port_registers]
+set_clock_latency -source 185.6 [get_clocks clk_port_registers]
 
 # APB clock, asynchronous to the core
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_propagated_clock [get_clocks pclk]
 
-# Budgets count from pclk at its 80 port registers, 38.2 to 40.4 ps behind the pin, which the top balances to.
+# Budgets count from pclk at its 81 port registers, 43.7 to 46.3 ps behind the pin, which the top balances to.
 # The latency holds with pclk propagated, so that the model's arcs carry the block's own tree.
 create_clock -name pclk_port_registers -period 10000
-set_clock_latency -source 39.3 [get_clocks pclk_port_registers]
+set_clock_latency -source 44.9 [get_clocks pclk_port_registers]
 
 # Hold scan shift and the reset bypass off in functional mode
 set_case_analysis 0 [get_ports scan_en]
