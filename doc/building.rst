@@ -32,9 +32,9 @@ Repository layout
                         fade timing probe and RLS unit bench runner
 ``compact/``            the power plan of release 1.4
 ``views/``              the hand-off text views of release 1.0, of release
-                        1.1 in ``views/eco1/``, of release 1.2.2 in
-                        ``views/low_power/``, of release 1.3.1 in
-                        ``views/grade_900/`` and of release 1.4.1 in
+                        1.1 in ``views/eco1/``, of release 1.2.3 in
+                        ``views/low_power/``, of release 1.3.2 in
+                        ``views/grade_900/`` and of release 1.4.2 in
                         ``views/compact/``
 ``signoff/``            the sign-off configurations of the releases, and the
                         locked limits
@@ -43,10 +43,12 @@ Repository layout
 ``runs/``               the run table and records
 ======================  =====================================================
 
-Releases 1.2.2, 1.3.1 and 1.4.1 share the RTL patches in ``lp/``, the last of
-which (``lp/rtl_reset.patch``) is the APB reset mend. Releases 1.2, 1.2.1, 1.3
-and 1.4 lack it, so a checkout rebuilds them only at their own commits (see
-the release notes).
+Releases 1.2.3, 1.3.2 and 1.4.2 share the RTL patches in ``lp/``, among them
+the two APB reset mends: ``lp/rtl_reset.patch``, the hold chain on ``PREADY``
+and ``PSLVERR``, and ``lp/rtl_apb_cut.patch``, which keeps the slave from
+taking a waiting access from an idle bus. Releases 1.2, 1.2.1, 1.2.2, 1.3,
+1.3.1, 1.4 and 1.4.1 lack one or both, so a checkout rebuilds them only at
+their own commits (see the release notes).
 
 Tests
 -----
@@ -58,11 +60,13 @@ The test command is::
 It runs, three targets at a time, the RTL lint and the reference model's
 self-checks, and sign-off's lock, design and bench checks of release 1.0's
 sources, whose RTL and bench the lock holds. The rest runs on the RTL that
-releases 1.2.2, 1.3.1 and 1.4.1 ship, which the build patches from release
+releases 1.2.3, 1.3.2 and 1.4.2 ship, which the build patches from release
 1.0's sources in a copy: the patched model's self-checks (``make
 lp-model-test``), sign-off's lock, design, bench, coverage and mutants checks
-(``make lp-verify``), release 1.2's unit benches with the APB reset pulse
-bench (``make lp-unit``), the locked RLS and stream unit benches in the
+(``make lp-verify``), release 1.2's unit benches with the APB reset bench
+(``make lp-unit``, which also requires release 1.1's copy to fail the APB
+reset bench and a copy of release 1.2.2's sources to pass its reset cuts and
+fail its cuts with other values on the idle bus), the locked RLS and stream unit benches in the
 four-state simulator (``make lp-unit-locked``), and the grade's bench at 1.111
 ns (``make grade-bench``). Then each of the three releases goes through
 synthesis, floorplan, power grid, pins, scan and placement, with the layout
@@ -71,11 +75,14 @@ sign-off's early run with that release's own configuration, and the floorplan
 and scan check (``make lp-ci-flow``, ``grade-ci-flow`` and ``compact-ci``).
 
 CI does not run coverage, mutants, the flow through placement, the
-equivalence check or the early run on release 1.0's RTL, and runs nothing on
-release 1.1's sources (``make eco-ci`` runs the patched model and bench).
+equivalence check or the early run on release 1.0's RTL, and runs none of its
+own checks on release 1.1's sources, which serve only as the unit benches'
+reference and as a copy that must fail the APB reset bench (``make eco-ci``
+runs the patched model and bench).
 Release 1.0's RTL and bench are held by the lock. Neither release is one that
-a modem top takes, since both carry the APB reset fault (release notes,
-section Releases 1.2.2, 1.3.1 and 1.4.1). Their whole sign-offs ran these
+a modem top takes, since both carry the APB reset faults (release notes,
+sections Releases 1.2.3, 1.3.2 and 1.4.2, and Releases 1.2.2, 1.3.1 and
+1.4.1). Their whole sign-offs ran these
 checks when they were released (``runs/release.rst``).
 
 ``.ci/run`` installs what it needs and calls ``make ci``. These runs passed,
@@ -112,6 +119,9 @@ each from a clean clone with an empty home folder:
      - ``.ci/run`` as above, three targets at a time with 8 threads each,
        beside a whole sign-off on 8 cores
      - 11.5 and 12.0 minutes
+   * - ``7898148`` and ``cc3f049``
+     - ``.ci/run`` as above, alone
+     - 10.7 and 9.8 minutes
 
 Sign-off and release
 --------------------
@@ -120,10 +130,10 @@ Sign-off and release
 without the release bars. Each removes the builds, rebuilds release 1.0 from
 the RTL to GDS (``make finish``, about 7 minutes) and writes its views
 (``make views``), then ECO 1 on its routed database (``make eco-layout
-eco-views``, about 5 minutes, in ``build/naiad_rx_eco1/``), release 1.2.2
+eco-views``, about 5 minutes, in ``build/naiad_rx_eco1/``), release 1.2.3
 afresh (``make lp-views``, about 7 minutes, in ``build/naiad_rx_low_power/``)
-release 1.3.1 afresh at 1.111 ns (``make grade-views``, about 7 minutes, in
-``build/naiad_rx_900/``) and release 1.4.1 afresh on the compact outline
+release 1.3.2 afresh at 1.111 ns (``make grade-views``, about 7 minutes, in
+``build/naiad_rx_900/``) and release 1.4.2 afresh on the compact outline
 (``make compact-views``, about 5 minutes, in ``build/naiad_rx_compact/``). It
 runs the whole sign-off of each configuration
 (about 30 to 45 minutes each with 8 jobs and up to 36 GB), each followed by
@@ -170,14 +180,14 @@ The own checks are these:
      - all
    * - ``make macro-gate-check``
      - each register file clock pin driven by its BUFx12f below its own gate
-     - 1.2.2, 1.3.1 and 1.4.1
+     - 1.2.3, 1.3.2 and 1.4.2
    * - ``make macro-clock-report``
      - each register file clock pin within 25 ps of the mean clock arrival of
        the flip-flops that exchange data with it
-     - 1.2.2, 1.3.1 and 1.4.1
+     - 1.2.3, 1.3.2 and 1.4.2
    * - ``make grade-equivalence``
-     - release 1.3.1's placed netlist against its RTL
-     - 1.3.1
+     - release 1.3.2's placed netlist against its RTL
+     - 1.3.2
 
 ECO 1's list of points comes from rounds of whole proofs that decide every
 point, since the equivalence checker's first sweep leaves points undecided
@@ -192,7 +202,7 @@ views`` the hand-off views of the routed block, and ``make picture`` and
 the ECO's patched sources (lock, design, bench, coverage and mutants), and
 ``make eco-picture`` draws the ECO's cells and nets.
 
-For releases 1.2 to 1.2.2, ``make lp-verify`` runs sign-off's checks of the
+For releases 1.2 to 1.2.3, ``make lp-verify`` runs sign-off's checks of the
 patched sources, ``make lp-duty`` and ``make lp-power-plan`` measure the
 duties and write the power plan, and ``make lp-rtl-equivalence`` proves the
 synthesis equal to release 1.1's RTL with the gates read as enables. ``make
@@ -200,7 +210,7 @@ gate-report`` reports each clock gate after the tree,
 ``lp/unit/mutants/run.sh`` rebuilds the mutant survivors, and ``make
 lp-picture`` draws the routed design.
 
-For release 1.3.1, ``make grade-layout`` and ``make grade-views`` lay it out at
+For release 1.3.2, ``make grade-layout`` and ``make grade-views`` lay it out at
 1.111 ns in ``build/naiad_rx_900/``, with synthesis and every stage reading
 the constraints that ``FUNC_SDC`` names. ``make path-report`` gives a stage's
 worst paths by unit, the ready inputs' paths and the port registers' skew.
@@ -209,7 +219,7 @@ grade-unit`` the RLS unit testbench at 12, 16 and 20 kernels, and ``make
 grade-picture`` draws the routed grade. ``scripts/compare_releases.py``
 writes before-and-after tables of two sign-off output folders.
 
-For release 1.4.1, the layout scripts take the compact outline from
+For release 1.4.2, the layout scripts take the compact outline from
 ``OUTLINE=compact``, which ``make compact-route`` (up to global route),
 ``make compact-layout`` and ``make compact-views`` pass, on release 1.2's
 sources in ``build/naiad_rx_compact/``. The spare groups go in at their own
@@ -224,4 +234,4 @@ layout, into ``build/naiad_rx_compact/spare_eco/``: ``flow/spare_eco.tcl``,
 then ``scripts/check_metal_only.py``, which fails unless the change lies in
 the signal nets alone, then the equivalence of the trial's netlist with the
 RTL. It is not part of a release, and ran on release 1.4 at commit ``0333dda``
-(run ``spare_eco1``), not on release 1.4.1.
+(run ``spare_eco1``), not on releases 1.4.1 or 1.4.2.

@@ -191,16 +191,21 @@ Second review
        reset and the PSLVERR condition come from the last one. From release
        1.2.2 on, a four-stage chain that ``presetn`` sets asynchronously
        gates the ``PREADY`` and ``PSLVERR`` ports, and no register, from the
-       moment ``presetn`` falls until the retimed reset releases.
+       moment ``presetn`` falls until the retimed reset releases. From
+       release 1.2.3 on, the slave loads and launches a waiting access only
+       while ``PSEL`` and ``PENABLE`` hold it, a synchronous check.
      - Sign-off ``crossings`` (reset scheme); bench ``core_reset``; the APB
-       reset pulse unit bench (``lp/unit/apb/apb_reset_tb.sv``).
+       reset unit bench (``lp/unit/apb/apb_reset_tb.sv``).
      - All pass. The first routed runs failed ``crossings`` twice, on a clock
        gate enable and on the scan bypass, and both were fixed (see
        ``runs/``). The retiming let the slave run for two edges after
-       ``presetn`` fell, so in releases 1.0, 1.1, 1.2, 1.2.1, 1.3 and 1.4 a pulse between two edges
-       lets a cut access's response end the next access, and ``PREADY`` can
-       rise while ``presetn`` is low. Release 1.1's copy fails the unit bench
-       with 36 errors, release 1.2.2's passes its 804 checks.
+       ``presetn`` fell, so in releases 1.0, 1.1, 1.2, 1.2.1, 1.3 and 1.4 a
+       pulse between two edges lets a cut access's response end the next
+       access, and ``PREADY`` can rise while ``presetn`` is low, and in
+       those and releases 1.2.2, 1.3.1 and 1.4.1 a cut write can reach the
+       core with an idle bus's address and data. Release 1.2.3's RTL passes
+       the unit bench's 3,504 checks; release 1.2.2's fails 45 and release
+       1.1's 81.
    * - R2-6
      - A tenfold weaker signal raises the cubic terms' entries of P by about
        10^6, so a 32-bit format overflows, P loses definiteness and the

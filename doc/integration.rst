@@ -29,30 +29,31 @@ Release 1.2 is release 1.1's function with gated register file and bank
 clocks, laid out afresh on the same footprint (commit ``c02f492``, run
 ``lp1``). Release 1.2.1 is release 1.2 laid out again with each register
 file's gates fed from a tap up the clock tree (run ``lp2``). Release 1.2.2 is
-release 1.2.1 with the APB reset mend, laid out afresh (run ``lp3``), and
-``views/low_power/`` now holds its views. Its LEF abstract, pin order and
-feed points are equal to release 1.2's. Its timing models differ, and its
-constraints for the top put the ``clk`` latency at the port registers at
-300.7, 225.6 and 182.8 ps at SS, TT and FF, where release 1.2.1's gave 293.7,
-225.7 and 187.0 ps. A top that placed release 1.2 or 1.2.1 takes release
-1.2.2's timing models and constraints for the top. The figures below for
-release 1.2.2 are from run ``lp3``.
+release 1.2.1 with the APB reset's hold chain, laid out afresh (run ``lp3``),
+and release 1.2.3 is release 1.2.2 with the mend of the cut access, laid out
+afresh (run ``lp4``); ``views/low_power/`` now holds its views. Its LEF
+abstract, pin order and feed points are equal to release 1.2's. Its timing
+models differ, and its constraints for the top put the ``clk`` latency at the
+port registers at 279.0, 211.0 and 172.8 ps at SS, TT and FF, where release
+1.2.2's gave 300.7, 225.6 and 182.8 ps. A top that placed release 1.2, 1.2.1
+or 1.2.2 takes release 1.2.3's timing models and constraints for the top. The
+figures below for release 1.2.3 are from run ``lp4``.
 
-Release 1.3.1, the 900 MHz grade
+Release 1.3.2, the 900 MHz grade
 --------------------------------
 
-Release 1.3.1 is release 1.2.2 with ``clk`` at 900 MHz (1.111 ns), laid out
+Release 1.3.2 is release 1.2.3 with ``clk`` at 900 MHz (1.111 ns), laid out
 afresh on the same outline, pins, pin order, power grid and feed points. It
-replaces release 1.3, which lacks the APB reset mend. Its views are in
-``views/grade_900/`` (run ``grade4``, whose whole sign-off passed); its LEF
-abstract, pin order and feed points describe the same footprint, and its
-timing models and constraints for the top are its own. A top that places
-release 1.3.1 reads those views, clocks ``clk`` at up to 900 MHz and keeps
-``pclk`` at 100 MHz or slower. Everything in the sections below holds for
-release 1.3.1 as for release 1.2.2 except the figures given here.
+replaces releases 1.3 and 1.3.1, which lack one or both APB reset mends. Its
+views are in ``views/grade_900/`` (run ``grade7``, whose whole sign-off
+passed); its LEF abstract, pin order and feed points describe the same
+footprint, and its timing models and constraints for the top are its own. A
+top that places release 1.3.2 reads those views, clocks ``clk`` at up to 900
+MHz and keeps ``pclk`` at 100 MHz or slower. Everything in the sections below
+holds for release 1.3.2 as for release 1.2.3 except the figures given here.
 
-Latency. Every port's latency in cycles is release 1.2.2's, so in time it is
-1.111/1.25 of release 1.2.2's. The clock reaches the port registers after the
+Latency. Every port's latency in cycles is release 1.2.3's, so in time it is
+1.111/1.25 of release 1.2.3's. The clock reaches the port registers after the
 latency below, from the constraints for the top of each release (the mean
 over the port registers, as in Latency at the port registers):
 
@@ -60,14 +61,14 @@ over the port registers, as in Latency at the port registers):
    :header-rows: 1
 
    * - Clock at its port registers
-     - Release 1.2.2: SS, TT, FF (ps)
-     - Release 1.3.1: SS, TT, FF (ps)
+     - Release 1.2.3: SS, TT, FF (ps)
+     - Release 1.3.2: SS, TT, FF (ps)
    * - ``clk`` (250 registers)
-     - 300.7, 225.6, 182.8
-     - 309.2, 234.8, 192.7
-   * - ``pclk`` (80 registers)
-     - 74.9, 57.2, 47.3
-     - 77.9, 60.2, 50.1
+     - 279.0, 211.0, 172.8
+     - 329.4, 250.8, 206.5
+   * - ``pclk`` (81 registers)
+     - 58.6, 45.5, 38.0
+     - 55.7, 43.8, 37.1
 
 Port timing. The budgets outside the block are the same in picoseconds (see
 Port budgets), so each interface keeps less of the shorter cycle. Scan ports
@@ -81,86 +82,83 @@ hold at FF, no uncertainty, derate or tree skew of yours):
    :header-rows: 1
 
    * - Interface
-     - Release 1.2.2: setup, hold (ps)
-     - Release 1.3.1: setup, hold (ps)
+     - Release 1.2.3: setup, hold (ps)
+     - Release 1.3.2: setup, hold (ps)
    * - APB
-     - 4,993.4; 22.9
-     - 4,918.8; 23.6
+     - 4,926.9; 21.3
+     - 4,969.7; 21.8
    * - Samples
-     - 567.8; 67.0
-     - 457.2; 60.8
+     - 619.7; 51.1
+     - 398.8; 74.4
    * - Soft bits
-     - 280.5 (``soft_ready``); 56.3
-     - 95.1 (``soft_ready``); 61.9
+     - 152.1 (``soft_ready``); 62.9
+     - 108.5 (``soft_ready``); 66.8
    * - SNR reports
-     - 241.9 (``snr_ready``); 57.7
-     - 112.1 (``snr_ready``); 54.0
+     - 156.7 (``snr_ready``); 65.3
+     - 101.1 (``snr_ready``); 63.5
    * - Scan
-     - 746.4; 35.2
-     - 649.8; 25.3
+     - 757.4; 31.0
+     - 624.4; 29.1
    * - Resets, against their bound of one ``clk`` period
-     - 1,315.1 (``rst_n``)
-     - 1,188.3 (``rst_n``)
+     - 1,311.4 (``rst_n``)
+     - 1,148.0 (``rst_n``)
 
 Power per instance. Sign-off measured each release on the testbench's
-workload at TT, release 1.3.1 with ``clk`` at 1.111 ns (runs ``lp3`` and
-``grade4``):
+workload at TT, release 1.3.2 with ``clk`` at 1.111 ns (runs ``lp4`` and
+``grade7``):
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Release 1.2.2 (mW)
-     - Release 1.3.1 (mW)
+     - Release 1.2.3 (mW)
+     - Release 1.3.2 (mW)
    * - Logic (combinational cells)
-     - 6.29
-     - 7.26
+     - 6.43
+     - 7.49
    * - Registers (sequential cells)
-     - 7.72
-     - 8.74
+     - 7.61
+     - 8.71
    * - Clock trees and gates
-     - 3.71
-     - 4.07
+     - 3.40
+     - 4.10
    * - Register files, as sign-off counts them
      - 28.03
      - 29.02
    * - Total, as sign-off counts it
-     - 45.75
-     - 49.09
+     - 45.47
+     - 49.32
    * - Total with the register files at the stated figures alone
-     - 35.72
-     - 38.07
+     - 35.44
+     - 38.30
    * - Leakage, within the total
      - 1.35
      - 1.39
 
-Budget 49.1 mW per instance of release 1.3.1 as sign-off counts it, about
-70 mA on each rail at 0.70 V, or 38.1 mW (54 mA) with the register files as
+Budget 49.3 mW per instance of release 1.3.2 as sign-off counts it, about
+70 mA on each rail at 0.70 V, or 38.3 mW (55 mA) with the register files as
 the limits state them; two instances draw twice that. Sign-off's static drop
-for release 1.3.1 is 1.22% on VDD and 1.25% on VSS (8.57 and 8.76 mV) at the
+for release 1.3.2 is 1.22% on VDD and 1.25% on VSS (8.55 and 8.75 mV) at the
 same feed points, so the IR-drop budget and the share of each instance below
-hold with the release 1.3.1 currents, about 5% above release 1.2.2's drop. No
-analysis of two instances on your grid was run.
+hold with the release 1.3.2 currents. No analysis of two instances on your
+grid was run.
 
-Scan. Release 1.3.1's chains are stitched by its own placement: chain 0 holds
-2,524 ``clk`` flops and no inverter before ``scan_out``, chains 1 to 6 hold
-2,525 each and end in an inverter, and chain 7 the 88 ``pclk`` flops with no
-inverter, so every chain passes its data unchanged (``make scan-shift`` on
-run ``grade4``'s build). Take ``scan_chains.txt`` from the release 1.3.1
-build.
+Scan. Release 1.3.2's chains are stitched by its own placement: chain 0 holds 2,524 ``clk`` flops and no inverter before ``scan_out``; chain 1 holds 2,525 ``clk`` flops and ends in an inverter; chain 2 holds 2,525 ``clk`` flops and ends in an inverter; chain 3 holds 2,525 ``clk`` flops and ends in an inverter; chain 4 holds 2,525 ``clk`` flops and ends in an inverter; chain 5 holds 2,525 ``clk`` flops and ends in an inverter; chain 6 holds 2,525 ``clk`` flops and ends in an inverter; chain 7 holds 88 ``pclk`` flops and no inverter before ``scan_out``, so every chain passes its data unchanged
+(``make scan-shift`` on run ``grade7``'s build). Take ``scan_chains.txt`` from
+the release 1.3.2 build.
 
-Release 1.4.1, the compact outline
+Release 1.4.2, the compact outline
 ----------------------------------
 
-Release 1.4.1 is release 1.2.2's RTL, register map, clock gates, clock tree
+Release 1.4.2 is release 1.2.3's RTL, register map, clock gates, clock tree
 structure and ports at 800 MHz on a smaller outline, for a modem SoC that
-carries two instances and is cost-reduced. It replaces release 1.4, which
-lacks the APB reset mend, on the same footprint, pins and feed points. It
-also carries 60 spare groups for later metal-only fixes (see the
-specification, section Compact outline). Its views are in ``views/compact/``
-(run ``compact4``, whose whole sign-off passed). Software sees no difference
-from release 1.2.2. Everything in the sections below holds for release 1.4.1
-as for release 1.2.2 except the figures given here.
+carries two instances and is cost-reduced. It replaces releases 1.4 and
+1.4.1, which lack one or both APB reset mends, on the same footprint, pins
+and feed points. It also carries 60 spare groups for later metal-only fixes
+(see the specification, section Compact outline). Its views are in
+``views/compact/`` (run ``compact5``, whose whole sign-off passed). Software
+sees no difference from release 1.2.3. Everything in the sections below
+holds for release 1.4.2 as for release 1.2.3 except the figures given here.
 
 Footprint. The die is 226.80 x 113.40 µm (25,719.1 µm²), 24.7% less than
 the 261.36 x 130.68 µm of the other releases, with the core 1.08 µm inside it.
@@ -174,8 +172,8 @@ Read them from ``views/compact/naiad_rx.pin_order``.
    :header-rows: 1
 
    * - Group
-     - Release 1.2.2
-     - Release 1.4.1
+     - Release 1.2.3
+     - Release 1.4.2
    * - Samples, 49 pins on M5, south
      - x 29.244 to 75.324 µm
      - x 22.332 to 68.412 µm
@@ -195,7 +193,7 @@ for each rail, in rows at y 16.7, 56.7 and 96.7 µm: VDD at x 5.08 µm and every
 every 40 µm to 223.08 µm. ``views/compact/naiad_rx_feed_points.txt`` lists
 them.
 
-Latency. Every port's latency in cycles is release 1.2.2's. The clock reaches
+Latency. Every port's latency in cycles is release 1.2.3's. The clock reaches
 the port registers after the latency below (the mean over the port registers,
 from the constraints for the top):
 
@@ -203,77 +201,77 @@ from the constraints for the top):
    :header-rows: 1
 
    * - Clock at its port registers
-     - Release 1.2.2: SS, TT, FF (ps)
-     - Release 1.4.1: SS, TT, FF (ps)
+     - Release 1.2.3: SS, TT, FF (ps)
+     - Release 1.4.2: SS, TT, FF (ps)
    * - ``clk`` (250 registers)
-     - 300.7, 225.6, 182.8
-     - 273.9, 212.6, 178.0
-   * - ``pclk`` (80 registers)
-     - 74.9, 57.2, 47.3
-     - 60.7, 47.1, 39.3
+     - 279.0, 211.0, 172.8
+     - 296.5, 225.7, 185.6
+   * - ``pclk`` (81 registers)
+     - 58.6, 45.5, 38.0
+     - 70.0, 53.9, 44.9
 
 Port timing. With the budgets of Port budgets used in full, ``make
-check-sdc-views`` on release 1.4.1's views leaves this slack (setup in
+check-sdc-views`` on release 1.4.2's views leaves this slack (setup in
 ``func`` at SS, hold at FF, no uncertainty, derate or tree skew of yours):
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
-     - Release 1.2.2: setup, hold (ps)
-     - Release 1.4.1: setup, hold (ps)
+     - Release 1.2.3: setup, hold (ps)
+     - Release 1.4.2: setup, hold (ps)
    * - APB
-     - 4,993.4; 22.9
-     - 5,011.4; 21.5
+     - 4,926.9; 21.3
+     - 4,858.0; 22.9
    * - Samples
-     - 567.8; 67.0
-     - 601.5; 66.7
+     - 619.7; 51.1
+     - 585.1; 64.1
    * - Soft bits
-     - 280.5 (``soft_ready``); 56.3
-     - 203.4 (``soft_ready``); 66.1
+     - 152.1 (``soft_ready``); 62.9
+     - 199.7 (``soft_ready``); 61.8
    * - SNR reports
-     - 241.9 (``snr_ready``); 57.7
-     - 217.9 (``snr_ready``); 59.4
+     - 156.7 (``snr_ready``); 65.3
+     - 237.5 (``snr_ready``); 58.1
    * - Scan
-     - 746.4; 35.2
-     - 748.0; 24.8
+     - 757.4; 31.0
+     - 767.7; 39.0
    * - Resets, against their bound of one ``clk`` period
-     - 1,315.1 (``rst_n``)
-     - 1,316.4 (``rst_n``)
+     - 1,311.4 (``rst_n``)
+     - 1,322.7 (``rst_n``)
 
-Power per instance. Sign-off measured release 1.4.1 on the testbench's
-workload at TT (run ``compact4``):
+Power per instance. Sign-off measured release 1.4.2 on the testbench's
+workload at TT (run ``compact5``):
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Release 1.2.2 (mW)
-     - Release 1.4.1 (mW)
+     - Release 1.2.3 (mW)
+     - Release 1.4.2 (mW)
    * - Logic (combinational cells)
-     - 6.29
-     - 6.30
+     - 6.43
+     - 6.34
    * - Registers (sequential cells)
-     - 7.72
-     - 7.64
+     - 7.61
+     - 7.62
    * - Clock trees and gates
-     - 3.71
-     - 3.57
+     - 3.40
+     - 3.46
    * - Register files, as sign-off counts them
      - 28.03
-     - 28.01
+     - 28.02
    * - Total, as sign-off counts it
-     - 45.75
-     - 45.52
+     - 45.47
+     - 45.44
    * - Total with the register files at the stated figures alone
-     - 35.72
-     - 35.51
+     - 35.44
+     - 35.42
    * - Leakage, within the total
      - 1.35
-     - 1.36
+     - 1.35
 
-Sign-off's static drop for release 1.4.1 is 1.69% on VDD and 1.74% on VSS
-(11.8 and 12.2 mV) at its 21 feed points per rail, each point carrying more current
+Sign-off's static drop for release 1.4.2 is 1.68% on VDD and 1.73% on VSS
+(11.80 and 12.10 mV) at its 21 feed points per rail, each point carrying more current
 than on the larger die. Hold your share of the drop to each feed point as in
 IR share of each instance, scaled to these currents.
 
@@ -290,12 +288,9 @@ about 4.2 µm for your straps and your clock and reset buffers, against 9.6 µm
 at the other releases' 280 µm pitch. No analysis of two instances on your
 grid was run.
 
-Scan. Release 1.4.1's chains are stitched by its own placement: chain 0
-holds 2,524 ``clk`` flops and no inverter before ``scan_out``, chains 1 to 6
-hold 2,525 each and end in an inverter, and chain 7 the 88 ``pclk`` flops with
-no inverter, so every chain passes its data unchanged (``make scan-shift`` on
-run ``compact4``'s build). The 60 spare flops are in no chain. Take
-``scan_chains.txt`` from the release 1.4.1 build.
+Scan. Release 1.4.2's chains are stitched by its own placement: chain 0 holds 2,524 ``clk`` flops and no inverter before ``scan_out``; chain 1 holds 2,525 ``clk`` flops and ends in an inverter; chain 2 holds 2,525 ``clk`` flops and ends in an inverter; chain 3 holds 2,525 ``clk`` flops and ends in an inverter; chain 4 holds 2,525 ``clk`` flops and ends in an inverter; chain 5 holds 2,525 ``clk`` flops and ends in an inverter; chain 6 holds 2,525 ``clk`` flops and ends in an inverter; chain 7 holds 88 ``pclk`` flops and no inverter before ``scan_out``, so every chain passes its data unchanged
+(``make scan-shift`` on run ``compact5``'s build). The 60 spare flops are in
+no chain. Take ``scan_chains.txt`` from the release 1.4.2 build.
 
 Hand-off views
 --------------
@@ -827,40 +822,40 @@ abstract macros. Take 39.3 mW per instance, about 56 mA on each rail at
 0.70 V, with the register files as the limits state them. The IR drop below
 was analysed at sign-off's 83.8 mW (119.7 mA).
 
-Release 1.2.2, like releases 1.2 and 1.2.1, gates the register files'
+Release 1.2.3, like releases 1.2 to 1.2.2, gates the register files'
 clocks and the flop banks that seldom load, so on the same workload it draws
-much less (run ``lp3``):
+much less (run ``lp4``):
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Release 1.1 (mW)
-     - Release 1.2.2 (mW)
+     - Release 1.2.3 (mW)
    * - Logic (combinational cells)
      - 6.82
-     - 6.29
+     - 6.43
    * - Registers (sequential cells)
      - 10.42
-     - 7.72
+     - 7.61
    * - Clock trees and gates
      - 4.09
-     - 3.71
+     - 3.40
    * - Register files, as sign-off counts them
      - 62.47
      - 28.03
    * - Total, as sign-off counts it
      - 83.79
-     - 45.75
+     - 45.47
    * - Total with the register files at the stated figures alone
      - 39.32
-     - 35.72
+     - 35.44
 
-Budget 45.8 mW per instance of release 1.2.2 as sign-off counts it, about 65 mA
-on each rail at 0.70 V, or 35.7 mW (51 mA) with the register files as the
+Budget 45.5 mW per instance of release 1.2.3 as sign-off counts it, about 65 mA
+on each rail at 0.70 V, or 35.4 mW (51 mA) with the register files as the
 limits state them. Its register files take 10.03 mW of Liberty power instead
 of 44.47 mW, because each port is clocked only in the cycles in which it is
-enabled. Sign-off's drop for release 1.2.2 is 1.16% on VDD and 1.18% on VSS,
+enabled. Sign-off's drop for release 1.2.3 is 1.16% on VDD and 1.19% on VSS,
 at the same feed points. If the modem top runs another workload, scale the
 register file part by each port's duty on it (the specification's section on
 release 1.2's power gives the workload's duties).
@@ -983,8 +978,8 @@ which was checked.
 Spacing
 ~~~~~~~
 
-This section is for the outline of releases 1.0 to 1.3.1. The compact
-outline's pitch and gap are in Release 1.4.1, the compact outline, above.
+This section is for the outline of releases 1.0 to 1.3.2. The compact
+outline's pitch and gap are in Release 1.4.2, the compact outline, above.
 
 Place the two instances side by side in one row, the second east of the first,
 at an x pitch of 280 µm, which leaves a gap of 18.64 µm. The pitch follows

@@ -6,7 +6,7 @@ This document gives everything that can be seen at the ports of
 happens when requests meet on one register, memory or frame boundary. The
 function behind the ports is defined in the specification
 (``doc/specification.rst``). It describes release 1.1 with the APB reset of
-releases 1.2.2, 1.3.1 and 1.4.1, and the specification's section Releases
+releases 1.2.3, 1.3.2 and 1.4.2, and the specification's section Releases
 lists what release 1.0 lacks. Every later release has the ports, transfer
 rules and register map of release 1.1, and reads the same ``ID``.
 
@@ -500,10 +500,17 @@ that was raised before it, and the configuration returns to its reset values,
 so software rewrites it and the bit table.
 
 An APB reset returns the slave to idle. An access cut off by it may or may not
-have taken effect in the core. ``PREADY`` and ``PSLVERR`` go low as soon as
-``presetn`` falls, for a low time of any length, and stay low until the fifth
-edge after the release has taken the next access. An access that starts before
-that edge is held with ``PREADY`` low until then. Releases 1.0, 1.1, 1.2,
-1.2.1, 1.3 and 1.4 miss this for a ``presetn`` low time that falls within two
-``pclk`` edges of an acknowledge from the core. The cut access's response can
-then end the next access, or show ``PREADY`` high while ``presetn`` is low.
+have taken effect in the core, and if it does, it takes effect with its own
+address and data: a waiting access that is no longer on the bus (``PSEL`` or
+``PENABLE`` low, as a master in reset leaves it) is dropped without a
+response, and the slave takes nothing from the idle bus's other lines.
+``PREADY`` and ``PSLVERR`` go low as soon as ``presetn`` falls, for a low
+time of any length, and stay low until the fifth edge after the release has
+taken the next access. An access that starts before that edge is held with
+``PREADY`` low until then. Releases 1.0, 1.1, 1.2, 1.2.1, 1.3 and 1.4 miss
+the last rule for a ``presetn`` low time that falls within two ``pclk`` edges
+of an acknowledge from the core. The cut access's response can then end the
+next access, or show ``PREADY`` high while ``presetn`` is low. Those releases
+and releases 1.2.2, 1.3.1 and 1.4.1 also miss the first: a ``presetn`` low
+time that falls in the cycle before the slave loads a waiting access can make
+the core take a write of the idle bus's ``PADDR`` and ``PWDATA``.

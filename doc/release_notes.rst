@@ -7,7 +7,7 @@ the modem top as one flat hard block on ASAP7's seven-layer stack. Releases
 feed points, so you can place any of them in the same place. Release 1.4 keeps
 the ports and the pin order on a compact outline, with its own pin
 coordinates and feed points. Software sees no difference between releases
-1.1 to 1.4.1: the register map and ``ID`` (0x4E520101) are the same.
+1.1 to 1.4.2: the register map and ``ID`` (0x4E520101) are the same.
 
 The RTL of release 1.0 is frozen, and with it the outline of 261.36 x 130.68
 µm (34,154.5 µm²), which 50% starting utilization gives on release 1.0's
@@ -23,6 +23,16 @@ next access early, with the cut access's read data or with a write that has no
 effect and no ``PSLVERR``, and a longer reset can show ``PREADY`` high while
 ``presetn`` is low. Releases 1.2.2, 1.3.1 and 1.4.1 mend it (section Releases
 1.2.2, 1.3.1 and 1.4.1).
+
+Releases 1.0, 1.1, 1.2, 1.2.1, 1.2.2, 1.3, 1.3.1, 1.4 and 1.4.1 carry a second
+fault of the APB reset. A ``presetn`` low time that falls in the ``pclk``
+cycle before the slave loads a waiting access (one cycle into the access phase
+of a write, or later where the slave waits for the handshake or for a core
+reset) lets the slave load that access from the idle bus that a master in
+reset drives, and launch it to the core: a write of the master's idle
+``PADDR`` and ``PWDATA``, to a register that no transfer addressed or with a
+value that no transfer carried. Releases 1.2.3, 1.3.2 and 1.4.2 mend it
+(section Releases 1.2.3, 1.3.2 and 1.4.2).
 
 .. list-table::
    :header-rows: 1
@@ -74,15 +84,23 @@ effect and no ``PSLVERR``, and a longer reset can show ``PREADY`` high while
      - releases 1.2.1, 1.3 and 1.4 with the APB reset mend, each laid out
        afresh
      - RTL of commit ``b00ca84``, record runs ``lp3``, ``grade4`` and
-       ``compact4``
+       ``compact4``, release run ``release1_4_1``
+     - the same three configurations
+     - ``views/low_power/``, ``views/grade_900/``, ``views/compact/`` as
+       committed at ``7898148``
+   * - 1.2.3, 1.3.2, 1.4.2
+     - releases 1.2.2, 1.3.1 and 1.4.1 with the mend of the cut access, each
+       laid out afresh, release 1.3.2 with the setup and clock ECO
+     - RTL of commit ``f9e479e``, flow of commit ``cc3f049``, record runs
+       ``lp4``, ``grade7`` and ``compact5``
      - the same three configurations
      - ``views/low_power/``, ``views/grade_900/``, ``views/compact/``
 
-A modem top takes release 1.2.2 at 800 MHz or release 1.3.1 at 900 MHz, the
-grade that its converter needs, or release 1.4.1 where two instances must fit
-a smaller die. Releases 1.2.2, 1.3.1 and 1.4.1 replace releases 1.2.1, 1.3 and
-1.4, release 1.2.1 replaced release 1.2, and release 1.1 replaced release
-1.0.
+A modem top takes release 1.2.3 at 800 MHz or release 1.3.2 at 900 MHz, the
+grade that its converter needs, or release 1.4.2 where two instances must fit
+a smaller die. Releases 1.2.3, 1.3.2 and 1.4.2 replace releases 1.2.2, 1.3.1
+and 1.4.1, which replaced releases 1.2.1, 1.3 and 1.4, release 1.2.1 replaced
+release 1.2, and release 1.1 replaced release 1.0.
 
 Release names
 -------------
@@ -91,7 +109,8 @@ A released layout that changes gets a new release name, so that a modem top
 can tell from the name which views it holds. When the function and the
 footprint stay, and only the layout changes or the RTL only to mend a fault,
 the name takes the next third number, as release 1.2.1 does for release 1.2's second
-layout and releases 1.2.2, 1.3.1 and 1.4.1 do for the APB reset mend. A
+layout, releases 1.2.2, 1.3.1 and 1.4.1 do for the APB reset mend, and
+releases 1.2.3, 1.3.2 and 1.4.2 do for the mend of the cut access. A
 release that changes the function, the clock or the footprint takes the next
 second number. The views
 of a release stay in the history at the commit that the table above gives,
@@ -109,42 +128,42 @@ sign-off passed.
    * - Target
      - The specification's limit
      - Judged by
-     - Release 1.2.2, 800 MHz (run ``lp3``)
-     - Release 1.3.1, 900 MHz (run ``grade4``)
-     - Release 1.4.1, 800 MHz, compact (run ``compact4``)
+     - Release 1.2.3, 800 MHz (run ``lp4``)
+     - Release 1.3.2, 900 MHz (run ``grade7``)
+     - Release 1.4.2, 800 MHz, compact (run ``compact5``)
    * - Core clock, setup
-     - 1.25 ns (1.111 ns for release 1.3.1) at SS, 0.63 V, 100 C, 5% OCV, 30
+     - 1.25 ns (1.111 ns for release 1.3.2) at SS, 0.63 V, 100 C, 5% OCV, 30
        ps uncertainty
      - sign-off ``slack``
-     - +48.0 ps worst slack in ``func``, +986.9 ps in ``shift``
-     - +6.1 ps in ``func``, +823.6 ps in ``shift``
-     - +36.3 ps in ``func``, +946.8 ps in ``shift``
+     - +34.4 ps worst slack in ``func``, +976.1 ps in ``shift``
+     - +21.7 ps in ``func``, +805.5 ps in ``shift``
+     - +35.8 ps in ``func``, +965.1 ps in ``shift``
    * - Hold
      - met at FF, TT and SS, 8 ps uncertainty
      - sign-off ``slack``
      - +9.6 ps worst slack (FF, both modes)
-     - +10.3 ps (FF, both modes)
-     - +9.8 ps (FF, both modes)
+     - +9.7 ps (FF, both modes)
+     - +9.9 ps (FF, both modes)
    * - Port budgets and skew
      - budgets in ps from the mean clock arrival; port register skew at most
        30 ps (sign-off's bar is 62.5 ps)
      - sign-off ``slack``, ``clocks``
-     - every port within budget; port register skew 21.8 ps
-     - every port within budget; port register skew 16.8 ps
-     - every port within budget; port register skew 21.8 ps
+     - every port within budget; port register skew 20.0 ps
+     - every port within budget; port register skew 28.4 ps
+     - every port within budget; port register skew 13.4 ps
    * - Clock tree
      - slew at most 60 ps; own bounds: skew a tenth of the period of ``clk``,
        insertion 500 ps
      - sign-off ``clocks``; own check; ``make macro-clock-report``
-     - sign-off: slew 32.0 ps (TT), clock skew 31.1 ps, latency 312 ps (SS);
-       own check: skew 51.4 ps, insertion 365 ps (bound 125 ps); register
-       file clock pins -13.1 to +10.9 ps from their flip-flops
-     - sign-off: slew 28.3 ps, clock skew 33.1 ps, latency 320 ps; own check:
-       skew 47.4 ps, insertion 370 ps (bound 111 ps); register file clock
-       pins -12.9 to +14.1 ps
-     - sign-off: slew 31.3 ps, clock skew 34.0 ps, latency 291 ps; own check:
-       skew 65.1 ps, insertion 331 ps (bound 125 ps); register file clock
-       pins -22.3 to +12.2 ps
+     - sign-off: slew 30.8 ps (TT), clock skew 27.7 ps, latency 287 ps (SS);
+       own check: skew 46.8 ps, insertion 334 ps (bound 125 ps); register
+       file clock pins -9.8 to +8.6 ps from their flip-flops
+     - sign-off: slew 30.5 ps, clock skew 39.0 ps, latency 334 ps; own check:
+       skew 62.4 ps, insertion 398 ps (bound 111 ps); register file clock
+       pins -14.5 to +13.5 ps
+     - sign-off: slew 33.3 ps, clock skew 28.1 ps, latency 323 ps; own check:
+       skew 46.6 ps, insertion 355 ps (bound 125 ps); register file clock
+       pins -14.2 to +13.5 ps
    * - Clock gates
      - each register file port behind its own gate, with its BUFx12f leaf
        below the gate; enables timed against the gates' clocks
@@ -174,23 +193,23 @@ sign-off passed.
    * - Outline
      - 2:1 at 50% starting utilization, fixed at RTL freeze
      - own check; sign-off ``placement``, ``goals``, ``frozen``
-     - 261.36 x 130.68 µm, 49.86% on release 1.0's synthesis (48.41% on its
-       own); 54.8% after routing
-     - the same outline; 54.5% after routing
-     - 226.80 x 113.40 µm at 65%, 64.89% on release 1.2's synthesis (64.53%
-       on its own); 73.1% after routing
+     - 261.36 x 130.68 µm, 49.86% on release 1.0's synthesis; 54.9% after
+       routing
+     - the same outline; 54.8% after routing
+     - 226.80 x 113.40 µm at 65%, 64.89% on release 1.2's synthesis (64.62%
+       on its own); 73.3% after routing
    * - Size
      - about 50,000 placed cells (estimate), at most 100,000 synthesized
      - sign-off ``size``
-     - 90,896 synthesized, 98,479 placed, 15,506.3 µm² of cells
-     - 86,839 synthesized, 96,909 placed, 15,384 µm²
-     - 90,896 synthesized, 99,274 placed (480 spare cells), 15,540 µm²
+     - 90,981 synthesized, 98,921 placed, 15,517.6 µm² of cells
+     - 86,371 synthesized, 98,233 placed, 15,484.5 µm²
+     - 90,981 synthesized, 99,744 placed (480 spare cells), 15,585.1 µm²
    * - SLVT share
      - at most 28% of cells
      - own check
-     - 1.60% (1,579 of 98,479), with 19.0% LVT
-     - 5.22% (5,059 of 96,909), with 30.7% LVT
-     - 2.97% (2,946 of 99,274), with 17.5% LVT
+     - 2.45% (2,420 of 98,921), with 15.4% LVT
+     - 4.80% (4,714 of 98,233), with 32.0% LVT
+     - 2.57% (2,562 of 99,744), with 16.0% LVT
    * - Pins
      - south edge in bit order on M5; clocks, resets, APB and scan west on M4
      - own checks; sign-off ``frozen``
@@ -208,25 +227,25 @@ sign-off passed.
    * - Static IR drop
      - at most 3% per rail, feed points on M7
      - sign-off ``ir``
-     - 1.16% (VDD) and 1.18% (VSS), an estimate
-     - 1.22% and 1.25%
-     - 1.69% and 1.74%
+     - 1.16% (VDD) and 1.19% (VSS), an estimate
+     - 1.22% (VDD) and 1.25% (VSS)
+     - 1.68% (VDD) and 1.73% (VSS)
    * - Power
      - at most 65 mW on the workload at TT, or the derived estimate plus 10%
        where lower
      - sign-off ``power``, ``goals``
-     - 45.75 mW against the goal of 50.2 mW, of which 28.03 mW in the
+     - 45.47 mW against the goal of 50.2 mW, of which 28.03 mW in the
        register files (an estimate)
-     - 49.09 mW against the goal of 55.1 mW (expected 50.12), of which
+     - 49.32 mW against the goal of 55.1 mW (expected 50.12), of which
        29.02 mW in the register files
-     - 45.52 mW against the goal of 49.7 mW (expected 45.17), of which 28.01 mW
+     - 45.44 mW against the goal of 49.7 mW (expected 45.17), of which 28.02 mW
        in the register files
    * - DRC and LVS
      - no class of error beyond a stock block's
      - sign-off ``drc``, ``lvs``; own check ``lvs-netlist-check``
      - 0 violations in sign-off's draw of 76 of 378 windows; LVS passes; the
        LVS netlist matches the routed design
-     - 0 violations in sign-off's draw of 76 windows; LVS passes; the LVS
+     - 0 violations in sign-off's draw of 76 of 378 windows; LVS passes; the LVS
        netlist matches
      - 0 violations in sign-off's draw of 56 of 276 windows; LVS passes; the
        LVS netlist matches
@@ -234,19 +253,19 @@ sign-off passed.
      - the testbench of the function's release; the netlist equal to the
        patched RTL
      - sign-off ``bench``, ``equiv``, ``rtl``; ``make grade-equivalence``;
-       the APB reset pulse bench
-     - bench 16 of 16; ``equiv`` and ``rtl`` pass; the pulse bench passes
-       804 checks on the patched RTL
+       the APB reset bench
+     - bench 16 of 16; ``equiv`` and ``rtl`` pass; the APB reset bench
+       passes 3,504 checks on the patched RTL
      - bench 16 of 16 with ``fade`` re-timed; ``equiv``, ``rtl`` and the
-       placed netlist's equivalence pass; RTL identical to release 1.2.2's
+       placed netlist's equivalence pass; RTL identical to release 1.2.3's
      - bench 16 of 16; ``equiv`` and ``rtl`` pass; RTL identical to release
-       1.2.2's
+       1.2.3's
    * - Coverage and mutants
      - 90% of lines and branches
      - sign-off ``coverage``, ``mutants``
-     - lines 97.1%, branches 95.0%; mutants 93.3% (all) and 90% (control)
-     - the same, the same four survivors
-     - the same, the same four survivors
+     - lines 97.06%, branches 94.91%; mutants 93.3% (all) and 90% (control)
+     - lines 97.06%, branches 94.91%; mutants 93.3% (all) and 90% (control)
+     - lines 97.06%, branches 94.91%; mutants 93.3% (all) and 90% (control)
    * - Scan
      - eight chains, ``pclk`` flops on their own chain
      - own check ``make scan-shift``
@@ -256,12 +275,15 @@ sign-off passed.
    * - Reset
      - no control output unknown after reset; the first transfer on the
        fifth edge after each reset pin rises; an APB reset of any length
-       takes effect at once
+       takes effect at once, and a cut access takes effect, if at all, with
+       its own address and data
      - own check ``make reset-x``; bench ``core_reset``, ``apb_reset``; the
-       APB reset pulse bench
+       APB reset bench
      - known in the four-state simulation of the patched RTL and the routed
-       netlist; the bench checks the edge at the ports, the pulse bench the
-       handshake from the moment ``presetn`` falls
+       netlist; the bench checks the edge at the ports, the APB reset bench
+       the handshake from the moment ``presetn`` falls and every
+       configuration register after a write cut with other values on the
+       idle bus
      - the same
      - the same
    * - Views
@@ -270,28 +292,30 @@ sign-off passed.
      - sign-off ``rebuilt``; own checks ``lef-view-check``,
        ``liberty-view-check``, ``check-sdc-views``
      - 13 text views in ``views/low_power/`` rebuilt equal; models within
-       0.73 ps of the block's own timing
+       0.63 ps of the block's own timing
      - 13 text views in ``views/grade_900/`` rebuilt equal; models within
-       0.68 ps
+       0.85 ps
      - 13 text views in ``views/compact/`` rebuilt equal; models within
-       0.65 ps
+       0.70 ps
 
 Sign-off of the current releases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Runs ``lp3``, ``grade4`` and ``compact4`` are whole sign-offs of releases
-1.2.2, 1.3.1 and 1.4.1 in both modes (``func`` and ``shift``) at every corner,
+Runs ``lp4``, ``grade7`` and ``compact5`` are whole sign-offs of releases
+1.2.3, 1.3.2 and 1.4.2 in both modes (``func`` and ``shift``) at every corner,
 on the layouts that ``make lp-views``, ``grade-views`` and ``compact-views``
-built from commit ``b00ca84``, each with ``--record``: **SIGNOFF PASS** (30
-checks passed) for each, and every own check of the project passed on each
-layout and its views, the floorplan check of release 1.4.1 included. The
-figures above are from those three runs (``runs/apb_reset.rst``). ``make
-release`` with ``SIGNOFF_CONFIGS="low_power 900 compact" SIGNOFF_CLEAN=0`` on
-the same builds (run ``release1_4_1``, commit ``0cf29f5``, 92 minutes) applied
-the release bars to the three configurations: **SIGNOFF PASS** with 31 checks
-each, none open, ``record`` 19 of 19 against the three runs' records, and
-every own check passed. It did not rebuild from an empty clone, and no further
-DRC draws have been made on these releases.
+built (releases 1.2.3 and 1.4.2 from commit ``f9e479e``, release 1.3.2 from
+commit ``cc3f049``, whose ECO stage leaves the other two unchanged), each with ``--record``: **SIGNOFF PASS** (30 checks
+passed) for each, and every own check of the project passed on each layout
+and its views, the floorplan check of release 1.4.2 included. The figures
+above are from those three runs (``runs/apb_cut.rst``). The release bars (``make release``) have not run on these
+three releases; the last release run, ``release1_4_1``, passed on releases
+1.2.2, 1.3.1 and 1.4.1.
+
+Runs ``lp3``, ``grade4`` and ``compact4`` signed off releases 1.2.2, 1.3.1
+and 1.4.1 in the same way (SIGNOFF PASS, 30 checks each), and ``make
+release`` on their builds (run ``release1_4_1``, commit ``0cf29f5``) passed
+with 31 checks each (``runs/apb_reset.rst``).
 
 ``make release`` in a clean clone of commit ``16aa99b``, which carries
 release 1.4 (run ``release1_4``, 345 minutes), rebuilt the five releases
@@ -321,19 +345,141 @@ its configuration's earlier name, release 1.2. Commits ``93d41a1`` and
 ``fab1153``, which follow ``950fe8e``, change documents, run records and
 release 1.3's manifest only.
 
-Releases 1.2.2, 1.3.1 and 1.4.1
+Releases 1.2.3, 1.3.2 and 1.4.2
 -------------------------------
 
 .. image:: images/naiad_rx_compact.png
    :width: 480
-   :alt: Routed block of release 1.4.1 on the compact outline: the ten
+   :alt: Routed block of release 1.4.2 on the compact outline: the ten
          register files along the north edge, the units coloured
+
+Releases 1.2.3, 1.3.2 and 1.4.2 are releases 1.2.2, 1.3.1 and 1.4.1 with the
+mend of the cut access, each laid out afresh with the same flow, outline,
+pins and feed points as the release that it replaces. Their function,
+register map, ``ID`` and views' ports are unchanged. The pictures in
+``images/`` show their routed layouts, the one above release 1.4.2.
+
+The APB slave sees its retimed reset only from the third ``pclk`` edge after
+``presetn`` falls (design review, R2-5), and a master reset by ``presetn``
+leaves the bus at once: ``PSEL`` and ``PENABLE`` low, and its own values on
+``PWRITE``, ``PADDR`` and ``PWDATA``. In the releases before these, a slave
+that held an access in its ``WAIT`` state loaded the crossing registers from
+the bus and launched them to the core as soon as the handshake was idle,
+whatever ``PSEL`` and ``PENABLE`` showed. If that load fell on one of the two
+edges after ``presetn`` fell, the core took a write made from the idle bus's
+lines: a cut write of 90 to ``THRESHOLD`` over 96 left 118, the idle bus's
+``PWDATA``, and with the idle bus's ``PADDR`` at ``REPORT_SYMBOLS`` that
+register took a value that no transfer had addressed to it. The mend
+(``lp/rtl_apb_cut.patch``) returns ``WAIT`` to idle without a response once
+``PSEL`` or ``PENABLE`` is low, and loads the crossing registers only while
+both are high. It is synchronous, adds no register and no asynchronous path,
+and leaves every legal access as it was, since APB holds ``PSEL``,
+``PENABLE`` and the lines of a waiting access until ``PREADY``. A cut access
+therefore takes effect, if at all, with its own address and data.
+
+The APB reset bench (``lp/unit/apb/apb_reset_tb.sv``) gains a group of cuts
+with other values on the idle bus: a write of 90 to ``THRESHOLD`` is cut at
+each of the first 12 cycles of its access phase by pulses of 0.02, 1.0, 4.7
+and 7.3 ns and by resets of two to five cycles, while the idle bus carries a
+write of 118 to ``THRESHOLD``, of 147 to ``REPORT_SYMBOLS`` or of 5 to
+``CTRL``, with the write started one edge after the previous access, back to
+back with it, or in a core reset that ends during its access phase. Each
+configuration register is read back afterwards. Release 1.2.3's RTL passes
+all 3,504 checks of the bench. Release 1.2.2's RTL passes the 804 checks of
+the reset cuts and fails 45 of the 2,700 checks with other values on the idle
+bus, and release 1.1's fails 81 in all.
+
+Release 1.3.2's first layout kept -6.5 ps of setup at sign-off's slow corner
+on one endpoint, from ``soft_ready`` through the FIFO count's adder chain into
+``u_carrier.u_fifo.count[7]``. The layout's ECO stage on the routed database
+now gives every cell on a functional path within 15 ps of the period,
+registers and hold buffers aside, its SLVT twin, which has the same footprint
+and pins, before it repairs hold. On release 1.3.2 that swapped 47 cells in
+one round. That layout (run ``grade6``) then passed sign-off, but ``make
+macro-clock-report`` found three of the carrier's register file clock pins
+24.9 to 29.7 ps after their flip-flops' mean arrival, over the 25 ps that the
+report allows. The ECO stage now also gives the tap, clock gate and leaf
+buffer of each gated register file clock pin more than 20 ps late their SLVT
+twins; on release 1.3.2 that swapped 8 cells and brought every pin within
+-14.5 to +13.5 ps (run ``grade7``, ``runs/apb_cut.rst``). Releases 1.2.3 and
+1.4.2 kept both margins, so the stage left them untouched, and release 1.0
+rebuilds through it byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.2.2 (``lp3``)
+     - 1.2.3 (``lp4``)
+     - 1.3.1 (``grade4``)
+     - 1.3.2 (``grade7``)
+     - 1.4.1 (``compact4``)
+     - 1.4.2 (``compact5``)
+   * - Setup (SS) and hold (FF), ``func``
+     - +48.0, +9.6 ps
+     - +34.4, +9.6 ps
+     - +6.1, +10.3 ps
+     - +21.7, +9.7 ps
+     - +36.3, +9.8 ps
+     - +35.8, +9.9 ps
+   * - Power on the workload at TT
+     - 45.75 mW
+     - 45.47 mW
+     - 49.09 mW
+     - 49.32 mW
+     - 45.52 mW
+     - 45.44 mW
+   * - Static IR drop (VDD, VSS)
+     - 1.16%, 1.18%
+     - 1.16%, 1.19%
+     - 1.22%, 1.25%
+     - 1.22%, 1.25%
+     - 1.69%, 1.74%
+     - 1.68%, 1.73%
+   * - Synthesized and placed cells
+     - 90,896, 98,479
+     - 90,981, 98,921
+     - 86,839, 96,909
+     - 86,371, 98,233
+     - 90,896, 99,274
+     - 90,981, 99,744
+
+For the modem top the LEF, pin order and feed points of each release equal
+those of the release that it replaces, and the timing models and constraints
+for the top are new.
+
+Open for these releases, besides the items below that still stand:
+
+* The new branch of the slave (``WAIT`` left when ``PSEL`` or ``PENABLE``
+  falls) is taken only by the APB reset bench. The locked top-level bench,
+  whose coverage sign-off measures, never leaves the bus during a wait, so
+  the branch counts as uncovered there (lines 97.06% and branches 94.91% on
+  release 1.2.3, against 97.1% and 95.0% before).
+* The mend relies on the master leaving ``PSEL`` or ``PENABLE`` low while it
+  is in reset. A master that is not reset with ``presetn`` and keeps ``PSEL``
+  and ``PENABLE`` high while it changes ``PADDR`` or ``PWDATA`` breaks the
+  APB protocol, and the slave may then launch the changed lines; no test
+  drives that.
+* Release 1.3.2 meets setup by +21.7 ps and holds its register file clock
+  pins within 25 ps of their flip-flops only through the ECO stage's SLVT
+  swaps, 47 cells on the paths within 15 ps of the period (the
+  ``soft_ready`` path among them) and 8 clock cells of the carrier's register
+  files (runs ``grade5`` to ``grade7``).
+* Release 1.4.2's global route left 8 gcell edges over the capacity that
+  global route keeps for the router (release 1.4.1's left 11). Detailed routing
+  ended with no violation.
+* The spare cell trial (run ``spare_eco1``) ran on release 1.4 at commit
+  ``0333dda`` and was not repeated on releases 1.4.1 or 1.4.2.
+
+Releases 1.2.2, 1.3.1 and 1.4.1
+-------------------------------
 
 Releases 1.2.2, 1.3.1 and 1.4.1 are releases 1.2.1, 1.3 and 1.4 with the APB
 reset mend, each laid out afresh with the same flow, outline, pins and feed
 points as the release that it replaces. Their function, register map, ``ID``
-and views' ports are unchanged. The pictures in ``images/`` show their routed
-layouts, the one above release 1.4.1.
+and views' ports are unchanged. Pictures of their routed layouts are in
+``images/`` at commit ``7898148``. They carry the fault of the cut access
+(section Releases 1.2.3, 1.3.2 and 1.4.2).
 
 In the releases before them, the APB slave took its reset from two plain
 flops behind the reset synchronizer, so that no asynchronous edge reaches
@@ -398,25 +544,18 @@ for the top are new. The APB outputs ``apb_pready`` and ``apb_pslverr`` now
 pass through one more gate after their port registers, a NOR2 of the
 register's inverted output and the hold signal, and the models carry it.
 
-Open for these releases, besides the items below that still stand:
-
-* Release 1.3.1 keeps +6.1 ps of setup slack, the least of the current
-  releases, on a path from ``soft_ready``.
-* Release 1.4.1's global route left 11 gcell edges over the capacity that
-  global route keeps for the router, as release 1.4's left 10. Detailed
-  routing ended with no violation.
-* The spare cell trial (run ``spare_eco1``) ran on release 1.4 at commit
-  ``0333dda`` and was not repeated on release 1.4.1.
-* The release run on these releases (``release1_4_1``) started from the
-  record runs' builds, not from an empty clone. A clean clone rebuilt the
-  three layouts byte for byte, and no further DRC draws have been made.
+Release 1.3.1 kept +6.1 ps of setup slack on a path from ``soft_ready``, and
+release 1.4.1's global route left 11 gcell edges over the capacity that global
+route keeps for the router, with no violation after detailed routing. The
+release run on these releases (``release1_4_1``) started from the record runs'
+builds, and a clean clone rebuilt the three layouts byte for byte.
 
 Release 1.4
 -----------
 
 The picture of release 1.4's routed design, with the cells coloured by unit
 and the 151 clock gates marked, is ``images/naiad_rx_compact.png`` at commit
-``0b2305b``. The file now shows release 1.4.1.
+``0b2305b``. The file now shows release 1.4.2.
 
 Release 1.4 is release 1.2.1 for a cost-reduced modem SoC that carries two
 instances: the same function, RTL, register map, ``ID``, clock gates, clock
@@ -464,8 +603,8 @@ the specification states it.
 
 For the modem top the footprint, the pin coordinates and the feed points
 change (21 for each rail), and the timing models and constraints for the top
-are release 1.4's own. The integration notes, section Release 1.4.1, the
-compact outline, give release 1.4.1's coordinates (release 1.4's are the
+are release 1.4's own. The integration notes, section Release 1.4.2, the
+compact outline, give release 1.4.2's coordinates (release 1.4's are the
 same), the latency, the slack at each
 interface and the 13.2 µm gap that two instances leave at a 240 µm pitch. The
 outline, rows, spare cells and expected power are derived in the
@@ -504,7 +643,7 @@ Release 1.3
 
 The picture of release 1.3's routed design, with the cells coloured by unit
 and the 151 clock gates marked, is ``images/naiad_rx_900.png`` at commit
-``0b2305b``. The file now shows release 1.3.1.
+``0b2305b``. The file now shows release 1.3.2.
 
 Release 1.3 is release 1.2.1 at 900 MHz: the same function, RTL, clock gates,
 clock tree structure, register map, ``ID`` (0x4E520101), ports, pins, pin
@@ -586,7 +725,7 @@ Release 1.2.1
 
 The picture of release 1.2.1's routed design is
 ``images/naiad_rx_low_power.png`` at commit ``0b2305b``. The file now shows
-release 1.2.2.
+release 1.2.3.
 
 Release 1.2.1 is release 1.2 laid out again. Its RTL, clock gates, register
 map, ``ID`` (0x4E520101), ports, pins, pin order, outline, power grid and feed
@@ -933,11 +1072,13 @@ result:
   reference carries the register file gates, since the checker compares the
   register files at their pins and cannot read a gate on a clock pin as an
   enable. ``lp/unit/macro`` and ``make macro-gate-check`` stand in for the
-  register file gates. Release 1.2.1 has the same RTL. Releases 1.2.2, 1.3.1
-  and 1.4.1 add the APB reset mend to it, and no proof ties their RTL to
-  release 1.1's. The mend lies outside the APB block, which the APB gating
-  bench compares with release 1.1's in every cycle, and the locked bench
-  passes on it.
+  register file gates. Release 1.2.1 has the same RTL. Releases 1.2.3, 1.3.2
+  and 1.4.2 add the two APB reset mends to it, and no proof ties their RTL to
+  release 1.1's. The hold chain lies outside the APB block. The mend of the
+  cut access changes the slave only where ``PSEL`` or ``PENABLE`` falls during
+  a wait, and the APB gating bench, whose master holds a cut access until the
+  slave's reset, compares the APB block with release 1.1's in every cycle and
+  passes. The locked bench passes on it.
 * The release bars judge the same checks as a plain sign-off for every
   configuration. The project lists no pending row, no extra bench and no
   planted fault, which are what a release treats differently
@@ -952,8 +1093,9 @@ Open items
   engine (about 26,000, four 32 x 32 MAC units) are the largest units.
   KERNELS is at the lowest accepted count, and nothing was cut to reach a
   size.
-* Four mutants survive the top-level bench of releases 1.2.2, 1.3.1 and
-  1.4.1 (18, 24, 97 and 101). The APB unit bench catches 18. Mutants 97 and
+* Four mutants survive the top-level bench of releases 1.2.3, 1.3.2 and
+  1.4.2 (18, 24, 97 and 101), as they survived that of releases 1.2.2, 1.3.1
+  and 1.4.1. The APB unit bench catches 18. Mutants 97 and
   101 fail only release 1.2's side-by-side unit benches, at a unit port in
   cycles where nothing reads it, and no test at the chip's ports can show them
   (``runs/lp_mutants.rst``). Mutant 24 ties ``test_mode`` high at the APB hold
@@ -963,9 +1105,11 @@ Open items
   1.3 and 1.4 had survivors 18, 97 and 101, and release 1.1's four survivors
   are in ``runs/mutants.rst``.
 * CI runs coverage, mutants, the flow through placement, the placed
-  netlist's equivalence and the early run on the RTL of releases 1.2.2, 1.3.1
-  and 1.4.1, no longer on release 1.0's locked RTL, and runs nothing on
-  release 1.1's sources (``doc/building.rst``, section Tests). Coverage and
+  netlist's equivalence and the early run on the RTL of releases 1.2.3, 1.3.2
+  and 1.4.2, no longer on release 1.0's locked RTL, and runs none of its
+  checks on release 1.1's sources, which serve only as the unit benches'
+  reference and as a copy that must fail the APB reset bench
+  (``doc/building.rst``, section Tests). Coverage and
   mutants run on release 1.2's patched copy with release 1.1's bench, not on
   the grade's copy with its re-timed ``fade`` case, whose RTL is the same.
 * The APB hold chain takes a ``presetn`` pulse of any length in simulation.
@@ -1023,11 +1167,11 @@ Open items
   macro-clock-report`` allows. They are released layouts and were not laid
   out again, so the release target runs that report on the later releases
   alone.
-* Release 1.3.1 keeps +6.1 ps of setup slack at SS, where release 1.3 kept
-  +45.2 ps, on a path from ``soft_ready`` into ``u_carrier.u_fifo.count[7]``.
-  Its synthesis, which the APB reset mend moved, came out 7,500 cells smaller
-  than release 1.3's, and no ECO was tried on the path
-  (``runs/apb_reset.rst``).
+* Release 1.3.2 meets setup at SS by +21.7 ps, and its register file
+  clock report, only after the ECO stage swapped 47 data path cells and 8
+  register file clock cells to SLVT; its first layout missed by 6.5 ps on the path
+  from ``soft_ready`` into ``u_carrier.u_fifo.count[7]``, on which release
+  1.3.1 kept +6.1 ps and release 1.3 +45.2 ps (``runs/apb_cut.rst``).
 * The locked ``fade`` case times its ``STATUS`` clear by two stimulus figures
   found at the 1.25 ns ratio of ``clk`` to ``pclk``, so it is bound to that
   ratio. The releases at 800 MHz run it as locked. At 1.111 ns it fails, and
@@ -1042,15 +1186,18 @@ Open items
 * At 450 MS/s the prefix ahead of the FFT window covers 26.7 ns of LED and
   channel memory instead of 30.0 ns, and the eight linear taps 15.6 ns
   instead of 17.5 ns. A link whose memory lies between those figures needs
-  release 1.2.2 (specification, section 900 MHz grade (release 1.3)).
-* Release 1.3.1's margin is set by the ready inputs. Its worst setup path
-  runs from ``soft_ready`` (+6.1 ps at SS) into a wide enable. A modem top that uses less of their budgets gains it
-  directly, and one that needs more would need a register stage at the port.
+  release 1.2.3 (specification, section 900 MHz grade (release 1.3)).
+* Release 1.3.2's worst setup path at SS runs inside the carrier's
+  equalizer (+21.7 ps). The ready inputs' paths, which set release 1.3.1's
+  margin, are not among sign-off's worst paths after the ECO. With the port
+  budgets used in full, ``make check-sdc-views`` leaves 108.5 ps of setup at
+  ``soft_ready`` and 101.1 ps at ``snr_ready``. A modem top that needs more of
+  their budgets would need a register stage at the port.
 * Release 1.3's expected power scales release 1.2's Liberty power with the
   clock and leaves the locked per-macro figures unscaled, since they are
   stated as figures and not as energy per cycle.
 * Sign-off adds the locked 2.0 and 1.5 mW per register file on top of their
-  own Liberty power, so the register files count 28.03 of release 1.2.2's
-  45.75 mW (run ``lp3``). If the limit was meant as each macro's total, the
-  power and IR figures are pessimistic (35.72 mW for release 1.2.2 with the
+  own Liberty power, so the register files count 28.03 of release 1.2.3's
+  45.47 mW (run ``lp4``). If the limit was meant as each macro's total, the
+  power and IR figures are pessimistic (35.44 mW for release 1.2.3 with the
   stated figures alone).

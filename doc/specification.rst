@@ -507,7 +507,12 @@ which the synchronized reset releases. The hold signal gates only the
 ``PREADY`` and ``PSLVERR`` ports and reaches no register, so both outputs are
 low from the moment ``presetn`` falls until the fifth edge after it rises,
 even for a pulse between two edges. Releases 1.0, 1.1, 1.2, 1.2.1, 1.3 and 1.4
-lack this gate (see the release notes).
+lack this gate (see the release notes). On those two edges the slave still
+runs, so it loads and launches a waiting access only while ``PSEL`` and
+``PENABLE`` still hold it, and drops it once either is low: a master reset by
+``presetn`` leaves the bus at once, and the rest of an idle bus's lines carry
+no transfer. Releases 1.2.2, 1.3.1 and 1.4.1 and the releases before them
+lack this check.
 
 A core reset alone clears the datapath, the configuration registers, both
 carrier RAMs and the RLS state. While it lasts, ``soft_valid`` and
@@ -931,7 +936,10 @@ patches in ``lp/``, applied after those of ``eco/`` to a copy of the sources.
 Release 1.2.1 is release 1.2's RTL laid out again, with each register file's
 clock gates fed from a tap up the clock tree. Release 1.3 takes it to 900 MHz
 (section 900 MHz grade (release 1.3)), and release 1.4 to a compact outline
-with spare cells (section Compact outline (release 1.4)).
+with spare cells (section Compact outline (release 1.4)). Releases 1.2.2,
+1.3.1 and 1.4.1 add the APB reset's hold chain to these three, and releases
+1.2.3, 1.3.2 and 1.4.2 the slave's check that a waiting access is still on the
+bus (section Clocks, resets and modes).
 
 Power of release 1.2
 --------------------
