@@ -143,7 +143,10 @@ same feed points, so the IR-drop budget and the share of each instance below
 hold with the release 1.3.2 currents. No analysis of two instances on your
 grid was run.
 
-Scan. Release 1.3.2's chains are stitched by its own placement: chain 0 holds 2,524 ``clk`` flops and no inverter before ``scan_out``; chain 1 holds 2,525 ``clk`` flops and ends in an inverter; chain 2 holds 2,525 ``clk`` flops and ends in an inverter; chain 3 holds 2,525 ``clk`` flops and ends in an inverter; chain 4 holds 2,525 ``clk`` flops and ends in an inverter; chain 5 holds 2,525 ``clk`` flops and ends in an inverter; chain 6 holds 2,525 ``clk`` flops and ends in an inverter; chain 7 holds 88 ``pclk`` flops and no inverter before ``scan_out``, so every chain passes its data unchanged
+Scan. Release 1.3.2's chains are stitched by its own placement: chain
+0 holds 2,524 ``clk`` flops and no inverter before ``scan_out``, chains 1 to
+6 hold 2,525 each and end in an inverter, and chain 7 the 88 ``pclk`` flops
+with no inverter, so every chain passes its data unchanged
 (``make scan-shift`` on run ``grade7``'s build). Take ``scan_chains.txt`` from
 the release 1.3.2 build.
 
@@ -288,7 +291,10 @@ about 4.2 µm for your straps and your clock and reset buffers, against 9.6 µm
 at the other releases' 280 µm pitch. No analysis of two instances on your
 grid was run.
 
-Scan. Release 1.4.2's chains are stitched by its own placement: chain 0 holds 2,524 ``clk`` flops and no inverter before ``scan_out``; chain 1 holds 2,525 ``clk`` flops and ends in an inverter; chain 2 holds 2,525 ``clk`` flops and ends in an inverter; chain 3 holds 2,525 ``clk`` flops and ends in an inverter; chain 4 holds 2,525 ``clk`` flops and ends in an inverter; chain 5 holds 2,525 ``clk`` flops and ends in an inverter; chain 6 holds 2,525 ``clk`` flops and ends in an inverter; chain 7 holds 88 ``pclk`` flops and no inverter before ``scan_out``, so every chain passes its data unchanged
+Scan. Release 1.4.2's chains are stitched by its own placement: chain
+0 holds 2,524 ``clk`` flops and no inverter before ``scan_out``, chains 1 to
+6 hold 2,525 each and end in an inverter, and chain 7 the 88 ``pclk`` flops
+with no inverter, so every chain passes its data unchanged
 (``make scan-shift`` on run ``compact5``'s build). The 60 spare flops are in
 no chain. Take ``scan_chains.txt`` from the release 1.4.2 build.
 
