@@ -92,7 +92,7 @@ value that no transfer carried. Releases 1.2.3, 1.3.2 and 1.4.2 mend it
      - releases 1.2.2, 1.3.1 and 1.4.1 with the mend of the cut access, each
        laid out afresh, release 1.3.2 with the setup and clock ECO
      - RTL of commit ``f9e479e``, flow of commit ``cc3f049``, record runs
-       ``lp4``, ``grade7`` and ``compact5``
+       ``lp4``, ``grade7`` and ``compact5``, release run ``release1_4_2``
      - the same three configurations
      - ``views/low_power/``, ``views/grade_900/``, ``views/compact/``
 
@@ -308,9 +308,13 @@ built (releases 1.2.3 and 1.4.2 from commit ``f9e479e``, release 1.3.2 from
 commit ``cc3f049``, whose ECO stage leaves the other two unchanged), each with ``--record``: **SIGNOFF PASS** (30 checks
 passed) for each, and every own check of the project passed on each layout
 and its views, the floorplan check of release 1.4.2 included. The figures
-above are from those three runs (``runs/apb_cut.rst``). The release bars (``make release``) have not run on these
-three releases; the last release run, ``release1_4_1``, passed on releases
-1.2.2, 1.3.1 and 1.4.1.
+above are from those three runs (``runs/apb_cut.rst``). ``make release`` with
+``SIGNOFF_CONFIGS="low_power 900 compact" SIGNOFF_CLEAN=0`` on the same builds
+(run ``release1_4_2``, commit ``1dcdef0``, 99 minutes) applied the release
+bars to the three configurations: **SIGNOFF PASS** with 31 checks each, none
+open, ``record`` 19 of 19 against the three runs' records, and every own
+check passed. It did not rebuild from an empty clone, and no further DRC draws
+have been made on these releases.
 
 Runs ``lp3``, ``grade4`` and ``compact4`` signed off releases 1.2.2, 1.3.1
 and 1.4.1 in the same way (SIGNOFF PASS, 30 checks each), and ``make

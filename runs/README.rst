@@ -573,6 +573,12 @@ Verification runs
      - ``cc3f049``
      - pass, 590 s, alone
      - ``doc/building.rst``
+   * - ``make release`` of releases 1.2.3, 1.3.2 and 1.4.2 on the record
+       runs' builds (``release1_4_2``)
+     - ``1dcdef0``
+     - SIGNOFF PASS for each (31 checks), ``record`` 19 of 19, every own
+       check; 99 minutes
+     - ``apb_cut.rst``, ``signoff_release1_4_2.txt``
    * - ``make release`` from a clean clone (``release1_4``)
      - ``16aa99b``
      - SIGNOFF PASS for releases 1.0, 1.1, 1.2.1, 1.3 and 1.4 (29, 30, 30,

@@ -262,3 +262,19 @@ Coverage and mutants read the same on all three (lines 97.06%, branches
 94.91%; mutants 93.3% of all and 90% of control), with survivors
 18, 24, 97 and 101. Every own check passed on each of the three layouts
 after its sign-off, the floorplan check of release 1.4.2 included.
+
+Release run
+-----------
+
+``make release SIGNOFF_CONFIGS="low_power 900 compact" SIGNOFF_CLEAN=0`` at
+commit ``1dcdef0`` on the same builds (run ``release1_4_2``, 99 minutes)
+rebuilt release 1.2.3's ECO stage onward through the ECO stage of
+``cc3f049`` and applied the release bars (``signoff_release1_4_2.txt``)::
+
+   SIGNOFF PASS naiad_rx_low_power: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS naiad_rx_900: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS naiad_rx_compact: 31 passed; not applicable: antenna, levels, faults
+   release: low_power 900 compact: sign-off and own checks passed
+
+``record`` passed 19 of 19 items for each configuration against the records
+of runs ``lp4``, ``grade7`` and ``compact5``.
