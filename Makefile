@@ -13,10 +13,13 @@ SDC_FILES := $(FUNC_SDC) constraints/shift.sdc constraints/interfaces.sdc
 FLOW_LIBRARY := flow/lib.tcl flow/rc.tcl
 STREAM := $(or $(PYTHON_EXE),python3)
 
-# Functional ECO 1 on release 1.0, in a build of its own beside release 1.0's
+# Release 1.1.1: release 1.1's function (functional ECO 1's patches) with the APB reset mend, laid out afresh in a
+# build of its own beside release 1.0's. Its copy of the sources is source/; source_1_1/ holds release 1.1's, without
+# the mend, which the APB reset bench must fail on and the unit benches of release 1.2 compare with
 ECO := eco1
 ECO_BUILD ?= $(BUILD)_$(ECO)
 ECO_SOURCE := $(ECO_BUILD)/source
+ECO_1_1_SOURCE := $(ECO_BUILD)/source_1_1
 
 # Release 1.2, gated register file and bank clocks, laid out afresh in a build of its own
 LP := low_power
@@ -40,7 +43,7 @@ ROUTE_START := $(if $(filter compact,$(OUTLINE)),4_2_spares,4_1_cts)
 include tools/tools.mk
 include tools/own_checks.mk
 
-.PHONY: eco-drc-windows macro-clock-report lp-picture gate-report lp-power-plan lp-unit lp-source lp-bench lp-verify lp-duty lp-layout lp-views macro-gate-check eco-picture eco-source eco-ci eco-bench eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
+.PHONY: eco-drc-windows macro-clock-report lp-picture gate-report lp-power-plan lp-unit lp-source lp-bench lp-verify lp-duty lp-layout lp-views macro-gate-check eco-picture eco-source eco-ci eco-bench eco-unit eco-ci-flow eco-layout eco-views all synth floorplan place cts route eco finish gds views check-sdc-views signoff release signoff-timing bench lint model-test ci ci-flow checks equivalence early check-floorplan report picture picture-routed clean
 .PHONY: compact-ci lp-ci-flow grade-ci-flow lp-model-test compact-spare-eco spare-eco-equivalence compact-picture compact-power-plan compact-route compact-layout compact-views grade-picture grade-equivalence grade-source grade-bench grade-verify grade-fade-timing grade-unit grade-power-plan grade-layout grade-views path-report
 .DELETE_ON_ERROR:
 
@@ -199,7 +202,7 @@ model-test:
 # CI: release 1.0's locked sources, and the RTL that releases 1.2.3, 1.3.2 and 1.4.2 ship, with coverage and mutants,
 # its unit benches, and its flow through placement on each outline with sign-off's early run in each release's own
 # configuration
-ci: lint model-test bench lp-model-test lp-verify lp-unit lp-unit-locked grade-bench lp-ci-flow grade-ci-flow compact-ci
+ci: lint model-test bench eco-ci eco-unit eco-ci-flow lp-model-test lp-verify lp-unit lp-unit-locked grade-bench lp-ci-flow grade-ci-flow compact-ci
 
 # Figures of the placed design, and its picture
 report: $(BUILD)/3_3_place.odb flow/report.tcl
@@ -221,8 +224,9 @@ compact-picture: flow/picture.tcl
 	@NAIAD_BUILD=$(COMPACT_BUILD) NAIAD_PICTURE=6_final NAIAD_PICTURE_GATES=1 QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl \
 	  > $(COMPACT_BUILD)/logs/picture_routed.log 2>&1
 
-eco-picture: $(ECO_BUILD)/6_final.gds flow/eco_picture.tcl
-	@NAIAD_BUILD=$(ECO_BUILD) QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/eco_picture.tcl > $(ECO_BUILD)/logs/eco_picture.log 2>&1
+eco-picture: flow/picture.tcl
+	@NAIAD_BUILD=$(ECO_BUILD) NAIAD_PICTURE=6_final NAIAD_PICTURE_GATES=1 QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl \
+	  > $(ECO_BUILD)/logs/picture_routed.log 2>&1
 
 picture-routed: $(BUILD)/6_final.odb flow/picture.tcl
 	@NAIAD_BUILD=$(BUILD) NAIAD_PICTURE=6_final QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl > $(BUILD)/logs/picture_routed.log 2>&1
@@ -246,7 +250,7 @@ check-sdc-views: $(if $(filter $(VIEWS),$(CHECK_VIEWS)),$(VIEW_TIMING))
 signoff-timing: $(BUILD)/6_final.gds
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --only slack,electrical,clocks --out $(BUILD)/signoff_timing
 
-# Whole sign-off of release 1.0, of ECO 1 (release 1.1), of release 1.2.3, of release 1.3.2 (the 900 MHz grade) and of
+# Whole sign-off of release 1.0, of release 1.1.1, of release 1.2.3, of release 1.3.2 (the 900 MHz grade) and of
 # release 1.4.2 (the compact outline) from clean builds with their hand-off views, then the project's own checks on each
 # final layout, netlist and views. SIGNOFF_CONFIGS=eco1, low_power, 900 or compact signs off one of them alone
 # (release 1.0 is still built, since the ECO starts from it and the others take its ports and pin order). The grade's
@@ -282,9 +286,8 @@ signoff release:
 	  for check in $(OWN_CHECKS); do $(MAKE) $$check $(OWN_CHECKS_FINAL) || status=1; done; \
 	fi; \
 	if [ -n "$(filter eco1,$(SIGNOFF_CONFIGS))" ]; then \
-	  echo "$@: ECO 1, signoff/$(DESIGN)_$(ECO).toml"; \
-	  signoff run signoff/$(DESIGN)_$(ECO).toml -D build=$(BUILD) -D eco=$(ECO_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	    --out $(ECO_BUILD)/signoff > $(ECO_BUILD)/logs/signoff.log 2>&1 || status=1; \
+	  echo "$@: release 1.1.1, signoff/$(DESIGN)_$(ECO).toml"; \
+	  $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff > $(ECO_BUILD)/logs/signoff.log 2>&1 || status=1; \
 	  tail -60 $(ECO_BUILD)/logs/signoff.log; \
 	  for check in $(OWN_CHECKS); do $(ECO_MAKE) $$check $(ECO_OWN_CHECKS_FINAL) || status=1; done; \
 	fi; \
@@ -317,77 +320,49 @@ signoff release:
 signoff: SIGNOFF_FLAGS = $(if $(RECORD),--record)
 release: SIGNOFF_FLAGS = --release
 
-# Functional ECO 1 on release 1.0's routed database. Its sources are release 1.0's with the patches of eco/,
-# in a copy in the build, so that rtl/, tb/, tests/ and model/ still rebuild release 1.0
+# Release 1.1.1's sources: release 1.0's with functional ECO 1's patches of eco/ and the APB reset mend, in a copy in
+# the build, so that rtl/, tb/, tests/ and model/ still rebuild release 1.0. The mend is release 1.2.3's: the hold
+# chain of the APB reset (eco/mend/rtl_reset.patch, lp/rtl_reset.patch with the context of one hunk taken from release
+# 1.1's top, which has no scan_en on the APB block) and the slave's return to idle (lp/rtl_apb_cut.patch, as it is)
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_MEND_PATCHES := eco/mend/rtl_reset.patch lp/rtl_apb_cut.patch
 ECO_TRACKED := $(shell git ls-files rtl tb tests model sim 2>/dev/null)
+ECO_SIGNOFF := signoff run signoff/$(DESIGN)_$(ECO).toml -D build=$(BUILD) -D eco=$(ECO_BUILD)
 
-$(ECO_SOURCE)/design.json: eco/source.py $(ECO_PATCHES) design.json $(ECO_TRACKED)
-	@python3 eco/source.py --out $(ECO_SOURCE) $(ECO_PATCHES)
+$(ECO_SOURCE)/design.json: eco/source.py $(ECO_PATCHES) $(ECO_MEND_PATCHES) design.json $(ECO_TRACKED)
+	@python3 eco/source.py --out $(ECO_SOURCE) $(ECO_PATCHES) $(ECO_MEND_PATCHES)
 eco-source: $(ECO_SOURCE)/design.json
 
-# Registers whose next state differs, and the cones that the patched synthesis gives their data inputs
-ECO_LIBERTY := $(foreach group,SIMPLE_RVT_SS_nldm_211120.lib.gz INVBUF_RVT_SS_nldm_220122.lib.gz AO_RVT_SS_nldm_211120.lib.gz \
-  OA_RVT_SS_nldm_211120.lib.gz SEQ_RVT_SS_nldm_220123.lib,$(ASAP7_LIB)/asap7sc7p5t_$(group)) \
-  $(ASAP7_LIB)/fakeregfile_128x64.lib $(ASAP7_LIB)/fakeregfile_64x64.lib
-$(ECO_BUILD)/eco_cones.tcl: flow/eco_cones.py $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/eco_points.txt
-	@echo "eco: flow/eco_cones.py"
-	@python3 flow/eco_cones.py --old $(BUILD)/1_synth.v --new $(ECO_BUILD)/1_synth.v --points $(ECO_BUILD)/eco_points.txt \
-	  --liberty $(ECO_LIBERTY) --out $@ > $(ECO_BUILD)/logs/eco_cones.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/eco_cones.log; exit 1)
-	@grep -h "^eco-cones: .*\(differ\|new state\|changed\|cones\)" $(ECO_BUILD)/logs/eco_cones.log
+# Release 1.1's sources, without the mend
+$(ECO_1_1_SOURCE)/design.json: eco/source.py $(ECO_PATCHES) design.json $(ECO_TRACKED)
+	@python3 eco/source.py --out $(ECO_1_1_SOURCE) $(ECO_PATCHES)
 
-# Release 1.0's technology and feed points, which the ECO's later stages read from their own build
-$(ECO_BUILD)/platform/asap7_tech_7layer.lef: $(TECH_LEF)
-	@mkdir -p $(dir $@) && cp $< $@
-$(ECO_BUILD)/power_sources.toml: $(BUILD)/power_sources.toml
-	@mkdir -p $(dir $@) && cp $< $@
-$(ECO_BUILD)/naiad_rx.pin_order: $(BUILD)/naiad_rx.pin_order
-	@mkdir -p $(dir $@) && cp $< $@
-
-# The ECO stage on release 1.0's routed database, then shift mode timed before and after in sessions of their own
-$(ECO_BUILD)/5_3_eco.odb: flow/eco_status.tcl flow/eco_slack.tcl $(FLOW_LIBRARY) $(ECO_BUILD)/eco_cones.tcl $(BUILD)/6_final.odb \
-    $(BUILD)/6_final.gds $(ECO_BUILD)/platform/asap7_tech_7layer.lef
-	@echo "layout: flow/eco_status.tcl"
-	@NAIAD_BUILD=$(ECO_BUILD) NAIAD_RELEASE_BUILD=$(BUILD) NAIAD_THREADS=$(THREADS) $(LAYOUT) flow/eco_status.tcl \
-	  > $(ECO_BUILD)/logs/eco_status.log 2>&1 || (tail -30 $(ECO_BUILD)/logs/eco_status.log; exit 1)
-	@grep -h "^eco: \(cells\|worst\|new register\|.* joins\|.* clocked\)" $(ECO_BUILD)/logs/eco_status.log
-	@for label in before after; do \
-	  database=$$([ $$label = before ] && echo $(BUILD)/6_final.odb || echo $(ECO_BUILD)/5_3_eco.odb); \
-	  NAIAD_BUILD=$(ECO_BUILD) NAIAD_THREADS=$(THREADS) NAIAD_MODE=shift NAIAD_LABEL=$$label NAIAD_DATABASE=$$database \
-	    NAIAD_SPEF=$(ECO_BUILD)/eco_$$label.spef $(LAYOUT) flow/eco_slack.tcl > $(ECO_BUILD)/logs/eco_slack_$$label.log 2>&1 \
-	    || { tail -20 $(ECO_BUILD)/logs/eco_slack_$$label.log; exit 1; }; \
-	  grep -h "^eco-slack:" $(ECO_BUILD)/logs/eco_slack_$$label.log; \
-	done
-
-# Final database, netlist and GDS of the ECO, by release 1.0's scripts
-$(ECO_BUILD)/6_final.odb: flow/finish.tcl $(ECO_BUILD)/5_3_eco.odb
-	@echo "layout: flow/finish.tcl on the ECO"
-	@NAIAD_BUILD=$(ECO_BUILD) NAIAD_THREADS=$(THREADS) $(LAYOUT) flow/finish.tcl > $(ECO_BUILD)/logs/finish.log 2>&1 \
-	  || (tail -30 $(ECO_BUILD)/logs/finish.log; exit 1)
-$(ECO_BUILD)/6_final.gds: flow/stream.py $(ECO_BUILD)/6_final.odb
-	@echo "layout: flow/stream.py on the ECO"
-	@NAIAD_BUILD=$(ECO_BUILD) $(STREAM) flow/stream.py > $(ECO_BUILD)/logs/stream.log 2>&1 \
-	  || (tail -20 $(ECO_BUILD)/logs/stream.log; exit 1)
-	@grep -h "^stream:" $(ECO_BUILD)/logs/stream.log
-eco-layout: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/naiad_rx.pin_order
-
-# The ECO's views, by the rules of release 1.0's in a make of its own on the ECO's build, which must not remake
-# the ECO's final database from release 1.0's stages
-ECO_MAKE := $(MAKE) BUILD=$(ECO_BUILD) RELEASE_NAME=1.1 -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/6_final.gds -o $(ECO_BUILD)/6_final.def \
-  -o $(ECO_BUILD)/platform/asap7_tech_7layer.lef -o $(ECO_BUILD)/power_sources.toml -o $(ECO_BUILD)/naiad_rx.pin_order
-eco-views: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/power_sources.toml
+# Layout of release 1.1.1 by release 1.0's stages on its copy, and its views. Functional ECO 1's stage on release 1.0's
+# routed database (flow/eco_status.tcl, eco_cones.py, eco_slack.tcl, eco_picture.tcl, tools/eco_points.*), which made
+# release 1.1, is no longer built; it runs at commit 18ef32f (make eco-layout)
+ECO_MAKE := $(MAKE) BUILD=$(ECO_BUILD) RTL_LIST=$(ECO_SOURCE)/rtl.f RELEASE_NAME=1.1.1
+eco-layout: $(ECO_SOURCE)/design.json
+	$(ECO_MAKE) finish
+eco-views: eco-layout
 	$(ECO_MAKE) views
 
-# The patched testbench and reference model alone, for CI
+# The patched reference model and sign-off's bench, for CI
 eco-ci: $(ECO_SOURCE)/design.json
 	cd $(ECO_SOURCE)/model && python3 -m pytest -q --slow tests
-	signoff run signoff/$(DESIGN)_$(ECO).toml -D build=$(BUILD) -D eco=$(ECO_BUILD) -j $(THREADS) \
-	  --only design,bench --out $(ECO_BUILD)/signoff_ci
+	$(ECO_SIGNOFF) -j $(THREADS) --only design,bench --out $(ECO_BUILD)/signoff_ci
 
 # Sign-off's checks of the patched sources
 eco-bench: $(ECO_SOURCE)/design.json
-	signoff run signoff/$(DESIGN)_$(ECO).toml -D build=$(BUILD) -D eco=$(ECO_BUILD) -j $(THREADS) \
-	  --only lock,design,bench,coverage,mutants --out $(ECO_BUILD)/signoff_bench
+	$(ECO_SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(ECO_BUILD)/signoff_bench
+
+# The APB reset bench: release 1.1.1 must pass it, release 1.1 must fail it
+eco-unit: $(ECO_SOURCE)/design.json $(ECO_1_1_SOURCE)/design.json
+	lp/unit/apb/run_reset.sh $(ECO_SOURCE) $(ECO_BUILD)/unit/apb_reset
+	lp/unit/apb/run_reset.sh $(ECO_1_1_SOURCE) $(ECO_BUILD)/unit/apb_reset_release_1_1 --expect-fail
+
+# The flow up to placement with its checks, the placed netlist's equivalence and sign-off's early run, for CI
+eco-ci-flow: $(ECO_SOURCE)/design.json
+	$(ECO_MAKE) ci-flow EARLY_CONFIG=signoff/$(DESIGN)_$(ECO).toml EARLY_SIGNOFF="$(ECO_SIGNOFF)" FLOORPLAN_FROZEN=1
 
 # Release 1.2: release 1.1's function with gated register file and bank clocks, laid out afresh in a build of its own.
 # Its sources are release 1.1's with the patches of lp/ applied after ECO 1's
@@ -416,24 +391,25 @@ lp-verify: $(LP_SOURCE)/design.json
 	@echo "sign-off: lock, design, bench, coverage and mutants of the shipped RTL, signoff/$(DESIGN)_$(LP).toml"
 	$(LP_SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(LP_BUILD)/signoff_verify
 
-# Unit benches of the gated banks, each beside release 1.1's unit, and the APB reset bench: release 1.1 must fail it,
-# release 1.2.2 must pass its reset cuts and fail its cuts with other values on the idle bus
-lp-unit: $(LP_SOURCE)/design.json $(LP_1_2_2_SOURCE)/design.json
+# Unit benches of the gated banks, each beside release 1.1's unit, and the APB reset bench: release 1.2.2 must pass its
+# reset cuts and fail its cuts with other values on the idle bus (release 1.1 fails it in eco-unit)
+lp-unit: $(LP_SOURCE)/design.json $(LP_1_2_2_SOURCE)/design.json $(ECO_1_1_SOURCE)/design.json
 	lp/unit/rls/run_rls.sh $(LP_BUILD)/unit/rls
-	lp/unit/carrier/run.sh $(LP_SOURCE) $(ECO_SOURCE) $(LP_BUILD)/unit/carrier
+	lp/unit/carrier/run.sh $(LP_SOURCE) $(ECO_1_1_SOURCE) $(LP_BUILD)/unit/carrier
 	lp/unit/macro/run.sh $(LP_SOURCE) $(LP_BUILD)/unit/macro
-	lp/unit/apb/run.sh $(LP_SOURCE) $(ECO_SOURCE) $(LP_BUILD)/unit/apb
+	lp/unit/apb/run.sh $(LP_SOURCE) $(ECO_1_1_SOURCE) $(LP_BUILD)/unit/apb
 	lp/unit/apb/run_reset.sh $(LP_SOURCE) $(LP_BUILD)/unit/apb_reset
-	lp/unit/apb/run_reset.sh $(ECO_SOURCE) $(LP_BUILD)/unit/apb_reset_release_1_1 --expect-fail
 	lp/unit/apb/run_reset.sh $(LP_1_2_2_SOURCE) $(LP_BUILD)/unit/apb_reset_release_1_2_2 --cases reset
 	lp/unit/apb/run_reset.sh $(LP_1_2_2_SOURCE) $(LP_BUILD)/unit/apb_reset_release_1_2_2 --cases lines --expect-fail
 
 # Duty of each register file port and gated bank on the workload, on release 1.1's sources
-lp-duty: $(ECO_SOURCE)/design.json lp/duty.py $(wildcard lp/banks/*.tsv)
-	python3 lp/duty.py $(sort $(wildcard lp/banks/*.tsv)) --source $(ECO_SOURCE) --build $(LP_BUILD)/duty --threads $(THREADS) \
+lp-duty: $(ECO_1_1_SOURCE)/design.json lp/duty.py $(wildcard lp/banks/*.tsv)
+	python3 lp/duty.py $(sort $(wildcard lp/banks/*.tsv)) --source $(ECO_1_1_SOURCE) --build $(LP_BUILD)/duty --threads $(THREADS) \
 	  --out $(LP_BUILD)/duty.tsv
 
-# Expected power of release 1.2, from release 1.1's sign-off power (LP_PLAN_SIGNOFF, run LP_PLAN_RUN) and the duties
+# Expected power of release 1.2, from release 1.1's sign-off power (LP_PLAN_SIGNOFF, run LP_PLAN_RUN) and the duties.
+# doc/power_plan.rst was written from run release1_1, release 1.1's sign-off folder, which ECO_BUILD held until
+# commit 18ef32f; ECO_BUILD now holds release 1.1.1's
 LP_PLAN_SIGNOFF ?= $(ECO_BUILD)/signoff
 LP_PLAN_RUN ?= release1_1
 lp-power-plan: lp-duty lp/power_plan.py
@@ -561,7 +537,7 @@ path-report:
 	  > $(BUILD)/logs/path_report_$(PATH_REPORT_STAGE).log 2>&1 || (tail -20 $(BUILD)/logs/path_report_$(PATH_REPORT_STAGE).log; exit 1)
 	@grep -h "^path-report:" $(BUILD)/logs/path_report_$(PATH_REPORT_STAGE).log
 
-# Windows of the cells that ECO 1 added, against the windows that DRC runs drew (DRC_RUNS, their drc folders)
+# Windows of the cells of ECO_BUILD's layout that release 1.0's lacks, against the windows that DRC runs drew (DRC_RUNS)
 DRC_RUNS ?= $(ECO_BUILD)/signoff/drc
 eco-drc-windows:
 	$(STREAM) scripts/drc_windows.py --old $(BUILD)/6_final.def --new $(ECO_BUILD)/6_final.def --lef $(VIEW_CELL_LEFS) \

@@ -1,9 +1,11 @@
-# Naiad-RX sign-off, functional ECO 1 on release 1.0
+# Naiad-RX sign-off, release 1.1.1: release 1.1's function (functional ECO 1's patches) with the APB reset mend,
+# laid out afresh by release 1.0's stages
 
 include = "signoff/naiad_rx.limits.toml"
 design = "$eco/source/design.json"
 
-# Release 1.0's build, whose routed database the ECO starts from, and the ECO's own build with its patched sources
+# Release 1.0's build, whose routed database holds the frozen ports and outline, and release 1.1.1's own build with
+# its patched sources
 [vars]
 build = "build/naiad_rx"
 eco = "build/naiad_rx_eco1"
@@ -23,8 +25,8 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# The ECO's hand-off views as committed, equal to the ones that make writes into its build. The manifest stays out,
-# since it names the commit and the run that made it
+# Release 1.1.1's hand-off views as committed, equal to the ones that make writes into its build. The manifest stays
+# out, since it names the commit and the run that made it
 [[rebuilt]]
 committed = "views/eco1/naiad_rx.lef"
 built = "$eco/views/naiad_rx.lef"
@@ -131,40 +133,14 @@ reason = "asserted asynchronously at the pins and released through a reset synch
 sources.VDD = [["M7", 9.080, 5.340], ["M7", 49.080, 5.340], ["M7", 89.080, 5.340], ["M7", 129.080, 5.340], ["M7", 169.080, 5.340], ["M7", 209.080, 5.340], ["M7", 249.080, 5.340], ["M7", 9.080, 45.340], ["M7", 49.080, 45.340], ["M7", 89.080, 45.340], ["M7", 129.080, 45.340], ["M7", 169.080, 45.340], ["M7", 209.080, 45.340], ["M7", 249.080, 45.340], ["M7", 9.080, 85.340], ["M7", 49.080, 85.340], ["M7", 89.080, 85.340], ["M7", 129.080, 85.340], ["M7", 169.080, 85.340], ["M7", 209.080, 85.340], ["M7", 249.080, 85.340], ["M7", 9.080, 125.340], ["M7", 49.080, 125.340], ["M7", 89.080, 125.340], ["M7", 129.080, 125.340], ["M7", 169.080, 125.340], ["M7", 209.080, 125.340], ["M7", 249.080, 125.340]]
 sources.VSS = [["M7", 3.080, 5.340], ["M7", 31.080, 5.340], ["M7", 71.080, 5.340], ["M7", 111.080, 5.340], ["M7", 151.080, 5.340], ["M7", 191.080, 5.340], ["M7", 231.080, 5.340], ["M7", 259.080, 5.340], ["M7", 3.080, 45.340], ["M7", 31.080, 45.340], ["M7", 71.080, 45.340], ["M7", 111.080, 45.340], ["M7", 151.080, 45.340], ["M7", 191.080, 45.340], ["M7", 231.080, 45.340], ["M7", 259.080, 45.340], ["M7", 3.080, 85.340], ["M7", 31.080, 85.340], ["M7", 71.080, 85.340], ["M7", 111.080, 85.340], ["M7", 151.080, 85.340], ["M7", 191.080, 85.340], ["M7", 231.080, 85.340], ["M7", 259.080, 85.340], ["M7", 3.080, 125.340], ["M7", 31.080, 125.340], ["M7", 71.080, 125.340], ["M7", 111.080, 125.340], ["M7", 151.080, 125.340], ["M7", 191.080, 125.340], ["M7", 231.080, 125.340], ["M7", 259.080, 125.340]]
 
-# The ECO starts from release 1.0's routed database and keeps its ports, pins, outline, placement and clock tree.
-# Excepted by name: the eleven gates of the old data cones of response_data[4] and apb_prdata[0], which drove
-# nothing else once the new cones took over and were swept (placement); and the two new flops, each a new sink
-# on a leaf of the tree (clock_tree). Fillers are not counted
+# Release 1.1.1 is laid out afresh on release 1.0's floorplan, so only the ports, pins, pin order and outline are kept
 [frozen]
 start = "$build/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  # swept, old cone of u_apb.u_registers.response_data[4]
-  "u_apb.u_registers._1428_", "u_apb.u_registers._1429_", "u_apb.u_registers._1894_", "u_apb.u_registers._1895_",
-  "u_apb.u_registers._1896_", "u_apb.u_registers._1897_", "u_apb.u_registers._1935_",
-  # swept, old cone of u_apb.u_slave.apb_prdata[0]
-  "u_apb.u_slave._162_", "u_apb.u_slave._235_", "u_apb.u_slave._236_", "u_apb.u_slave._237_",
-  # new registers, each a sink added to a leaf of the clock tree
-  "u_apb.u_registers.status[4]$_SDFF_PP0_", "u_rls.event_rls_limited$_SDFF_PP0_",
-]
-reason = "a functional ECO replaces the data cones of two registers and adds two registers; the swept gates drove nothing else and the new flops join the tree's nearest leaf"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.1.1 is a new layout of release 1.1's function with the APB reset mend, which the modem top takes in the same place"
 
-# The ECO's own targets, set from the patch: the patched synthesis gives 107 cells in the cones of the changed and
-# new registers and the 2 new registers, so at most 109 cells are added; no start cell moves or changes size. The
-# cones hold 168 nets and the new flops take 4 more (clock leaf, scan enable, scan in and out); the router also
-# rewires some neighbours, so nets rerouted are held below 300
+# Power goal: release 1.1's 83.79 mW on the workload at TT (its sign-off record), plus 10%, since the mend adds four
+# flops and a few gates to the APB block and the new layout may spend a little more on repair
 [[goal]]
-figure = "cells_added"
-max = 109
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 300
+figure = "power_mw"
+max = 92.2
