@@ -77,42 +77,6 @@ $(SPARE_ECO_EQUIVALENCE_DIR)/pass: $(BUILD)/spare_eco/pass $(BUILD)/1_synth.v to
 	@touch $@
 spare-eco-equivalence: $(SPARE_ECO_EQUIVALENCE_DIR)/pass
 
-# Synthesis of the ECO's patched sources, by release 1.0's script
-$(ECO_BUILD)/1_synth.v: tools/synth.tcl $(ECO_SOURCE)/design.json $(SDC_FILES)
-	@mkdir -p $(ECO_BUILD)/logs
-	@echo "synthesis: $(ECO_SOURCE)/rtl.f -> $@"
-	@$(SYNTHESIS) tools/synth.tcl $(ECO_SOURCE)/rtl.f constraints/func.sdc $(ECO_BUILD) $(THREADS) > $(ECO_BUILD)/logs/1_synth.log 2>&1 \
-	  || (tail -20 $(ECO_BUILD)/logs/1_synth.log; exit 1)
-	@grep -h "FLOW-040" $(ECO_BUILD)/logs/1_synth.log
-
-# Points whose next state the patch changes, decided in full by the equivalence checker with registers paired by
-# name. The sweep (search: points) decides nothing beside a register without a partner and leaves points undecided
-# when it runs short of time, so it gives only a start; each round then cuts the listed points in both netlists,
-# gives each new register a partner, and asks for a whole proof. The list is done when a round ends EQUIVALENT;
-# a round that adds no point, an exit above 1 or an eighth round fails (tools/eco_points.py)
-ECO_POINTS_DIR = $(ECO_BUILD)/points
-ECO_POINTS_JOB = sed -e "s|@LIBERTY_FILES@|$(LIBERTY_YAML)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@SEARCH@|$(1)|" tools/eco_points_job.yaml
-$(ECO_BUILD)/eco_points.txt: $(BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v tools/eco_points_job.yaml tools/eco_points.py
-	@echo "equivalence: release 1.0's synthesis against the patched one, for the points that differ"
-	@rm -rf $(ECO_POINTS_DIR) && mkdir -p $(ECO_POINTS_DIR)/sweep/in
-	@cp $(BUILD)/1_synth.v $(ECO_POINTS_DIR)/sweep/in/release.v
-	@cp $(ECO_BUILD)/1_synth.v $(ECO_POINTS_DIR)/sweep/in/patched.v
-	@$(call ECO_POINTS_JOB,points) > $(ECO_POINTS_DIR)/sweep/job.yaml
-	@cd $(ECO_POINTS_DIR)/sweep && $(EQUIVALENCE) --config job.yaml > $(ECO_BUILD)/logs/eco_points_sweep.log 2>&1; \
-	  status=$$?; if [ $$status -gt 2 ]; then tail -20 $(ECO_BUILD)/logs/eco_points_sweep.log; exit 1; fi
-	@python3 tools/eco_points.py start $(ECO_POINTS_DIR)/sweep/points.json $(ECO_POINTS_DIR)/list.txt
-	@for round in 1 2 3 4 5 6 7 8; do \
-	  dir=$(ECO_POINTS_DIR)/round$$round; mkdir -p $$dir/in; \
-	  python3 tools/eco_points.py cut $(ECO_POINTS_DIR)/list.txt $(ECO_POINTS_DIR)/sweep/in/release.v \
-	    $(ECO_POINTS_DIR)/sweep/in/patched.v $$dir/in || exit 1; \
-	  $(call ECO_POINTS_JOB,all) > $$dir/job.yaml; \
-	  (cd $$dir && $(EQUIVALENCE) --config job.yaml > $(ECO_BUILD)/logs/eco_points_round$$round.log 2>&1); status=$$?; \
-	  python3 tools/eco_points.py round $$dir/points.json $$status $(ECO_POINTS_DIR)/list.txt; result=$$?; \
-	  if [ $$result -eq 0 ]; then break; fi; \
-	  if [ $$result -ne 10 ] || [ $$round -eq 8 ]; then tail -5 $(ECO_BUILD)/logs/eco_points_round$$round.log; exit 1; fi; \
-	done
-	@python3 tools/eco_points.py write $(ECO_POINTS_DIR)/list.txt $@ 64
-
 # Release 1.2's synthesized netlist against release 1.1's RTL with the register file gates alone, registers matched by
 # behaviour, with each library clock gate read as the enable of the registers below it. The checker compares the
 # register files at their pins, where a gate on a clock pin cannot stand for an enable, so the reference carries those
