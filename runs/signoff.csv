@@ -53,20 +53,20 @@ naiad_rx_compact,wire_length_um,483488
 naiad_rx_eco1,bench_kernels,12
 naiad_rx_eco1,bench_rls_update_cycles,140
 naiad_rx_eco1,bench_symbol_cycles,544
-naiad_rx_eco1,cell_area_um2,15980.5
+naiad_rx_eco1,cell_area_um2,15565.8
 naiad_rx_eco1,core_area_um2,33312.4
 naiad_rx_eco1,die_area_um2,34154.5
-naiad_rx_eco1,excepted_endpoints,332
+naiad_rx_eco1,excepted_endpoints,336
 naiad_rx_eco1,exceptions,11
-naiad_rx_eco1,hold_slack_ns,0.010069
+naiad_rx_eco1,hold_slack_ns,0.009201
 naiad_rx_eco1,max_delays_ns,1.25
 naiad_rx_eco1,period_ns,1.25
-naiad_rx_eco1,power_mw,83.789
+naiad_rx_eco1,power_mw,84.1356
 naiad_rx_eco1,rls_update_cycles_at_16_kernels,248.889
-naiad_rx_eco1,setup_slack_ns,0.063805
-naiad_rx_eco1,synth_cells,97336
-naiad_rx_eco1,timed_endpoints,73506
-naiad_rx_eco1,wire_length_um,559768
+naiad_rx_eco1,setup_slack_ns,0.034952
+naiad_rx_eco1,synth_cells,91361
+naiad_rx_eco1,timed_endpoints,73514
+naiad_rx_eco1,wire_length_um,545629
 naiad_rx_low_power,bench_kernels,12
 naiad_rx_low_power,bench_rls_update_cycles,140
 naiad_rx_low_power,bench_symbol_cycles,544

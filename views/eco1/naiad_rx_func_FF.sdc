@@ -6,19 +6,19 @@ set_units -time ps
 create_clock -name clk -period 1250 [get_ports clk]
 set_propagated_clock [get_clocks clk]
 
-# Budgets count from clk at its 250 port registers, 172.7 to 186.6 ps behind the pin, which the top balances to.
+# Budgets count from clk at its 250 port registers, 173.7 to 186.0 ps behind the pin, which the top balances to.
 # The latency holds with clk propagated, so that the model's arcs carry the block's own tree.
 create_clock -name clk_port_registers -period 1250
-set_clock_latency -source 182.6 [get_clocks clk_port_registers]
+set_clock_latency -source 182.3 [get_clocks clk_port_registers]
 
 # APB clock, asynchronous to the core
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_propagated_clock [get_clocks pclk]
 
-# Budgets count from pclk at its 80 port registers, 37.9 to 39.6 ps behind the pin, which the top balances to.
+# Budgets count from pclk at its 81 port registers, 47.5 to 49.7 ps behind the pin, which the top balances to.
 # The latency holds with pclk propagated, so that the model's arcs carry the block's own tree.
 create_clock -name pclk_port_registers -period 10000
-set_clock_latency -source 39.0 [get_clocks pclk_port_registers]
+set_clock_latency -source 48.8 [get_clocks pclk_port_registers]
 
 # Hold scan shift and the reset bypass off in functional mode
 set_case_analysis 0 [get_ports scan_en]

@@ -6,19 +6,19 @@ set_units -time ps
 create_clock -name clk -period 1250 [get_ports clk]
 set_propagated_clock [get_clocks clk]
 
-# Budgets count from clk at its 250 port registers, 211.2 to 227.6 ps behind the pin, which the top balances to.
+# Budgets count from clk at its 250 port registers, 210.8 to 224.2 ps behind the pin, which the top balances to.
 # The latency holds with clk propagated, so that the model's arcs carry the block's own tree.
 create_clock -name clk_port_registers -period 1250
-set_clock_latency -source 223.1 [get_clocks clk_port_registers]
+set_clock_latency -source 220.4 [get_clocks clk_port_registers]
 
 # APB clock, asynchronous to the core
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_propagated_clock [get_clocks pclk]
 
-# Budgets count from pclk at its 80 port registers, 45.8 to 47.1 ps behind the pin, which the top balances to.
+# Budgets count from pclk at its 81 port registers, 57.5 to 59.4 ps behind the pin, which the top balances to.
 # The latency holds with pclk propagated, so that the model's arcs carry the block's own tree.
 create_clock -name pclk_port_registers -period 10000
-set_clock_latency -source 46.6 [get_clocks pclk_port_registers]
+set_clock_latency -source 58.7 [get_clocks pclk_port_registers]
 
 # Hold scan shift and the reset bypass off in functional mode
 set_case_analysis 0 [get_ports scan_en]

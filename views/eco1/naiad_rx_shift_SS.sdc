@@ -6,19 +6,19 @@ set_units -time ps
 create_clock -name clk -period 10000 [get_ports clk]
 set_propagated_clock [get_clocks clk]
 
-# Budgets count from clk at its 250 port registers, 279.0 to 299.7 ps behind the pin, which the top balances to.
+# Budgets count from clk at its 250 port registers, 276.7 to 293.1 ps behind the pin, which the top balances to.
 # The latency holds with clk propagated, so that the model's arcs carry the block's own tree.
 create_clock -name clk_port_registers -period 10000
-set_clock_latency -source 294.0 [get_clocks clk_port_registers]
+set_clock_latency -source 288.1 [get_clocks clk_port_registers]
 
 # APB clock, shifted by the tester
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_propagated_clock [get_clocks pclk]
 
-# Budgets count from pclk at its 80 port registers, 59.2 to 60.5 ps behind the pin, which the top balances to.
+# Budgets count from pclk at its 80 port registers, 75.0 to 76.6 ps behind the pin, which the top balances to.
 # The latency holds with pclk propagated, so that the model's arcs carry the block's own tree.
 create_clock -name pclk_port_registers -period 10000
-set_clock_latency -source 59.9 [get_clocks pclk_port_registers]
+set_clock_latency -source 75.9 [get_clocks pclk_port_registers]
 
 # Hold scan shift and the reset bypass on in shift mode
 set_case_analysis 1 [get_ports scan_en]
