@@ -289,7 +289,7 @@ signoff release:
 	  echo "$@: release 1.1.1, signoff/$(DESIGN)_$(ECO).toml"; \
 	  $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff > $(ECO_BUILD)/logs/signoff.log 2>&1 || status=1; \
 	  tail -60 $(ECO_BUILD)/logs/signoff.log; \
-	  for check in $(OWN_CHECKS); do $(ECO_MAKE) $$check $(ECO_OWN_CHECKS_FINAL) || status=1; done; \
+	  for check in $(OWN_CHECKS) macro-clock-report; do $(ECO_MAKE) $$check $(ECO_OWN_CHECKS_FINAL) || status=1; done; \
 	fi; \
 	if [ -n "$(filter low_power,$(SIGNOFF_CONFIGS))" ]; then \
 	  echo "$@: release 1.2.3, signoff/$(DESIGN)_$(LP).toml"; \
