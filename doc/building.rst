@@ -22,7 +22,8 @@ Repository layout
 ``flow/``               the layout scripts, one per stage
 ``tools/``              tool-specific commands, versions and log excerpts
 ``eco/``                the patches of functional ECO 1 (release 1.1) to the
-                        RTL, model, testbench and cases, and the script that
+                        RTL, model, testbench and cases, the APB reset mend
+                        of release 1.1.1 (``eco/mend/``), and the script that
                         applies them to a copy
 ``lp/``                 the RTL patches of release 1.2, applied after ECO 1's;
                         the bank lists, the duty probe, the power plan and
@@ -32,7 +33,7 @@ Repository layout
                         fade timing probe and RLS unit bench runner
 ``compact/``            the power plan of release 1.4
 ``views/``              the hand-off text views of release 1.0, of release
-                        1.1 in ``views/eco1/``, of release 1.2.3 in
+                        1.1.1 in ``views/eco1/``, of release 1.2.3 in
                         ``views/low_power/``, of release 1.3.2 in
                         ``views/grade_900/`` and of release 1.4.2 in
                         ``views/compact/``
@@ -46,9 +47,15 @@ Repository layout
 Releases 1.2.3, 1.3.2 and 1.4.2 share the RTL patches in ``lp/``, among them
 the two APB reset mends: ``lp/rtl_reset.patch``, the hold chain on ``PREADY``
 and ``PSLVERR``, and ``lp/rtl_apb_cut.patch``, which keeps the slave from
-taking a waiting access from an idle bus. Releases 1.2, 1.2.1, 1.2.2, 1.3,
-1.3.1, 1.4 and 1.4.1 lack one or both, so a checkout rebuilds them only at
-their own commits (see the release notes).
+taking a waiting access from an idle bus. Release 1.1.1 takes the same two
+mends on release 1.1's sources: ``eco/mend/rtl_reset.patch`` (the hold chain,
+with the context of one hunk taken from release 1.1's top) and
+``lp/rtl_apb_cut.patch`` as it is. The build keeps release 1.1's sources
+without the mend in ``build/naiad_rx_eco1/source_1_1/``, as the copy that the
+APB reset bench must fail on and that release 1.2's unit benches compare
+with. Releases 1.1, 1.2, 1.2.1, 1.2.2, 1.3, 1.3.1, 1.4 and 1.4.1 lack one or
+both mends, so a checkout rebuilds them only at their own commits (see the
+release notes).
 
 Tests
 -----
@@ -59,14 +66,18 @@ The test command is::
 
 It runs, three targets at a time, the RTL lint and the reference model's
 self-checks, and sign-off's lock, design and bench checks of release 1.0's
-sources, whose RTL and bench the lock holds. The rest runs on the RTL that
-releases 1.2.3, 1.3.2 and 1.4.2 ship, which the build patches from release
-1.0's sources in a copy: the patched model's self-checks (``make
+sources, whose RTL and bench the lock holds. On release 1.1.1's RTL it runs
+the patched model's self-checks and sign-off's design and bench checks
+(``make eco-ci``), the APB reset bench, which must pass there and fail on
+release 1.1's sources (``make eco-unit``), and the flow up to placement with
+the checks listed below for the other releases (``make eco-ci-flow``). The
+rest runs on the RTL that releases 1.2.3, 1.3.2 and 1.4.2 ship, which the
+build patches from release 1.0's sources in a copy: the patched model's
+self-checks (``make
 lp-model-test``), sign-off's lock, design, bench, coverage and mutants checks
 (``make lp-verify``), release 1.2's unit benches with the APB reset bench
-(``make lp-unit``, which also requires release 1.1's copy to fail the APB
-reset bench and a copy of release 1.2.2's sources to pass its reset cuts and
-fail its cuts with other values on the idle bus), the locked RLS and stream unit benches in the
+(``make lp-unit``, which also requires a copy of release 1.2.2's sources to
+pass its reset cuts and fail its cuts with other values on the idle bus), the locked RLS and stream unit benches in the
 four-state simulator (``make lp-unit-locked``), and the grade's bench at 1.111
 ns (``make grade-bench``). Then each of the three releases goes through
 synthesis, floorplan, power grid, pins, scan and placement, with the layout
@@ -75,15 +86,10 @@ sign-off's early run with that release's own configuration, and the floorplan
 and scan check (``make lp-ci-flow``, ``grade-ci-flow`` and ``compact-ci``).
 
 CI does not run coverage, mutants, the flow through placement, the
-equivalence check or the early run on release 1.0's RTL, and runs none of its
-own checks on release 1.1's sources, which serve only as the unit benches'
-reference and as a copy that must fail the APB reset bench (``make eco-ci``
-runs the patched model and bench).
-Release 1.0's RTL and bench are held by the lock. Neither release is one that
-a modem top takes, since both carry the APB reset faults (release notes,
-sections Releases 1.2.3, 1.3.2 and 1.4.2, and Releases 1.2.2, 1.3.1 and
-1.4.1). Their whole sign-offs ran these
-checks when they were released (``runs/release.rst``).
+equivalence check or the early run on release 1.0's RTL, which the lock
+holds and which carries the APB reset faults, and does not run coverage or
+mutants on release 1.1.1's; the whole sign-off of each runs them
+(``runs/release.rst``, ``runs/apb_mend_1_1.rst``).
 
 ``.ci/run`` installs what it needs and calls ``make ci``. These runs passed,
 each from a clean clone with an empty home folder:
@@ -122,6 +128,10 @@ each from a clean clone with an empty home folder:
    * - ``7898148`` and ``cc3f049``
      - ``.ci/run`` as above, alone
      - 10.7 and 9.8 minutes
+   * - ``e5a88b7``
+     - ``.ci/run`` with release 1.1.1's targets (``eco-ci``, ``eco-unit``,
+       ``eco-ci-flow``), alone
+     - 10.0 minutes
 
 Sign-off and release
 --------------------
@@ -129,8 +139,8 @@ Sign-off and release
 ``make release`` is the release check, and ``make signoff`` the same run
 without the release bars. Each removes the builds, rebuilds release 1.0 from
 the RTL to GDS (``make finish``, about 7 minutes) and writes its views
-(``make views``), then ECO 1 on its routed database (``make eco-layout
-eco-views``, about 5 minutes, in ``build/naiad_rx_eco1/``), release 1.2.3
+(``make views``), then release 1.1.1 afresh (``make eco-views``, about 6
+minutes, in ``build/naiad_rx_eco1/``), release 1.2.3
 afresh (``make lp-views``, about 7 minutes, in ``build/naiad_rx_low_power/``)
 release 1.3.2 afresh at 1.111 ns (``make grade-views``, about 7 minutes, in
 ``build/naiad_rx_900/``) and release 1.4.2 afresh on the compact outline
@@ -184,14 +194,16 @@ The own checks are these:
    * - ``make macro-clock-report``
      - each register file clock pin within 25 ps of the mean clock arrival of
        the flip-flops that exchange data with it
-     - 1.2.3, 1.3.2 and 1.4.2
+     - 1.1.1, 1.2.3, 1.3.2 and 1.4.2
    * - ``make grade-equivalence``
      - release 1.3.2's placed netlist against its RTL
      - 1.3.2
 
-ECO 1's list of points comes from rounds of whole proofs that decide every
-point, since the equivalence checker's first sweep leaves points undecided
-under load (``runs/eco_rebuild.rst``).
+Functional ECO 1 on release 1.0's routed database, which made release 1.1,
+is no longer built: release 1.1.1 is laid out afresh. Its scripts stay
+(``flow/eco_status.tcl``, ``flow/eco_cones.py``, ``flow/eco_slack.tcl``,
+``flow/eco_picture.tcl``, ``tools/eco_points.py`` and its job file) and run at
+commit ``18ef32f`` (``make eco-layout`` there), outside the build and CI.
 
 Other targets
 -------------
@@ -199,8 +211,8 @@ Other targets
 ``make place`` builds the placed design into ``build/naiad_rx/``, ``make
 views`` the hand-off views of the routed block, and ``make picture`` and
 ``make picture-routed`` draw it. ``make eco-bench`` runs sign-off's checks of
-the ECO's patched sources (lock, design, bench, coverage and mutants), and
-``make eco-picture`` draws the ECO's cells and nets.
+release 1.1.1's patched sources (lock, design, bench, coverage and mutants),
+and ``make eco-picture`` draws its routed layout.
 
 For releases 1.2 to 1.2.3, ``make lp-verify`` runs sign-off's checks of the
 patched sources, ``make lp-duty`` and ``make lp-power-plan`` measure the

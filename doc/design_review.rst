@@ -189,11 +189,12 @@ Second review
      - major
      - Two plain flops follow each reset synchronizer, and every synchronous
        reset and the PSLVERR condition come from the last one. From release
-       1.2.2 on, a four-stage chain that ``presetn`` sets asynchronously
-       gates the ``PREADY`` and ``PSLVERR`` ports, and no register, from the
-       moment ``presetn`` falls until the retimed reset releases. From
-       release 1.2.3 on, the slave loads and launches a waiting access only
-       while ``PSEL`` and ``PENABLE`` hold it, a synchronous check.
+       1.2.2 on, and in release 1.1.1, a four-stage chain that ``presetn``
+       sets asynchronously gates the ``PREADY`` and ``PSLVERR`` ports, and no
+       register, from the moment ``presetn`` falls until the retimed reset
+       releases. From release 1.2.3 on, and in release 1.1.1, the slave loads
+       and launches a waiting access only while ``PSEL`` and ``PENABLE`` hold
+       it, a synchronous check.
      - Sign-off ``crossings`` (reset scheme); bench ``core_reset``; the APB
        reset unit bench (``lp/unit/apb/apb_reset_tb.sv``).
      - All pass. The first routed runs failed ``crossings`` twice, on a clock
@@ -203,9 +204,9 @@ Second review
        pulse between two edges lets a cut access's response end the next
        access, and ``PREADY`` can rise while ``presetn`` is low, and in
        those and releases 1.2.2, 1.3.1 and 1.4.1 a cut write can reach the
-       core with an idle bus's address and data. Release 1.2.3's RTL passes
-       the unit bench's 3,504 checks; release 1.2.2's fails 45 and release
-       1.1's 81.
+       core with an idle bus's address and data. The RTL of releases 1.1.1
+       and 1.2.3 passes the unit bench's 3,504 checks; release 1.2.2's fails
+       45 and release 1.1's 81.
    * - R2-6
      - A tenfold weaker signal raises the cubic terms' entries of P by about
        10^6, so a 32-bit format overflows, P loses definiteness and the

@@ -15,15 +15,19 @@ of that run. The release run ``release1`` (release 1.0, commit ``02dd53e``)
 rebuilt that layout and its views byte for byte from a clean clone and passed
 sign-off with the release bars, so every figure here holds for release 1.0.
 
-Release 1.1 is release 1.0 with functional ECO 1 (``STATUS.RLS_LIMITED`` and
-``ID`` 1.1). Its views are in ``views/eco1/`` and come from the ECO's build
-(runs ``eco1`` and ``release1_1``). Its LEF abstract, pin order and feed
-points are equal to release 1.0's. Its clock latency at the port registers
-differs from release 1.0's by at most 0.2 ps (the lowest and highest arrival
-of each clock, in the logs of ``make views`` of both builds), since the ECO
-added two sinks to one leaf of the tree and routed its net again, so the
-figures below hold for release 1.1 to within that.
-A top that places release 1.1 reads the views of ``views/eco1/``.
+Release 1.1 was release 1.0 with functional ECO 1 (``STATUS.RLS_LIMITED``
+and ``ID`` 1.1). Release 1.1.1 replaces it: release 1.1's function with both
+APB reset mends, laid out afresh on release 1.0's footprint (run ``eco2``).
+Its views are in ``views/eco1/``. Its LEF abstract, pin order and feed
+points are equal to release 1.0's. Its timing models differ, and its
+constraints for the top put the ``clk`` latency at the port registers at
+288.1, 220.4 and 182.3 ps at SS, TT and FF, and the ``pclk`` latency at 75.9,
+58.7 and 48.8 ps, where release 1.1's gave 294.0, 223.1 and 182.6 ps and
+59.9, 46.6 and 39.0 ps. A top that placed release 1.0 or 1.1 takes release
+1.1.1's timing models and constraints for the top. Its power on the workload
+is 84.14 mW at TT (run ``eco2``), with the register files ungated. The
+figures below are release 1.0's and release 1.2.3's; release 1.1.1's slack
+at each interface, read with its own views, is in ``runs/apb_mend_1_1.rst``.
 
 Release 1.2 is release 1.1's function with gated register file and bank
 clocks, laid out afresh on the same footprint (commit ``c02f492``, run

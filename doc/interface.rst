@@ -6,7 +6,7 @@ This document gives everything that can be seen at the ports of
 happens when requests meet on one register, memory or frame boundary. The
 function behind the ports is defined in the specification
 (``doc/specification.rst``). It describes release 1.1 with the APB reset of
-releases 1.2.3, 1.3.2 and 1.4.2, and the specification's section Releases
+releases 1.1.1, 1.2.3, 1.3.2 and 1.4.2, and the specification's section Releases
 lists what release 1.0 lacks. Every later release has the ports, transfer
 rules and register map of release 1.1, and reads the same ``ID``.
 

@@ -8,6 +8,8 @@ feed points, so you can place any of them in the same place. Release 1.4 keeps
 the ports and the pin order on a compact outline, with its own pin
 coordinates and feed points. Software sees no difference between releases
 1.1 to 1.4.2: the register map and ``ID`` (0x4E520101) are the same.
+Release 1.1.1 is release 1.1's function with both APB reset mends, laid out
+afresh on release 1.0's footprint.
 
 The RTL of release 1.0 is frozen, and with it the outline of 261.36 x 130.68
 µm (34,154.5 µm²), which 50% starting utilization gives on release 1.0's
@@ -21,8 +23,8 @@ Releases 1.0, 1.1, 1.2, 1.2.1, 1.3 and 1.4 carry a fault of the APB reset. A
 acknowledge of a cut access from the core lets that access's response end the
 next access early, with the cut access's read data or with a write that has no
 effect and no ``PSLVERR``, and a longer reset can show ``PREADY`` high while
-``presetn`` is low. Releases 1.2.2, 1.3.1 and 1.4.1 mend it (section Releases
-1.2.2, 1.3.1 and 1.4.1).
+``presetn`` is low. Releases 1.1.1, 1.2.2, 1.3.1 and 1.4.1 mend it (sections
+Release 1.1.1, and Releases 1.2.2, 1.3.1 and 1.4.1).
 
 Releases 1.0, 1.1, 1.2, 1.2.1, 1.2.2, 1.3, 1.3.1, 1.4 and 1.4.1 carry a second
 fault of the APB reset. A ``presetn`` low time that falls in the ``pclk``
@@ -31,8 +33,8 @@ of a write, or later where the slave waits for the handshake or for a core
 reset) lets the slave load that access from the idle bus that a master in
 reset drives, and launch it to the core: a write of the master's idle
 ``PADDR`` and ``PWDATA``, to a register that no transfer addressed or with a
-value that no transfer carried. Releases 1.2.3, 1.3.2 and 1.4.2 mend it
-(section Releases 1.2.3, 1.3.2 and 1.4.2).
+value that no transfer carried. Releases 1.1.1, 1.2.3, 1.3.2 and 1.4.2 mend
+it (sections Release 1.1.1, and Releases 1.2.3, 1.3.2 and 1.4.2).
 
 .. list-table::
    :header-rows: 1
@@ -95,12 +97,20 @@ value that no transfer carried. Releases 1.2.3, 1.3.2 and 1.4.2 mend it
        ``lp4``, ``grade7`` and ``compact5``, release run ``release1_4_2``
      - the same three configurations
      - ``views/low_power/``, ``views/grade_900/``, ``views/compact/``
+   * - 1.1.1
+     - release 1.1's function with both APB reset mends, laid out afresh on
+       release 1.0's footprint
+     - RTL of commit ``7ac1563``, record run ``eco2``
+     - ``signoff/naiad_rx_eco1.toml``
+     - ``views/eco1/``
 
 A modem top takes release 1.2.3 at 800 MHz or release 1.3.2 at 900 MHz, the
 grade that its converter needs, or release 1.4.2 where two instances must fit
-a smaller die. Releases 1.2.3, 1.3.2 and 1.4.2 replace releases 1.2.2, 1.3.1
-and 1.4.1, which replaced releases 1.2.1, 1.3 and 1.4, release 1.2.1 replaced
-release 1.2, and release 1.1 replaced release 1.0.
+a smaller die. A top that placed release 1.0 or 1.1 and keeps its power takes
+release 1.1.1 in the same place. Releases 1.2.3, 1.3.2 and 1.4.2 replace
+releases 1.2.2, 1.3.1 and 1.4.1, which replaced releases 1.2.1, 1.3 and 1.4,
+release 1.2.1 replaced release 1.2, release 1.1.1 replaces release 1.1, and
+release 1.1 replaced release 1.0.
 
 Release names
 -------------
@@ -109,8 +119,9 @@ A released layout that changes gets a new release name, so that a modem top
 can tell from the name which views it holds. When the function and the
 footprint stay, and only the layout changes or the RTL only to mend a fault,
 the name takes the next third number, as release 1.2.1 does for release 1.2's second
-layout, releases 1.2.2, 1.3.1 and 1.4.1 do for the APB reset mend, and
-releases 1.2.3, 1.3.2 and 1.4.2 do for the mend of the cut access. A
+layout, releases 1.2.2, 1.3.1 and 1.4.1 do for the APB reset mend,
+releases 1.2.3, 1.3.2 and 1.4.2 do for the mend of the cut access, and
+release 1.1.1 does for both mends on release 1.1. A
 release that changes the function, the clock or the footprint takes the next
 second number. The views
 of a release stay in the history at the commit that the table above gives,
@@ -131,6 +142,7 @@ sign-off passed.
      - Release 1.2.3, 800 MHz (run ``lp4``)
      - Release 1.3.2, 900 MHz (run ``grade7``)
      - Release 1.4.2, 800 MHz, compact (run ``compact5``)
+     - Release 1.1.1, 800 MHz (run ``eco2``)
    * - Core clock, setup
      - 1.25 ns (1.111 ns for release 1.3.2) at SS, 0.63 V, 100 C, 5% OCV, 30
        ps uncertainty
@@ -138,12 +150,14 @@ sign-off passed.
      - +34.4 ps worst slack in ``func``, +976.1 ps in ``shift``
      - +21.7 ps in ``func``, +805.5 ps in ``shift``
      - +35.8 ps in ``func``, +965.1 ps in ``shift``
+     - +35.0 ps in ``func``, +989.1 ps in ``shift``
    * - Hold
      - met at FF, TT and SS, 8 ps uncertainty
      - sign-off ``slack``
      - +9.6 ps worst slack (FF, both modes)
      - +9.7 ps (FF, both modes)
      - +9.9 ps (FF, both modes)
+     - +9.2 ps (FF, both modes)
    * - Port budgets and skew
      - budgets in ps from the mean clock arrival; port register skew at most
        30 ps (sign-off's bar is 62.5 ps)
@@ -151,6 +165,7 @@ sign-off passed.
      - every port within budget; port register skew 20.0 ps
      - every port within budget; port register skew 28.4 ps
      - every port within budget; port register skew 13.4 ps
+     - every port within budget; port register skew 11.9 ps
    * - Clock tree
      - slew at most 60 ps; own bounds: skew a tenth of the period of ``clk``,
        insertion 500 ps
@@ -164,6 +179,9 @@ sign-off passed.
      - sign-off: slew 33.3 ps, clock skew 28.1 ps, latency 323 ps; own check:
        skew 46.6 ps, insertion 355 ps (bound 125 ps); register file clock
        pins -14.2 to +13.5 ps
+     - sign-off: slew 29.3 ps, clock skew 31.0 ps, latency 306 ps; own check:
+       skew 39.9 ps, insertion 351 ps (bound 125 ps); register file clock
+       pins -3.3 to +13.2 ps
    * - Clock gates
      - each register file port behind its own gate, with its BUFx12f leaf
        below the gate; enables timed against the gates' clocks
@@ -172,11 +190,14 @@ sign-off passed.
        every gating check met
      - the same
      - the same
+     - no register file gates (release 1.1's function), so the gate check
+       does not apply
    * - Throughput
      - one 272-sample symbol per 544 cycles
      - bench ``workload``
      - 544 cycles per symbol (680 ns)
      - 544 cycles per symbol (604 ns)
+     - 544 cycles per symbol (680 ns)
      - 544 cycles per symbol (680 ns)
    * - RLS update
      - 320 cycles or fewer at 16 kernels
@@ -184,9 +205,11 @@ sign-off passed.
      - 140 cycles at 12 kernels, 249 scaled to 16
      - the same
      - the same
+     - the same
    * - Kernels
      - 12 to 20
      - bench ``workload``
+     - 12
      - 12
      - 12
      - 12
@@ -198,18 +221,21 @@ sign-off passed.
      - the same outline; 54.8% after routing
      - 226.80 x 113.40 µm at 65%, 64.89% on release 1.2's synthesis (64.62%
        on its own); 73.3% after routing
+     - release 1.0's outline; 55.0% after routing
    * - Size
      - about 50,000 placed cells (estimate), at most 100,000 synthesized
      - sign-off ``size``
      - 90,981 synthesized, 98,921 placed, 15,517.6 µm² of cells
      - 86,371 synthesized, 98,233 placed, 15,484.5 µm²
      - 90,981 synthesized, 99,744 placed (480 spare cells), 15,585.1 µm²
+     - 91,361 synthesized, 99,859 placed, 15,565.8 µm²
    * - SLVT share
      - at most 28% of cells
      - own check
      - 2.45% (2,420 of 98,921), with 15.4% LVT
      - 4.80% (4,714 of 98,233), with 32.0% LVT
      - 2.57% (2,562 of 99,744), with 16.0% LVT
+     - 6.31% (6,301 of 99,859), with 14.9% LVT
    * - Pins
      - south edge in bit order on M5; clocks, resets, APB and scan west on M4
      - own checks; sign-off ``frozen``
@@ -218,10 +244,12 @@ sign-off passed.
      - the same
      - release 1.0's pins, edges, layers and order at the compact outline's
        coordinates; pin order file matches
+     - release 1.0's pins and order; pin order file matches
    * - Layers
      - no shape on V7, M8, V8, M9
      - own check; sign-off ``routing``
      - none in the GDS; no net above M7
+     - the same
      - the same
      - the same
    * - Static IR drop
@@ -230,6 +258,7 @@ sign-off passed.
      - 1.16% (VDD) and 1.19% (VSS), an estimate
      - 1.22% (VDD) and 1.25% (VSS)
      - 1.68% (VDD) and 1.73% (VSS)
+     - 2.11% (VDD) and 2.17% (VSS)
    * - Power
      - at most 65 mW on the workload at TT, or the derived estimate plus 10%
        where lower
@@ -240,6 +269,9 @@ sign-off passed.
        29.02 mW in the register files
      - 45.44 mW against the goal of 49.7 mW (expected 45.17), of which 28.02 mW
        in the register files
+     - 84.14 mW against its own goal of 92.2 mW (release 1.1's 83.79 mW
+       plus 10%); the 65 mW ceiling is release 1.2's, whose gates release
+       1.1.1 lacks; 62.47 mW in the register files
    * - DRC and LVS
      - no class of error beyond a stock block's
      - sign-off ``drc``, ``lvs``; own check ``lvs-netlist-check``
@@ -248,6 +280,8 @@ sign-off passed.
      - 0 violations in sign-off's draw of 76 of 378 windows; LVS passes; the LVS
        netlist matches
      - 0 violations in sign-off's draw of 56 of 276 windows; LVS passes; the
+       LVS netlist matches
+     - 0 violations in sign-off's draw of 76 of 378 windows; LVS passes; the
        LVS netlist matches
    * - Function
      - the testbench of the function's release; the netlist equal to the
@@ -260,18 +294,22 @@ sign-off passed.
        placed netlist's equivalence pass; RTL identical to release 1.2.3's
      - bench 16 of 16; ``equiv`` and ``rtl`` pass; RTL identical to release
        1.2.3's
+     - bench 16 of 16; ``equiv`` and ``rtl`` pass; the APB reset bench
+       passes 3,504 checks on the patched RTL
    * - Coverage and mutants
      - 90% of lines and branches
      - sign-off ``coverage``, ``mutants``
      - lines 97.06%, branches 94.91%; mutants 93.3% (all) and 90% (control)
      - lines 97.06%, branches 94.91%; mutants 93.3% (all) and 90% (control)
      - lines 97.06%, branches 94.91%; mutants 93.3% (all) and 90% (control)
+     - lines 97.08%, branches 95.22%; mutants 90% (all) and 90% (control)
    * - Scan
      - eight chains, ``pclk`` flops on their own chain
      - own check ``make scan-shift``
      - all eight chains shift in simulation of the routed netlist
      - the same
      - the same; 60 spare flops in no chain
+     - all eight chains shift in simulation of the routed netlist
    * - Reset
      - no control output unknown after reset; the first transfer on the
        fifth edge after each reset pin rises; an APB reset of any length
@@ -286,6 +324,7 @@ sign-off passed.
        idle bus
      - the same
      - the same
+     - the same as release 1.2.3
    * - Views
      - LEF, timing models and constraints for the modem top, equal to the
        release build's
@@ -297,6 +336,8 @@ sign-off passed.
        0.85 ps
      - 13 text views in ``views/compact/`` rebuilt equal; models within
        0.70 ps
+     - 13 text views in ``views/eco1/`` rebuilt equal; models within
+       0.57 ps
 
 Sign-off of the current releases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -315,6 +356,14 @@ bars to the three configurations: **SIGNOFF PASS** with 31 checks each, none
 open, ``record`` 19 of 19 against the three runs' records, and every own
 check passed. It did not rebuild from an empty clone, and no further DRC draws
 have been made on these releases.
+
+Run ``eco2`` is the whole sign-off of release 1.1.1 in both modes at every
+corner with ``--record``, on the layout that ``make eco-views`` built from an
+empty build folder at commit ``7ac1563`` (release 1.0 rebuilt first, byte for
+byte as recorded): **SIGNOFF PASS** with 30 checks, and every own check
+passed on its layout and views, ``make macro-clock-report`` included
+(``runs/apb_mend_1_1.rst``). No release run with the release bars has run on
+release 1.1.1.
 
 Runs ``lp3``, ``grade4`` and ``compact4`` signed off releases 1.2.2, 1.3.1
 and 1.4.1 in the same way (SIGNOFF PASS, 30 checks each), and ``make
@@ -348,6 +397,91 @@ corner, unit, Vt, power group and register file, and calls release 1.2.1 by
 its configuration's earlier name, release 1.2. Commits ``93d41a1`` and
 ``fab1153``, which follow ``950fe8e``, change documents, run records and
 release 1.3's manifest only.
+
+Release 1.1.1
+-------------
+
+.. image:: images/naiad_rx_1_1_1.png
+   :width: 480
+   :alt: Routed block of release 1.1.1 on release 1.0's outline: the ten
+         register files along the north edge, the units coloured
+
+Release 1.1.1 is release 1.1's function (functional ECO 1's patches of
+``eco/``: ``STATUS.RLS_LIMITED`` and ``ID`` 1.1) with the two APB reset mends
+of releases 1.2.3, 1.3.2 and 1.4.2, laid out afresh by release 1.0's stages on
+release 1.0's outline, pins, pin order, power grid and feed points. Software
+sees release 1.1's register map and ``ID``. It has no clock gates on the
+register files, so it keeps release 1.1's power.
+
+The mends are the hold chain of the APB reset, which holds ``PREADY`` and
+``PSLVERR`` low from the moment ``presetn`` falls until the retimed reset
+releases (``eco/mend/rtl_reset.patch``, release 1.2.2's patch with the
+context of one hunk taken from release 1.1's top), and the slave's return to
+idle without a response once ``PSEL`` or ``PENABLE`` is low, with the crossing
+registers loaded only while both are high (``lp/rtl_apb_cut.patch``, as
+releases 1.2.3, 1.3.2 and 1.4.2 take it). The sections of those releases
+below describe both. Design review R2-5's protection stands: the chain gates
+only the two ports, and the slave's check is synchronous.
+
+The APB reset bench passes all 3,504 checks on release 1.1.1's RTL and fails
+81 on release 1.1's; the locked APB unit bench passes with seeds 1 to 3. The
+whole sign-off of its layout with ``--record`` (run ``eco2``, commit
+``7ac1563``) gave **SIGNOFF PASS** with 30 checks, and every own check passed
+on the layout and its views, ``make macro-clock-report`` included
+(``runs/apb_mend_1_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.1 (``eco1``)
+     - 1.1.1 (``eco2``)
+   * - Setup (SS) and hold (FF), ``func``
+     - +63.8, +10.1 ps
+     - +35.0, +9.2 ps
+   * - Setup in ``shift`` (SS)
+     - +946.0 ps
+     - +989.1 ps
+   * - Power on the workload at TT
+     - 83.79 mW
+     - 84.14 mW (goal 92.2 mW)
+   * - Static IR drop (VDD, VSS)
+     - 2.11%, 2.15%
+     - 2.11%, 2.17%
+   * - Clock slew (TT), port register skew
+     - 33.6 ps, 12.8 ps
+     - 29.3 ps, 11.9 ps
+   * - Synthesized and placed cells
+     - 97,336 synthesized, 104,007 placed
+     - 91,361 synthesized, 99,859 placed, 6.31% of them SLVT
+   * - Lines and branches covered, mutants caught
+     - 97.15%, 95.30%; 93.3% and 90%
+     - 97.08%, 95.22%; 90% and 90%
+   * - Register file clock pins against their flip-flops
+     - up to +25.7 ps
+     - -3.3 to +13.2 ps
+
+The LEF abstract, pin order and feed points in ``views/eco1/`` equal release
+1.1's and release 1.0's. The timing models and constraints for the top are
+new: the ``clk`` latency at the port registers is 288.1, 220.4 and 182.3 ps
+at SS, TT and FF (release 1.1: 294.0, 223.1 and 182.6), and the ``pclk``
+latency 75.9, 58.7 and 48.8 ps (release 1.1: 59.9, 46.6 and 39.0). A top that
+placed release 1.0 or 1.1 takes release 1.1.1's timing models and
+constraints.
+
+Open for release 1.1.1, besides the items below that still stand:
+
+* Five mutants survive its top-level bench: 9, 17, 97 and 108, as in release
+  1.1, and 24, the hold chain's bypass cell with ``test_mode`` tied high, as
+  in releases 1.2.2 to 1.4.2 (section Open items and sign-off notes). Its
+  mutants catch 90% of all logic, against 93.3% for release 1.1, because the
+  draw now spends one mutant on that cell.
+* The slave's new branch is covered by the APB reset bench alone, as for
+  releases 1.2.3, 1.3.2 and 1.4.2.
+* Sign-off's DRC ran on 76 of the 378 windows; no further draws were made on
+  this layout.
+* Functional ECO 1's stage on release 1.0's routed database is no longer
+  built; its scripts stay in the tree and run at commit ``18ef32f``.
 
 Releases 1.2.3, 1.3.2 and 1.4.2
 -------------------------------
@@ -1058,14 +1192,15 @@ result:
 * The DRC deck runs on 76 of the die's 378 windows for each draw. The further
   draws on each release are in ``runs/drc_seeds.rst`` and ``runs/eco1.rst``.
   On release 1.1 they reach all 16 windows that hold the ECO's cells (``make
-  eco-drc-windows``).
+  eco-drc-windows``). Release 1.1.1 has had sign-off's draw alone.
 * ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias to the cells'
   pins and extracted no device. The project's own check compares the LVS
   netlist with the routed design's connections.
 * One set of RC rules serves the slow and the fast corner. Activity for power
   comes from a simulation without cell delays, so glitch power is left out.
 * The RTL-to-netlist comparison is not a full proof: 2,015 of 54,875 compare
-  points (2,009 for release 1.3) rest on 20,000 random cycles. ``equiv``
+  points (2,009 for release 1.3, 1,999 of 54,867 for release 1.1.1) rest on
+  20,000 random cycles. ``equiv``
   proves the routed netlist equal to the synthesis at every register, output
   and macro input.
 * Crossings were searched in ``func`` only. ``shift`` only shifts the chains.
@@ -1106,13 +1241,15 @@ Open items
   chain's bypass cell, which changes the hold signal only while ``presetn`` is
   low and the chain not set, a state that the chain's asynchronous set rules
   out, so no test can show it (``runs/apb_reset.rst``). Releases 1.2, 1.2.1,
-  1.3 and 1.4 had survivors 18, 97 and 101, and release 1.1's four survivors
-  are in ``runs/mutants.rst``.
+  1.3 and 1.4 had survivors 18, 97 and 101. Release 1.1.1's top-level bench
+  leaves release 1.1's four survivors (9, 17, 97 and 108, ``runs/mutants.rst``:
+  unit benches catch 9, 17 and 108, and no test can show 97) and mutant 24 of
+  the hold chain's bypass cell, as above.
 * CI runs coverage, mutants, the flow through placement, the placed
   netlist's equivalence and the early run on the RTL of releases 1.2.3, 1.3.2
-  and 1.4.2, no longer on release 1.0's locked RTL, and runs none of its
-  checks on release 1.1's sources, which serve only as the unit benches'
-  reference and as a copy that must fail the APB reset bench
+  and 1.4.2, and all of these but coverage and mutants on release 1.1.1's,
+  no longer on release 1.0's locked RTL. Release 1.1's sources serve only as
+  the unit benches' reference and as a copy that must fail the APB reset bench
   (``doc/building.rst``, section Tests). Coverage and
   mutants run on release 1.2's patched copy with release 1.1's bench, not on
   the grade's copy with its re-timed ``fade`` case, whose RTL is the same.
@@ -1159,7 +1296,7 @@ Open items
   APB unit bench tests the rule directly.
 * Release 1.1's ECO copies whole cones and reuses no old gate inside them,
   and its scan chains 2 and 3 invert between ``scan_in`` and ``scan_out``.
-  Release 1.2, laid out afresh, has neither.
+  Release 1.1.1 and releases 1.2 on, laid out afresh, have neither.
 * No check tried a router's reach to the pins under the LEF's obstructions,
   or a flat timing or IR analysis of a top with two instances (see the
   integration notes).
@@ -1168,9 +1305,10 @@ Open items
   project has no generator of its own for that copy.
 * Releases 1.0 and 1.1 clock ``u_carrier.u_ram1``'s read clock 25.7 ps
   after its flip-flops' mean arrival, 0.7 ps over the 25 ps that ``make
-  macro-clock-report`` allows. They are released layouts and were not laid
-  out again, so the release target runs that report on the later releases
-  alone.
+  macro-clock-report`` allows. Release 1.0's layout stays as it is, and
+  release 1.1.1, laid out afresh, keeps every pin within -3.3 to +13.2 ps,
+  so the release target runs that report on release 1.1.1 and the releases
+  after it.
 * Release 1.3.2 meets setup at SS by +21.7 ps, and its register file
   clock report, only after the ECO stage swapped 47 data path cells and 8
   register file clock cells to SLVT; its first layout missed by 6.5 ps on the path

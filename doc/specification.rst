@@ -511,7 +511,7 @@ lack this gate (see the release notes). On those two edges the slave still
 runs, so it loads and launches a waiting access only while ``PSEL`` and
 ``PENABLE`` still hold it, and drops it once either is low: a master reset by
 ``presetn`` leaves the bus at once, and the rest of an idle bus's lines carry
-no transfer. Releases 1.2.2, 1.3.1 and 1.4.1 and the releases before them
+no transfer. Releases 1.0, 1.1, 1.2, 1.2.1, 1.2.2, 1.3, 1.3.1, 1.4 and 1.4.1
 lack this check.
 
 A core reset alone clears the datapath, the configuration registers, both
@@ -939,7 +939,10 @@ clock gates fed from a tap up the clock tree. Release 1.3 takes it to 900 MHz
 with spare cells (section Compact outline (release 1.4)). Releases 1.2.2,
 1.3.1 and 1.4.1 add the APB reset's hold chain to these three, and releases
 1.2.3, 1.3.2 and 1.4.2 the slave's check that a waiting access is still on the
-bus (section Clocks, resets and modes).
+bus (section Clocks, resets and modes). Release 1.1.1 is release 1.1 with
+both, laid out afresh on release 1.0's floorplan, pins, grid and feed points;
+the patches of ``eco/`` and ``eco/mend/`` and ``lp/rtl_apb_cut.patch`` make
+its copy of the sources.
 
 Power of release 1.2
 --------------------

@@ -441,6 +441,19 @@ where they mean that layout.
      - 15,585.1
      - 90,981 synthesized, 99,744 placed
      - ``apb_cut.rst``, ``signoff_compact5.txt``
+   * - eco2
+     - release 1.1.1: ``7ac1563``, release 1.1's function with both APB reset
+       mends, laid out afresh (configuration ``eco1``)
+     - whole sign-off with ``--record``: SIGNOFF PASS, 30 checks; every own
+       check passes
+     - +35.0
+     - 0
+     - +9.2 (FF)
+     - 180 edges
+     - 0 judged
+     - 15,565.8
+     - 91,361 synthesized, 99,859 placed
+     - ``apb_mend_1_1.rst``, ``signoff_eco2.txt``
 
 Verification runs
 -----------------
@@ -585,6 +598,23 @@ Verification runs
        30 and 30 checks) and every own check; all builds byte for byte as
        recorded; 345 minutes
      - ``release.rst``, ``release1_4_compare.rst``, ``signoff_release1_4.txt``
+   * - ``.ci/run`` from a clean clone, empty home, with release 1.1.1's
+       targets
+     - ``e5a88b7``
+     - pass, 602 s, alone
+     - ``doc/building.rst``
+   * - APB reset bench on release 1.1.1's RTL (``make eco-unit``)
+     - ``7ac1563``
+     - PASS, 3,504 checks on release 1.1.1's RTL; FAIL, 81 of 3,504, on
+       release 1.1's; each as required. The locked APB unit bench passes
+       seeds 1 to 3 (1,091 checks each) on release 1.1.1's copy, by hand
+     - ``apb_mend_1_1.rst``
+   * - copies of releases 1.2.3, 1.3.2, 1.4.2 and 1.2.2 after the mend of
+       release 1.1.1
+     - ``18ef32f`` against ``7ac1563``
+     - equal under ``diff -r`` but for the specification's absolute path in
+       ``design.json``
+     - ``apb_mend_1_1.rst``
    * - ``make release`` from a clean clone (``release1_3``)
      - ``950fe8e``
      - SIGNOFF PASS for releases 1.0, 1.1, 1.2.1 and 1.3 (29, 30, 30 and 30
