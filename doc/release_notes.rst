@@ -53,8 +53,8 @@ it (sections Release 1.1.1, and Releases 1.2.3, 1.3.2 and 1.4.2).
      - functional ECO 1 on release 1.0's routed database (``STATUS`` bit 4
        ``RLS_LIMITED``, ``ID`` 1.1)
      - commit ``1e8e5e2``, record run ``eco1``, release run ``release1_1``
-     - ``signoff/naiad_rx_eco1.toml``
-     - ``views/eco1/``
+     - ``signoff/naiad_rx_eco1.toml`` as committed at ``18ef32f``
+     - ``views/eco1/`` as committed at ``18ef32f``
    * - 1.2
      - release 1.1's function with gated register file and bank clocks, laid
        out afresh
@@ -1082,8 +1082,9 @@ and every own check passed on both layouts. Release 1.1's figures: setup +63.8 p
 proved equal to the patched synthesis at every register, output and macro
 input.
 
-Release 1.1's views replace release 1.0's for a top that places it. They are
-in ``views/eco1/``, with release 1.0's kept in ``views/``. The LEF abstract
+Release 1.1's views replaced release 1.0's for a top that placed it. They
+were in ``views/eco1/`` up to commit ``18ef32f``, with release 1.0's kept in
+``views/``; release 1.1.1's views have replaced them there. The LEF abstract
 and the pin order and feed point files are equal to release 1.0's. The timing
 models and constraints differ by tenths of a ps, since some of the port
 registers' nets were routed again.

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Functional ECO cones"""
+"""Functional ECO cones
+
+Made release 1.1 on release 1.0's routed database. Release 1.1.1 is laid out afresh, so make no longer runs
+this script; it runs at commit 18ef32f (make eco-layout).
+"""
 
 import argparse
 import gzip

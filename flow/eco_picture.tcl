@@ -1,4 +1,6 @@
 # Naiad-RX ECO picture
+# Made release 1.1 on release 1.0's routed database. Release 1.1.1 is laid out afresh, so make no longer runs
+# this script; it runs at commit 18ef32f (make eco-layout)
 
 set build_dir [file normalize $::env(NAIAD_BUILD)]
 set platform_dir /opt/orfs/flow/platforms/asap7

@@ -1,4 +1,6 @@
 # Naiad-RX ECO slack in one mode
+# Made release 1.1 on release 1.0's routed database. Release 1.1.1 is laid out afresh, so make no longer runs
+# this script; it runs at commit 18ef32f (make eco-layout)
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] lib.tcl]
