@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Points that differ between two syntheses"""
+"""Points that differ between two syntheses
+
+Made ECO 1's point list for release 1.1. Release 1.1.1 is laid out afresh, so make no longer runs this
+script; it runs at commit 18ef32f (make eco-layout).
+"""
 
 # The checker's sweep leaves points undecided when it runs short of time (it has a wall-clock allowance of a few
 # seconds that a loaded machine exhausts) and decides nothing beside a register without a partner, so it only starts
