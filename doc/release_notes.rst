@@ -100,7 +100,8 @@ it (sections Release 1.1.1, and Releases 1.2.3, 1.3.2 and 1.4.2).
    * - 1.1.1
      - release 1.1's function with both APB reset mends, laid out afresh on
        release 1.0's footprint
-     - RTL of commit ``7ac1563``, record run ``eco2``
+     - RTL of commit ``7ac1563``, record run ``eco2``, release run
+       ``release1_1_1``
      - ``signoff/naiad_rx_eco1.toml``
      - ``views/eco1/``
 
@@ -362,8 +363,14 @@ corner with ``--record``, on the layout that ``make eco-views`` built from an
 empty build folder at commit ``7ac1563`` (release 1.0 rebuilt first, byte for
 byte as recorded): **SIGNOFF PASS** with 30 checks, and every own check
 passed on its layout and views, ``make macro-clock-report`` included
-(``runs/apb_mend_1_1.rst``). No release run with the release bars has run on
-release 1.1.1.
+(``runs/apb_mend_1_1.rst``). ``make release SIGNOFF_CONFIGS=eco1`` in a clean clone of commit
+``10b48f0`` (run ``release1_1_1``, 43 minutes) rebuilt release 1.0 and release
+1.1.1 from an empty build folder, byte for byte as in run ``eco2``, with views
+equal to the committed ones, and applied the release bars: **SIGNOFF PASS**
+with 30 checks, ``record`` 19 of 19 against run ``eco2``'s record, and every
+own check passed. ``lock`` was not applicable there, since the clone lay
+outside the folder that holds the lock; run ``eco2`` in the working tree
+passed it.
 
 Runs ``lp3``, ``grade4`` and ``compact4`` signed off releases 1.2.2, 1.3.1
 and 1.4.1 in the same way (SIGNOFF PASS, 30 checks each), and ``make
@@ -428,7 +435,9 @@ The APB reset bench passes all 3,504 checks on release 1.1.1's RTL and fails
 whole sign-off of its layout with ``--record`` (run ``eco2``, commit
 ``7ac1563``) gave **SIGNOFF PASS** with 30 checks, and every own check passed
 on the layout and its views, ``make macro-clock-report`` included
-(``runs/apb_mend_1_1.rst``).
+(``runs/apb_mend_1_1.rst``). The release run ``release1_1_1`` (commit
+``10b48f0``, from a clean clone) rebuilt it byte for byte and passed with the
+release bars.
 
 .. list-table::
    :header-rows: 1

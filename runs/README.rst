@@ -603,6 +603,13 @@ Verification runs
      - ``e5a88b7``
      - pass, 602 s, alone
      - ``doc/building.rst``
+   * - ``make release SIGNOFF_CONFIGS=eco1`` from a clean clone
+       (``release1_1_1``)
+     - ``10b48f0``
+     - SIGNOFF PASS for release 1.1.1 (30 checks; ``lock`` not applicable
+       outside the working tree), ``record`` 19 of 19, every own check;
+       builds byte for byte as in ``eco2``; 43 minutes
+     - ``apb_mend_1_1.rst``, ``signoff_release1_1_1.txt``
    * - APB reset bench on release 1.1.1's RTL (``make eco-unit``)
      - ``7ac1563``
      - PASS, 3,504 checks on release 1.1.1's RTL; FAIL, 81 of 3,504, on

@@ -232,10 +232,29 @@ models and constraints are new: ``clk`` latency at the port registers 288.1,
 220.4 and 182.3 ps at SS, TT and FF (release 1.1: 294.0, 223.1, 182.6) and
 ``pclk`` latency 75.9, 58.7 and 48.8 ps (release 1.1: 59.9, 46.6, 39.0).
 
+Release run
+-----------
+
+``make release SIGNOFF_CONFIGS=eco1`` in a clean clone of commit
+``10b48f0`` (run ``release1_1_1``, 43 minutes) rebuilt release 1.0 and release
+1.1.1 from an empty build folder, byte for byte as in run ``eco2``, with views
+equal to the committed ones, and applied the release bars: **SIGNOFF PASS**
+with 30 checks, ``record`` 19 of 19 against run ``eco2``'s record, and every
+own check passed. ``lock`` was not applicable there, since the clone lay
+outside the folder that holds the lock; run ``eco2`` in the working tree
+passed it. The run took 2,554 s; the database and GDS of
+both builds had the checksums above (release 1.0 ``7da00c76…`` and
+``c65e014d…``, release 1.1.1 ``29e422b7…`` and ``4c511f47…``), and the 13 text
+views of ``views/eco1/`` equalled the rebuilt ones under ``cmp`` as well as
+under sign-off's ``rebuilt`` check. Excerpt: ``runs/signoff_release1_1_1.txt``.
+Commits after ``10b48f0`` change documents, run records and the header
+comments of scripts that make no longer runs.
+
 Not done
 --------
 
-* No release run with the release bars has run on release 1.1.1.
+* Release 1.0 was rebuilt in the release run but not signed off there; its
+  RTL, scripts and build are unchanged.
 * No DRC draw beyond sign-off's 76 windows.
 * Coverage and mutants of release 1.1.1's RTL run in its whole sign-off, not
   in CI.
