@@ -128,10 +128,10 @@ each from a clean clone with an empty home folder:
    * - ``7898148`` and ``cc3f049``
      - ``.ci/run`` as above, alone
      - 10.7 and 9.8 minutes
-   * - ``e5a88b7``
+   * - ``e5a88b7`` and ``9325cba``
      - ``.ci/run`` with release 1.1.1's targets (``eco-ci``, ``eco-unit``,
        ``eco-ci-flow``), alone
-     - 10.0 minutes
+     - 10.0 and 9.8 minutes
 
 Sign-off and release
 --------------------

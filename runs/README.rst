@@ -600,8 +600,8 @@ Verification runs
      - ``release.rst``, ``release1_4_compare.rst``, ``signoff_release1_4.txt``
    * - ``.ci/run`` from a clean clone, empty home, with release 1.1.1's
        targets
-     - ``e5a88b7``
-     - pass, 602 s, alone
+     - ``e5a88b7``, then ``9325cba``
+     - pass, 602 s and 589 s, each alone
      - ``doc/building.rst``
    * - ``make release SIGNOFF_CONFIGS=eco1`` from a clean clone
        (``release1_1_1``)
